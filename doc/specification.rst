@@ -1,0 +1,208 @@
+Mirandela-FMI specification
+===========================
+
+Mirandela-FMI (``fmi``) is the fabric memory initiator window of a CXL-attached memory-pooling NIC. It takes
+CXL.mem reads and writes from the adjacent host link controller, translates each host physical address (HPA)
+through a 16-window range decoder to a fabric target and a device physical address (DPA), and carries the
+lines over a 256-bit fabric channel pair to the memory pool. It turns back-invalidate requests (BIs) from
+the pool into host back-invalidate snoops, and holds each one that collides with a read in flight until that
+read's data has left for the host. The NIC places four copies of the block, one per host link. The block is
+built flat on ASAP7 at 900 MHz with seven SRAMs.
+
+The ports, headers, registers, resets and ordering rules are specified in :doc:`interface`. This chapter
+describes how the block meets them, and derives its sizes and margins.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - function
+   * - ``fmi_host_if``
+     - host channel registers and skid buffers, response merge, error responses
+   * - ``fmi_decoder``
+     - forward range decode of the HPA against 16 windows in two stages, DPA
+   * - ``fmi_window_table``
+     - register file, 16 windows staged and committed whole, status and counters
+   * - ``fmi_reg_port``
+     - four-phase register handshake across ``clk_reg`` and ``clk_core``
+   * - ``fmi_read_tags``
+     - ``READ_TAGS`` read tags in flops, free list, per-VC order, retire scheduler
+   * - ``fmi_write_tags``
+     - 64 write tags, free list, completion tracking
+   * - ``fmi_packer``
+     - fabric transmit arbitration and flit packing
+   * - ``fmi_unpacker``
+     - fabric receive decode and line assembly
+   * - ``fmi_snoop``
+     - BI match, reverse decode, pending snoops and wait masks, host snoop issue, BI responses
+   * - ``fmi_sram_*``, ``fmi_clock_gate``, ``fmi_sync``, ``fmi_reset_sync``
+     - wrappers around the SRAMs, the ICG cell and the synchronizers
+
+A read passes the host request register, the two decode stages, the read staging queue, tag allocation with
+its payload write, the transmit header register and the fabric. Its data returns through the receive
+register and the unpacker. If the read heads its VC, the line goes straight to the host response register.
+Otherwise it is written into the read buffer at the tag's line, the tag is marked ready, and the retire
+scheduler later reads it out when the tag reaches the head of its VC. A one-line holding register behind the
+host response register lets the next line in VC order return on the straight path after a reorder, so a
+single swap does not leave the VC on the buffer path.
+
+A write passes the host request and write data registers, the decoder, the write staging queue, write tag
+allocation with its payload and data buffer writes, and the packer, which reads the line back and sends it
+in two data beats. The pool's completion frees the write tag, and the payload read at completion gives the
+host tag for the completion slot.
+
+A BI is registered at the receive port and matched in one cycle against every valid read tag on target and
+DPA line, while the reverse decoder computes the HPA in parallel. The match leaves out a tag whose response
+is accepted on ``host_rsp`` in the same cycle, and tags allocated in that cycle. A miss goes to
+``host_bisnp`` through a short miss queue. A hit takes the pending snoop entry named by the BI id, stores
+its HPA in ``u_snpq`` and keeps a wait mask of the tags that it hit. Each mask bit clears when its read's
+response is accepted, and an entry with an empty mask is released to ``host_bisnp``. The host's response
+returns the entry. Its BI_RSP waits on ``fab_tx`` until every write accepted before it has finished, which a
+count of accepted writes against finished writes decides.
+
+Memories and slot schedule
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+     - access
+   * - ``u_rdbuf_lo``, ``u_rdbuf_hi``
+     - ``fakeram7_64x256``
+     - read data buffer, low and high half line, by read tag
+     - line write from the unpacker, line read by the retire scheduler
+   * - ``u_wrbuf_lo``, ``u_wrbuf_hi``
+     - ``fakeram7_64x256``
+     - write data buffer, by write tag
+     - line write from the host, line read by the packer
+   * - ``u_rdpay``
+     - ``fakeram7_64x28``
+     - read payload: host tag (16), VC (2), target (6), opcode (4)
+     - write at allocation, read when the line arrives
+   * - ``u_wrpay``
+     - ``fakeram7_64x28``
+     - write payload, same fields
+     - write at allocation, read at completion
+   * - ``u_snpq``
+     - ``fakeram_32x46``
+     - HPA line of a held snoop, by BI id
+     - write at a hit, read at release
+
+Every macro has one port, and its read data appears in the cycle after the read. At one line every two
+cycles, each data and payload macro needs exactly one write and one read per line, so each is shared on a
+fixed two-cycle slot: the fill side owns one phase and the drain side the other. Full rate is then a
+property of the schedule, and the cost is at most one cycle of latency where a request waits for its
+phase. ``u_snpq`` is the exception, because hits can arrive one a cycle. It is written in any cycle with a
+hit, and a release reads it in a cycle without a write. Releases have no latency bound, and the pool's 32
+credits bound their wait. The buffers stay 64 lines deep whatever ``READ_TAGS`` is.
+
+The fakeram views have a typical corner only and no usable simulation model. The project's behavioural
+models (``rtl/macro_models``) follow the kit's pin names. Every timing figure that rests on these views is an
+estimate.
+
+Tags and throughput
+-------------------
+
+A read tag is held from allocation to the acceptance of its response on ``host_rsp``. At one read every two
+cycles, ``READ_TAGS`` tags sustain full rate for tag lifetimes up to 2 x ``READ_TAGS`` cycles, counted in the
+frame of the tag table. The lifetime is the pool's port-to-port round trip *R* plus the block's own
+turnaround, which is the time from allocation to the transmit handshake plus the time from the receive
+register to the host response transfer, counted inclusively, plus the second data beat. The turnaround is
+budgeted at 6 cycles, so full rate holds for *R* up to 2 x ``READ_TAGS`` - 6 cycles, which is the figure
+that :doc:`interface` states. Writes have 64 tags and the same accounting, so they hold full rate up to
+122 cycles.
+
+Each direction has a staging queue ahead of allocation. Reads and writes fill ``host_req`` exactly at full
+rate, so without the queues a burst of one kind would stall on the other kind's slot and lose cycles that
+never come back. The queues hold 8 requests between them per kind, including the two decode stages, which
+absorbs a burst of 8 of one kind.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - clocks
+   * - ``clk_core``
+     - 1.111 ns
+     - everything except the register port's own side
+   * - ``clk_reg``
+     - 10 ns
+     - register request capture, handshake levels and read data register
+
+The two clocks are asynchronous. Every crossing goes through ``fmi_sync`` (two flops) or is data held steady
+under a synchronized handshake. The register handshake is four-phase on levels, not toggles, because a reset
+of one side alone would make two toggles disagree and create or lose an access. The core acts on the request
+level, ``reg_ack`` rises only on a high acknowledge from a core that is out of reset, and a new request
+starts only when the returned acknowledge is low.
+
+Flops and clock buffers are LVT. SLVT is used for combinational repair only, at most 35% of cells. Clock
+gating uses the kit's ICG cell through ``fmi_clock_gate``, with its test enable on ``scan_en``.
+
+Resets
+------
+
+Each domain has its own reset synchronizer of two flops, which synchronizes both the assertion and the
+release of its reset input. Logic flops take a synchronous reset from it, because the kit's scan flops have
+no asynchronous reset. Every port valid and ready is a flop output gated by the synchronizer's output, which
+is itself a flop, so port signals change only at clock edges. An output to a running neighbour that fell
+at an arbitrary time in the cycle could make that neighbour's flops metastable, so the reset is never
+applied to a port asynchronously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect
+   * - ``rst_core_n`` alone
+     - loses every read, write and BI in flight and clears the windows. The block then waits for the first
+       window commit, sends the RESET header, discards receive traffic until RESET_ACK, and only then accepts
+       host requests. No late response from the pool can meet a reused tag, and no BI can arrive before the
+       windows that translate it.
+   * - ``rst_reg_n`` alone
+     - clears the register port's ``clk_reg`` side. Core traffic continues.
+   * - both
+     - both of the above
+
+The minimum length of either reset is 40 ns with both clocks running. Each domain's reset state reaches the
+other through a two-flop synchronizer, which needs up to three periods of the receiving clock to show it, and
+``clk_reg`` is the slower clock at 10 ns. Four ``clk_reg`` periods are 36 ``clk_core`` cycles, which also
+covers the core's own synchronizer and pipeline.
+
+Scan
+----
+
+Every flop is a scan flop in one of twelve chains of near-equal length, stitched by location. ``scan_en``
+opens every clock gate in shift. A chain that passes from ``clk_reg`` flops to ``clk_core`` flops does so
+through a lockup latch, and no chain ends on the first stage of a synchronizer. In the ``shift`` mode both
+clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) a core stage has 1,111 ps. Taking away 33 ps of uncertainty, 70 to
+95 ps of clock-to-output of a scan flop at real slew and load, 25 ps of setup and about 22 ps of clock-path
+derating on a 300 ps tree leaves about 905 ps, from which the 5% data derate is taken as well. The kit update
+raises wire capacitance by 12% on M1 to M7. Where wires are about a quarter of a path's delay, that costs
+about 3% of the path, or some 27 ps, so the frozen design keeps at least 30 ps of setup slack at the slow
+corner on its routed paths.
+
+Port stages get 450 ps (host) or 500 ps (fabric) of the period outside the block, so the register at each
+port is placed within reach of its pin. The SRAMs read out 218 ps after the clock at typical, more with the
+10% derate on their typical-only views, and need 50 ps of setup and hold, which at the fast corner means
+hold buffers on their inputs.
+
+The single-cycle BI match (address fan-out to every tag, a 48-bit compare, the mask with the retiring tag,
+the hit into tag state and wait mask) is the critical stage. Reverse and forward decode and the retire
+scheduler follow.
