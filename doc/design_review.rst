@@ -119,7 +119,7 @@ Second round
      - The host's writeback of a dirty line waits at ``host_req`` behind a full read queue, while its BI
        response on the separate ``host_birsp`` channel is accepted at once and reaches the pool first.
      - major
-     - Interface rule 4: the host asserts ``host_birsp_valid`` for a line only after every earlier write of
+     - Interface rule 5: the host asserts ``host_birsp_valid`` for a line only after every earlier write of
        that line has been accepted. The message model includes the rule.
      - message model with the rule removed; bench case ``writeback_waits_at_host_req``
    * - R2
@@ -149,3 +149,25 @@ Second round
      - Queued misses, delayed by ``host_bisnp_ready`` low, take turns with waiting releases. Misses that were
        not delayed keep priority and their 5-cycle bound.
      - pipeline model; bench case ``release_not_starved``
+
+Protocol models
+---------------
+
+The message model found one more case, which neither round had listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The core is reset twice before the first RESET_ACK arrives. That RESET_ACK ends the second discard
+       early, and messages that the pool sent between the two RESETs reach the block.
+     - major
+     - RESET carries a two-bit epoch that the core reset does not clear, and the block accepts only the
+       RESET_ACK of the same epoch.
+     - message model; bench case ``reset_core_twice_before_reset_ack``

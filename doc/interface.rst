@@ -301,8 +301,9 @@ the host line (reverse decode below) and matches it against every read in flight
   does not match. A read whose response is accepted in the cycle of the match does not match either,
   because its data has already left.
 * A BI that matches no read (a miss) is presented on ``host_bisnp`` no later than the fifth rising edge after
-  the edge that accepts it on ``fab_rx``, as long as ``host_bisnp_ready`` stays high. That is, the transfer
-  on ``host_bisnp`` takes place at most 5 cycles after the transfer on ``fab_rx``.
+  the edge that accepts it on ``fab_rx``, as long as ``host_bisnp_ready`` stays high and no miss is still
+  queued from an earlier stall of ``host_bisnp``. That is, the transfer on ``host_bisnp`` takes place at most
+  5 cycles after the transfer on ``fab_rx``.
 * A BI that matches reads (a hit) is held until the response of every read that it matched has been
   accepted on ``host_rsp``. It is then released to ``host_bisnp``. Releases have no latency bound. The
   pool's credit limit of 32 bounds how many BIs wait.
@@ -376,7 +377,7 @@ Transmit opcodes (block to pool):
        ``host_birsp_opcode`` (0 when tag[5] is set). vc, target and line 0.
    * - 4
      - RESET
-     - every other field 0. Sent alone in slot 0 of its beat.
+     - tag[1:0] the reset epoch, every other field 0. Sent alone in slot 0 of its beat.
 
 Receive opcodes (pool to block):
 
@@ -397,7 +398,7 @@ Receive opcodes (pool to block):
      - tag[4:0] BI id, target, line. vc and aux are ignored.
    * - 11
      - RESET_ACK
-     - other fields ignored
+     - tag[1:0] the epoch of the RESET that it answers. Other fields are ignored.
 
 The block ignores a receive header with any other opcode. At most one data-carrying header (WRITE or
 READ_DATA) and at most one BI_REQ may stand in one beat, and no data-carrying header may stand in a second
@@ -503,16 +504,23 @@ counters and ``STATUS``. Nothing in flight is answered. After release, the block
 #. ``host_req_ready``, ``host_wdata_ready`` and ``host_birsp_ready`` stay low. ``fab_rx_ready`` is high and
    every receive beat is accepted and discarded.
 #. After the first ``WIN_COMMIT`` write, the block sends a RESET header on ``fab_tx`` and keeps discarding
-   receive beats until a beat with RESET_ACK arrives. Headers in the same beat after the RESET_ACK are
-   processed.
+   receive beats until a beat with a RESET_ACK of the same epoch arrives. Headers in the same beat after
+   that RESET_ACK are processed.
 #. The link is then up. ``host_req_ready``, ``host_wdata_ready`` and ``host_birsp_ready`` may rise.
 
 On RESET the pool drops this window's outstanding BIs and their credits and sends RESET_ACK after every
 response that it still owes for requests received before the RESET. It then reissues the BIs that it
 still needs. The host link controller resets its back-invalidate state with ``rst_core_n``.
 
+The epoch is a two-bit count that the core reset does not clear and that advances with every RESET header
+sent. It tells apart the RESET_ACK of an earlier RESET, which can still be on its way when the core is reset
+twice in quick succession, so that messages sent between the two RESETs are discarded as well.
+
 A register access that has not been acknowledged when the core reset begins is held and performed after
-the core reset ends. Its effect is that of one access made after the reset.
+the core reset ends. Its effect is that of one access made after the reset. The two clocks are asynchronous,
+so an acknowledge can be crossing to ``clk_reg`` as the core reset begins. An access whose ``reg_ack`` rises
+before the fourth ``clk_reg`` edge after ``rst_core_n`` falls may therefore have been made before the reset
+and cleared by it. Software reprograms the windows after every core reset in any case.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
@@ -532,8 +540,10 @@ The block relies on these rules. The testbench's host and pool models keep them.
    after that BI.
 #. The pool keeps at most 32 BIs outstanding on one window, counted until their BI_RSP, issues no second BI
    for a line while one is outstanding, and sends at most one BI_REQ in a receive beat.
-#. The pool sends RESET_ACK only after a RESET, and only after every response owed for requests received
-   before that RESET.
+#. The pool answers each RESET with one RESET_ACK that carries the RESET's epoch, sent after every response
+   owed for requests received before that RESET.
+#. The pool leaves at least one receive beat without a BI_REQ in every 32 beats, so that held snoops find a
+   turn on ``host_bisnp`` while it is ready.
 #. The host asserts ``host_birsp_valid`` for a line only after every earlier write of that line has been
    accepted on ``host_req``. A host that has just evicted a dirty line must have offered the writeback
    first.
@@ -560,7 +570,8 @@ Requests that meet
    * - A BI for a line with a write in flight
      - writes are not matched. The BI_RSP waits until earlier accepted writes have finished
    * - A BI and a host snoop release competing for ``host_bisnp``
-     - the miss goes first, except for queued misses, which take turns with releases
+     - the miss goes first, except for queued misses, which take turns with releases. A release also goes in
+       any cycle with no miss to send
    * - A BI for a line that no window maps
      - answered by the block on ``fab_tx``, no host snoop
    * - Two reads of one line
