@@ -1,0 +1,292 @@
+module fmi_read_tags #(
+  parameter int READ_TAGS = 64
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 fill,
+
+  // read staging queue head
+  input  logic                 head_valid,
+  input  logic [15:0]          head_host_tag,
+  input  logic [5:0]           head_target,
+  input  logic [1:0]           head_vc,
+  input  logic [47:6]          head_line,
+  output logic                 pop,
+
+  // payload
+  output logic                 rdpay_write,
+  output logic [5:0]           rdpay_addr,
+  output logic [27:0]          rdpay_wdata,
+  input  logic [15:0]          rdpay_host_tag,
+
+  // header queue to the packer
+  output logic                 hdr_valid,
+  output logic [5:0]           hdr_tag,
+  output logic [5:0]           hdr_target,
+  output logic [1:0]           hdr_vc,
+  output logic [47:6]          hdr_line,
+  input  logic                 hdr_pop,
+
+  // lines from the unpacker, written into the read buffer in the same cycle
+  input  logic                 line_valid,
+  input  logic [5:0]           line_tag,
+  input  logic                 line_error,
+
+  // read buffer drain
+  output logic                 rdbuf_read,
+  output logic [5:0]           rdbuf_addr,
+
+  // response path
+  input  logic [1:0]           rsp_room,
+  output logic                 buffer_push,
+  output logic [5:0]           buffer_tag,
+  output logic [15:0]          buffer_host_tag,
+  output logic                 buffer_error,
+  output logic                 straight_push,
+  input  logic                 retire_now,
+  input  logic [5:0]           retire_now_tag,
+
+  // match of a back-invalidate
+  input  logic [5:0]           match_target,
+  input  logic [47:6]          match_line,
+  output logic [READ_TAGS-1:0] match_hit
+);
+
+  localparam int TAGS = READ_TAGS;
+  localparam int VCS = 4;
+  localparam int HEADER = 6 + 6 + 2 + 42;
+  localparam logic [3:0] OPCODE_READ = 4'd1;
+
+  logic [TAGS-1:0] valid_q;
+  logic [TAGS-1:0] buffered_q;
+  logic [TAGS-1:0] error_q;
+  logic [5:0]      target_q [TAGS];
+  logic [47:6]     line_q [TAGS];
+  logic [5:0]      next_q [TAGS];
+  logic [15:0]     host_tag_q [TAGS];
+  logic            go_q;
+  logic            free_found_q;
+  logic [5:0]      free_tag_q;
+  logic [VCS-1:0]  order_found_q;
+  logic [5:0]      order_head_q [VCS];
+  logic [5:0]      order_tail_q [VCS];
+  logic            pending_q;
+  logic [5:0]      pending_tag_q;
+  logic [15:0]     pending_host_tag_q;
+  logic            pending_error_q;
+  logic [1:0]      turn_q;
+  logic [1:0]      hdr_count;
+
+  // allocation, decided in a drain cycle and done in the next fill cycle
+  logic go;
+
+  assign go = !fill && head_valid && (free_found_q || retire_now) && (hdr_count < 2'd2);
+  assign pop = go_q;
+
+  // buffered line at the head of a VC, read out in a drain cycle
+  logic [VCS-1:0] candidate;
+  logic [VCS-1:0] rotated;
+  logic           rotated_found;
+  logic [1:0]     rotated_first;
+  logic [1:0]     launch_vc;
+  logic           launch;
+  logic [5:0]     launch_tag;
+
+  for (genvar v = 0; v < VCS; v++) begin : g_candidate
+    assign candidate[v] = order_found_q[v] && buffered_q[order_head_q[v]];
+  end
+
+  assign rotated = (candidate >> turn_q) | (candidate << (3'd4 - {1'b0, turn_q}));
+
+  fmi_first_set #(.WIDTH(VCS)) u_launch_first (
+    .bits  (rotated),
+    .found (rotated_found),
+    .index (rotated_first)
+  );
+
+  assign launch_vc = rotated_first + turn_q;
+  assign launch = !fill && !pending_q && rotated_found;
+  assign launch_tag = order_head_q[launch_vc];
+  assign rdbuf_read = launch;
+  assign rdbuf_addr = launch_tag;
+
+  // the buffered line goes first, a line that heads its VC follows if there is room for both
+  logic [VCS-1:0] heads_line;
+  logic           line_heads;
+
+  for (genvar v = 0; v < VCS; v++) begin : g_heads
+    assign heads_line[v] = order_found_q[v] && (order_head_q[v] == line_tag);
+  end
+
+  assign line_heads = (heads_line != '0);
+  assign buffer_push = pending_q && (rsp_room != 2'd0);
+  assign straight_push = line_valid && line_heads && (rsp_room > {1'b0, buffer_push});
+  assign buffer_tag = pending_tag_q;
+  assign buffer_host_tag = pending_host_tag_q;
+  assign buffer_error = pending_error_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_q <= 1'b0;
+      turn_q <= '0;
+    end else begin
+      if (launch) begin
+        pending_q <= 1'b1;
+        turn_q <= launch_vc + 2'd1;
+      end else if (buffer_push) begin
+        pending_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      pending_tag_q <= launch_tag;
+      pending_host_tag_q <= host_tag_q[launch_tag];
+      pending_error_q <= error_q[launch_tag];
+    end
+  end
+
+  // per-VC order, a tag leaves it when its line moves toward the host response register
+  logic [VCS-1:0] issue;
+  logic [VCS-1:0] append;
+  logic [VCS-1:0] remaining;
+
+  for (genvar v = 0; v < VCS; v++) begin : g_order
+    assign issue[v] = (launch && (launch_vc == 2'(v))) || (straight_push && heads_line[v]);
+    assign append[v] = go_q && (head_vc == 2'(v));
+    assign remaining[v] = order_found_q[v] && !(issue[v] && (order_head_q[v] == order_tail_q[v]));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        order_found_q[v] <= 1'b0;
+      end else if (append[v]) begin
+        order_found_q[v] <= 1'b1;
+      end else if (issue[v]) begin
+        order_found_q[v] <= remaining[v];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (append[v] && !remaining[v]) begin
+        order_head_q[v] <= free_tag_q;
+      end else if (issue[v]) begin
+        order_head_q[v] <= next_q[order_head_q[v]];
+      end
+      if (append[v]) begin
+        order_tail_q[v] <= free_tag_q;
+      end
+    end
+  end
+
+  // tag table
+  logic       link_next;
+  logic [5:0] link_tail;
+
+  assign link_next = go_q && remaining[head_vc];
+  assign link_tail = order_tail_q[head_vc];
+
+  for (genvar i = 0; i < TAGS; i++) begin : g_tag
+    logic allocate;
+    logic retire;
+    logic park;
+
+    assign allocate = go_q && (free_tag_q == 6'(i));
+    assign retire = retire_now && (retire_now_tag == 6'(i));
+    assign park = line_valid && !straight_push && (line_tag == 6'(i));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        valid_q[i] <= 1'b0;
+        buffered_q[i] <= 1'b0;
+      end else begin
+        valid_q[i] <= (valid_q[i] && !retire) || allocate;
+        if (park) begin
+          buffered_q[i] <= 1'b1;
+        end else if (launch && (launch_tag == 6'(i))) begin
+          buffered_q[i] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate) begin
+        target_q[i] <= head_target;
+        line_q[i] <= head_line;
+      end
+      if (link_next && (link_tail == 6'(i))) begin
+        next_q[i] <= free_tag_q;
+      end
+      if (park) begin
+        host_tag_q[i] <= rdpay_host_tag;
+        error_q[i] <= line_error;
+      end
+    end
+
+    assign match_hit[i] = valid_q[i] && (target_q[i] == match_target) && (line_q[i] == match_line);
+  end
+
+  // free-list head, which takes a tag whose response is accepted in this cycle
+  logic [63:0] free_bits;
+  logic        free_found;
+  logic [5:0]  free_first;
+
+  always_comb begin
+    free_bits = '0;
+    for (int i = 0; i < TAGS; i++) begin
+      free_bits[i] = !valid_q[i] && !(go_q && (free_tag_q == 6'(i)));
+    end
+  end
+
+  fmi_first_set #(.WIDTH(64)) u_free_first (
+    .bits  (free_bits),
+    .found (free_found),
+    .index (free_first)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      go_q <= 1'b0;
+      free_found_q <= 1'b0;
+      free_tag_q <= '0;
+    end else begin
+      go_q <= go;
+      if (retire_now) begin
+        free_found_q <= 1'b1;
+        free_tag_q <= retire_now_tag;
+      end else if (go_q || !free_found_q) begin
+        free_found_q <= free_found;
+        free_tag_q <= free_first;
+      end
+    end
+  end
+
+  // payload and header
+  logic              hdr_head_valid;
+  logic [HEADER-1:0] hdr_head;
+
+  assign rdpay_write = go_q;
+  assign rdpay_addr = free_tag_q;
+  assign rdpay_wdata = {OPCODE_READ, head_target, head_vc, head_host_tag};
+
+  fmi_fifo #(
+    .WIDTH (HEADER),
+    .DEPTH (2)
+  ) u_header_queue (
+    .clk        (clk),
+    .reset      (reset),
+    .push       (go_q),
+    .push_data  ({free_tag_q, head_target, head_vc, head_line}),
+    .pop        (hdr_pop),
+    .head_valid (hdr_head_valid),
+    .head_data  (hdr_head),
+    .count      (hdr_count)
+  );
+
+  assign hdr_valid = hdr_head_valid;
+  assign hdr_tag = hdr_head[55:50];
+  assign hdr_target = hdr_head[49:44];
+  assign hdr_vc = hdr_head[43:42];
+  assign hdr_line = hdr_head[41:0];
+
+endmodule

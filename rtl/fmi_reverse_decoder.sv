@@ -1,0 +1,127 @@
+module fmi_reverse_decoder (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         in_valid,
+  input  logic [5:0]   in_target,
+  input  logic [47:6]  in_line,
+  input  logic [4:0]   in_id,
+  input  logic [15:0]  win_enable,
+  input  logic [383:0] win_base,
+  input  logic [383:0] win_limit,
+  input  logic [319:0] win_dpa_base,
+  input  logic [95:0]  win_target,
+  output logic         out_valid,
+  output logic [4:0]   out_id,
+  output logic         out_hit,
+  output logic [51:6]  out_addr
+);
+
+  logic [19:0] device_unit;
+  logic [15:0] match;
+  logic [31:4] node_hit;
+  logic [43:0] node_window [31:4];
+
+  logic        request_valid;
+  logic [4:0]  request_id;
+  logic [47:6] request_line;
+  logic [3:0]  group_hit;
+  logic [43:0] group_window [4];
+  logic [3:1]  final_hit;
+  logic [43:0] final_window [3:1];
+  logic [23:0] window_base;
+  logic [19:0] window_dpa_base;
+  logic [19:0] window_offset;
+  logic [23:0] host_unit;
+
+  // range check on the device side
+  // The offset o = (d - dpa_base) mod 2^20 must not exceed limit - base. The test is made on
+  // room = limit - base - d + dpa_base, against 2^20 where d - dpa_base wraps, so that no difference
+  // has to be formed ahead of a compare. Two carry-save rows reduce the four operands to two ahead of
+  // a single carry chain, and the two carry-ins of 1 complete the two subtractions. A window with
+  // limit below base never fits, because room then stays below 0, or below 2^20 where d wraps.
+  assign device_unit = in_line[47:28];
+
+  for (genvar n = 0; n < 16; n++) begin : compare
+    logic [25:0]        limit_term;
+    logic [25:0]        base_term;
+    logic [25:0]        device_term;
+    logic [25:0]        dpa_term;
+    logic [25:0]        first_sum;
+    logic [25:0]        first_carry;
+    logic [25:0]        second_sum;
+    logic [25:0]        second_carry;
+    logic signed [25:0] room;
+    logic               wraps;
+    logic               fits;
+
+    assign limit_term = {2'd0, win_limit[n*24 +: 24]};
+    assign base_term = ~{2'd0, win_base[n*24 +: 24]};
+    assign device_term = ~{6'd0, device_unit};
+    assign dpa_term = {6'd0, win_dpa_base[n*20 +: 20]};
+    assign first_sum = limit_term ^ base_term ^ device_term;
+    assign first_carry = {(limit_term[24:0] & base_term[24:0]) | (limit_term[24:0] & device_term[24:0]) | (base_term[24:0] & device_term[24:0]), 1'b1};
+    assign second_sum = first_sum ^ first_carry ^ dpa_term;
+    assign second_carry = {(first_sum[24:0] & first_carry[24:0]) | (first_sum[24:0] & dpa_term[24:0]) | (first_carry[24:0] & dpa_term[24:0]), 1'b1};
+    assign room = $signed(second_sum + second_carry);
+    assign wraps = device_unit < win_dpa_base[n*20 +: 20];
+    assign fits = wraps ? (room >= 26'sd1048576) : (room >= 26'sd0);
+    assign match[n] = win_enable[n] & (win_target[n*6 +: 6] == in_target) & fits;
+    assign node_hit[16 + n] = match[n];
+    assign node_window[16 + n] = {win_base[n*24 +: 24], win_dpa_base[n*20 +: 20]};
+  end
+
+  // lowest window of each group of four
+  for (genvar node = 4; node < 16; node++) begin : select
+    assign node_hit[node] = node_hit[2*node] | node_hit[2*node + 1];
+    assign node_window[node] = node_hit[2*node] ? node_window[2*node] : node_window[2*node + 1];
+  end
+
+  // first stage
+  // The window's fields are taken here with the match, so that a commit between the two stages cannot
+  // mix two tables in one translation. The last two levels of the select go to the second stage.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_id <= in_id;
+    request_line <= in_line;
+    for (int group = 0; group < 4; group++) begin
+      group_hit[group] <= node_hit[4 + group];
+      group_window[group] <= node_window[4 + group];
+    end
+  end
+
+  // lowest group wins
+  assign final_hit[2] = group_hit[0] | group_hit[1];
+  assign final_hit[3] = group_hit[2] | group_hit[3];
+  assign final_hit[1] = final_hit[2] | final_hit[3];
+  assign final_window[2] = group_hit[0] ? group_window[0] : group_window[1];
+  assign final_window[3] = group_hit[2] ? group_window[2] : group_window[3];
+  assign final_window[1] = final_hit[2] ? final_window[2] : final_window[3];
+  assign {window_base, window_dpa_base} = final_window[1];
+
+  // host address, no carry out of 24 bits because the offset is within the window
+  assign window_offset = request_line[47:28] - window_dpa_base;
+  assign host_unit = window_base + {4'd0, window_offset};
+
+  // second stage
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= request_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_id <= request_id;
+    out_hit <= final_hit[1];
+    out_addr <= {host_unit, request_line[27:6]};
+  end
+
+endmodule
