@@ -312,7 +312,8 @@ the host line (reverse decode below) and matches it against every read in flight
   misses.
 * ``host_bisnp_bitag`` is the pool's BI id, and ``host_bisnp_addr`` the translated HPA.
 * A BI whose target and device address hit no enabled window is not sent to the host. The block answers it
-  on ``fab_tx`` itself, with a BI_RSP header whose tag bit 5 is set.
+  on ``fab_tx`` itself, with a BI_RSP header whose tag bit 5 is set, whatever reads are in flight. Software
+  must therefore not disable or move a window while the host may still cache lines that it maps.
 * The host answers each snoop on ``host_birsp`` with its ``bitag`` and a response code. The block sends a
   BI_RSP header with that id and code to the pool, but only after every write accepted on ``host_req``
   before the ``host_birsp`` transfer has finished. A write finishes when its WRITE header is accepted on
