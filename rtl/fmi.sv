@@ -159,9 +159,10 @@ module fmi #(
   );
 
   // link sequence after a core reset
-  logic reset_request;
-  logic reset_loaded;
-  logic reset_ack;
+  logic       reset_request;
+  logic       reset_loaded;
+  logic       reset_ack;
+  logic [1:0] reset_epoch;
 
   fmi_link u_link (
     .clk           (clk_core),
@@ -171,7 +172,8 @@ module fmi #(
     .reset_ack     (reset_ack),
     .link_up       (link_up),
     .link_waiting  (link_waiting),
-    .reset_request (reset_request)
+    .reset_request (reset_request),
+    .epoch         (reset_epoch)
   );
 
   // host interface
@@ -198,8 +200,9 @@ module fmi #(
   logic [15:0]  buffer_host_tag;
   logic         buffer_error;
   logic         straight_push;
+  logic         retire_offer;
+  logic [5:0]   retire_tag;
   logic         retire_now;
-  logic [5:0]   retire_now_tag;
   logic         cmp_offer;
   logic [15:0]  cmp_host_tag;
   logic [1:0]   cmp_status;
@@ -284,8 +287,9 @@ module fmi #(
     .straight_host_tag   (rdpay_rdata[15:0]),
     .straight_error      (line_error),
     .straight_data       (line_data),
+    .retire_offer        (retire_offer),
+    .retire_tag          (retire_tag),
     .retire_now          (retire_now),
-    .retire_now_tag      (retire_now_tag),
     .cmp_offer           (cmp_offer),
     .cmp_host_tag        (cmp_host_tag),
     .cmp_status          (cmp_status),
@@ -307,6 +311,8 @@ module fmi #(
   logic [5:0]       match_target;
   logic [47:6]      match_line;
   logic [READ_TAGS-1:0] match_hit;
+  logic                 retired_valid;
+  logic [READ_TAGS-1:0] retired;
 
   fmi_read_tags #(
     .READ_TAGS (READ_TAGS)
@@ -341,8 +347,11 @@ module fmi #(
     .buffer_host_tag(buffer_host_tag),
     .buffer_error   (buffer_error),
     .straight_push  (straight_push),
+    .retire_offer   (retire_offer),
+    .retire_tag     (retire_tag),
     .retire_now     (retire_now),
-    .retire_now_tag (retire_now_tag),
+    .retired_valid  (retired_valid),
+    .retired        (retired),
     .match_target   (match_target),
     .match_line     (match_line),
     .match_hit      (match_hit)
@@ -447,6 +456,7 @@ module fmi #(
     .unmapped_id       (unmapped_id),
     .unmapped_pop      (unmapped_pop),
     .reset_request     (reset_request),
+    .reset_epoch       (reset_epoch),
     .reset_loaded      (reset_loaded)
   );
 
@@ -463,6 +473,7 @@ module fmi #(
     .fab_rx_data       (fab_rx_data),
     .link_up           (link_up),
     .link_waiting      (link_waiting),
+    .epoch             (reset_epoch),
     .reset_ack         (reset_ack),
     .rdpay_read        (rdpay_read),
     .rdpay_addr        (rdpay_read_addr),
@@ -498,8 +509,10 @@ module fmi #(
     .match_target      (match_target),
     .match_line        (match_line),
     .match_hit         (match_hit),
-    .retire_now        (retire_now),
-    .retire_now_tag    (retire_now_tag),
+    .retire_offer      (retire_offer),
+    .retire_tag        (retire_tag),
+    .retired_valid     (retired_valid),
+    .retired           (retired),
     .win_enable        (win_enable),
     .win_base          (win_base),
     .win_limit         (win_limit),

@@ -65,8 +65,9 @@ module fmi_host_if (
   input  logic [15:0]  straight_host_tag,
   input  logic         straight_error,
   input  logic [511:0] straight_data,
+  output logic         retire_offer,
+  output logic [5:0]   retire_tag,
   output logic         retire_now,
-  output logic [5:0]   retire_now_tag,
 
   // completion slot
   input  logic         cmp_offer,
@@ -226,14 +227,17 @@ module fmi_host_if (
   assign write_line = write_head[41:0];
 
   // request credits count the request register, both decode stages and the queue
+  // An error response returns its credit one cycle late, which keeps the receive path out of
+  // host_req_ready.
   logic [2:0] read_credit_q;
   logic [2:0] write_credit_q;
+  logic       error_popped_q;
   logic [2:0] read_credit_left;
   logic [2:0] write_credit_left;
   logic       read_fits;
   logic       write_fits;
 
-  assign read_credit_left = read_credit_q - {2'b00, read_queue_pop};
+  assign read_credit_left = read_credit_q - {2'b00, read_pop} - {2'b00, error_popped_q};
   assign write_credit_left = write_credit_q - {2'b00, write_pop};
   assign read_fits = req_accept_read ? (read_credit_left < 3'd6) : (read_credit_left < 3'd7);
   assign write_fits = req_accept_write ? (write_credit_left < 3'd6) : (write_credit_left < 3'd7);
@@ -242,8 +246,10 @@ module fmi_host_if (
     if (reset) begin
       read_credit_q <= '0;
       write_credit_q <= '0;
+      error_popped_q <= 1'b0;
       req_ready_q <= 1'b0;
     end else begin
+      error_popped_q <= error_push;
       read_credit_q <= read_credit_left + {2'b00, req_accept_read};
       write_credit_q <= write_credit_left + {2'b00, req_accept_write};
       req_ready_q <= link_up && read_fits && write_fits;
@@ -372,8 +378,9 @@ module fmi_host_if (
   assign host_rsp_data = rsp_data_q;
 
   // a read retires at the transfer of its response
+  assign retire_offer = rsp_valid_q && rsp_tagged_q;
+  assign retire_tag = rsp_read_tag_q;
   assign retire_now = rsp_transfer && rsp_tagged_q;
-  assign retire_now_tag = rsp_read_tag_q;
 
   // completion slot
   logic        cmp_valid_q;

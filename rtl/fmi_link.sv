@@ -6,7 +6,8 @@ module fmi_link (
   input  logic reset_ack,
   output logic link_up,
   output logic link_waiting,
-  output logic reset_request
+  output logic reset_request,
+  output logic [1:0] epoch
 );
 
   typedef enum logic [1:0] {
@@ -45,6 +46,16 @@ module fmi_link (
     end
   end
 
+  // The epoch has no reset, so that a core reset does not clear it. No logic depends on its start value.
+  logic [1:0] epoch_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset && (state_q == WAIT_COMMIT) && committed) begin
+      epoch_q <= epoch_q + 2'd1;
+    end
+  end
+
+  assign epoch = epoch_q;
   assign reset_request = (state_q == SEND_RESET);
   assign link_waiting = (state_q == WAIT_ACK);
   assign link_up = (state_q == UP);

@@ -44,6 +44,7 @@ module fmi_packer (
 
   // link sequence
   input  logic         reset_request,
+  input  logic [1:0]   reset_epoch,
   output logic         reset_loaded
 );
 
@@ -73,7 +74,7 @@ module fmi_packer (
   assign write_header = {write_line, 4'd0, write_tag, write_target, write_vc, OPCODE_WRITE};
   assign birsp_header = {42'd0, birsp_code, 1'b0, birsp_id, 6'd0, 2'd0, OPCODE_BI_RSP};
   assign unmapped_header = {42'd0, 4'd0, 1'b1, unmapped_id, 6'd0, 2'd0, OPCODE_BI_RSP};
-  assign reset_header = {60'd0, OPCODE_RESET};
+  assign reset_header = {46'd0, 4'd0, reset_epoch, 6'd0, 2'd0, OPCODE_RESET};
 
   // the write line is read in a drain cycle and waits in the macro outputs
   logic marker;

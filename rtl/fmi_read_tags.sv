@@ -43,8 +43,11 @@ module fmi_read_tags #(
   output logic [15:0]          buffer_host_tag,
   output logic                 buffer_error,
   output logic                 straight_push,
+  input  logic                 retire_offer,
+  input  logic [5:0]           retire_tag,
   input  logic                 retire_now,
-  input  logic [5:0]           retire_now_tag,
+  output logic                 retired_valid,
+  output logic [READ_TAGS-1:0] retired,
 
   // match of a back-invalidate
   input  logic [5:0]           match_target,
@@ -65,6 +68,10 @@ module fmi_read_tags #(
   logic [5:0]      next_q [TAGS];
   logic [15:0]     host_tag_q [TAGS];
   logic            go_q;
+  logic [TAGS-1:0] link_q;
+  logic            retire_valid_q;
+  logic [5:0]      retire_tag_q;
+  logic [TAGS-1:0] retire_q;
   logic            free_found_q;
   logic [5:0]      free_tag_q;
   logic [VCS-1:0]  order_found_q;
@@ -77,11 +84,40 @@ module fmi_read_tags #(
   logic [1:0]      turn_q;
   logic [1:0]      hdr_count;
 
-  // allocation, decided in a drain cycle and done in the next fill cycle
-  logic go;
+  // retire, applied one cycle after the response is accepted
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retire_valid_q <= 1'b0;
+    end else begin
+      retire_valid_q <= retire_now;
+    end
+  end
 
-  assign go = !fill && head_valid && (free_found_q || retire_now) && (hdr_count < 2'd2);
-  assign pop = go_q;
+  always_ff @(posedge clk) begin
+    retire_tag_q <= retire_tag;
+  end
+
+  // retire_now is low in reset
+  for (genvar i = 0; i < TAGS; i++) begin : g_retire
+    always_ff @(posedge clk) begin
+      retire_q[i] <= retire_now && (retire_tag == 6'(i));
+    end
+  end
+
+  assign retired_valid = retire_valid_q;
+  assign retired = retire_q;
+
+  // allocation, decided in a drain cycle and done in the next fill cycle
+  // The decision counts on the response offered to the host. Its tag is free in the fill cycle
+  // if the host accepts it, otherwise the allocation is dropped and decided again.
+  logic       go;
+  logic       allocate;
+  logic [5:0] allocate_tag;
+
+  assign go = !fill && head_valid && (free_found_q || retire_valid_q || retire_offer) && (hdr_count < 2'd2);
+  assign allocate = go_q && (free_found_q || retire_valid_q);
+  assign allocate_tag = free_found_q ? free_tag_q : retire_tag_q;
+  assign pop = allocate;
 
   // buffered line at the head of a VC, read out in a drain cycle
   logic [VCS-1:0] candidate;
@@ -154,7 +190,7 @@ module fmi_read_tags #(
 
   for (genvar v = 0; v < VCS; v++) begin : g_order
     assign issue[v] = (launch && (launch_vc == 2'(v))) || (straight_push && heads_line[v]);
-    assign append[v] = go_q && (head_vc == 2'(v));
+    assign append[v] = allocate && (head_vc == 2'(v));
     assign remaining[v] = order_found_q[v] && !(issue[v] && (order_head_q[v] == order_tail_q[v]));
 
     always_ff @(posedge clk) begin
@@ -169,30 +205,29 @@ module fmi_read_tags #(
 
     always_ff @(posedge clk) begin
       if (append[v] && !remaining[v]) begin
-        order_head_q[v] <= free_tag_q;
+        order_head_q[v] <= allocate_tag;
       end else if (issue[v]) begin
         order_head_q[v] <= next_q[order_head_q[v]];
       end
       if (append[v]) begin
-        order_tail_q[v] <= free_tag_q;
+        order_tail_q[v] <= allocate_tag;
       end
     end
   end
 
   // tag table
-  logic       link_next;
+  // The tail's next pointer is written in every allocation cycle of a VC that is not empty, from enables
+  // decoded in the cycle before. Without an allocation, or with the tail leaving its VC in the same cycle,
+  // the value written is never read.
   logic [5:0] link_tail;
 
-  assign link_next = go_q && remaining[head_vc];
   assign link_tail = order_tail_q[head_vc];
 
   for (genvar i = 0; i < TAGS; i++) begin : g_tag
-    logic allocate;
-    logic retire;
+    logic taken;
     logic park;
 
-    assign allocate = go_q && (free_tag_q == 6'(i));
-    assign retire = retire_now && (retire_now_tag == 6'(i));
+    assign taken = go_q && (free_found_q ? (free_tag_q == 6'(i)) : retire_q[i]);
     assign park = line_valid && !straight_push && (line_tag == 6'(i));
 
     always_ff @(posedge clk) begin
@@ -200,7 +235,7 @@ module fmi_read_tags #(
         valid_q[i] <= 1'b0;
         buffered_q[i] <= 1'b0;
       end else begin
-        valid_q[i] <= (valid_q[i] && !retire) || allocate;
+        valid_q[i] <= (valid_q[i] && !retire_q[i]) || taken;
         if (park) begin
           buffered_q[i] <= 1'b1;
         end else if (launch && (launch_tag == 6'(i))) begin
@@ -210,12 +245,12 @@ module fmi_read_tags #(
     end
 
     always_ff @(posedge clk) begin
-      if (allocate) begin
+      if (taken) begin
         target_q[i] <= head_target;
         line_q[i] <= head_line;
       end
-      if (link_next && (link_tail == 6'(i))) begin
-        next_q[i] <= free_tag_q;
+      if (link_q[i]) begin
+        next_q[i] <= allocate_tag;
       end
       if (park) begin
         host_tag_q[i] <= rdpay_host_tag;
@@ -223,18 +258,23 @@ module fmi_read_tags #(
       end
     end
 
+    always_ff @(posedge clk) begin
+      link_q[i] <= go && order_found_q[head_vc] && (link_tail == 6'(i));
+    end
+
     assign match_hit[i] = valid_q[i] && (target_q[i] == match_target) && (line_q[i] == match_line);
   end
 
-  // free-list head, which takes a tag whose response is accepted in this cycle
+  // free-list head, which takes a retired tag that the allocation has not used
   logic [63:0] free_bits;
   logic        free_found;
   logic [5:0]  free_first;
+  logic        retire_spare;
 
   always_comb begin
     free_bits = '0;
     for (int i = 0; i < TAGS; i++) begin
-      free_bits[i] = !valid_q[i] && !(go_q && (free_tag_q == 6'(i)));
+      free_bits[i] = !valid_q[i] && !(go_q && free_found_q && (free_tag_q == 6'(i)));
     end
   end
 
@@ -244,6 +284,8 @@ module fmi_read_tags #(
     .index (free_first)
   );
 
+  assign retire_spare = retire_valid_q && (free_found_q || !go_q);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       go_q <= 1'b0;
@@ -251,12 +293,14 @@ module fmi_read_tags #(
       free_tag_q <= '0;
     end else begin
       go_q <= go;
-      if (retire_now) begin
-        free_found_q <= 1'b1;
-        free_tag_q <= retire_now_tag;
-      end else if (go_q || !free_found_q) begin
-        free_found_q <= free_found;
-        free_tag_q <= free_first;
+      if (allocate || !free_found_q) begin
+        if (retire_spare) begin
+          free_found_q <= 1'b1;
+          free_tag_q <= retire_tag_q;
+        end else begin
+          free_found_q <= free_found;
+          free_tag_q <= free_first;
+        end
       end
     end
   end
@@ -265,8 +309,8 @@ module fmi_read_tags #(
   logic              hdr_head_valid;
   logic [HEADER-1:0] hdr_head;
 
-  assign rdpay_write = go_q;
-  assign rdpay_addr = free_tag_q;
+  assign rdpay_write = allocate;
+  assign rdpay_addr = allocate_tag;
   assign rdpay_wdata = {OPCODE_READ, head_target, head_vc, head_host_tag};
 
   fmi_fifo #(
@@ -275,8 +319,8 @@ module fmi_read_tags #(
   ) u_header_queue (
     .clk        (clk),
     .reset      (reset),
-    .push       (go_q),
-    .push_data  ({free_tag_q, head_target, head_vc, head_line}),
+    .push       (allocate),
+    .push_data  ({allocate_tag, head_target, head_vc, head_line}),
     .pop        (hdr_pop),
     .head_valid (hdr_head_valid),
     .head_data  (hdr_head),

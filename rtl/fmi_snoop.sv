@@ -15,8 +15,10 @@ module fmi_snoop #(
   output logic [5:0]           match_target,
   output logic [47:6]          match_line,
   input  logic [READ_TAGS-1:0] match_hit,
-  input  logic                 retire_now,
-  input  logic [5:0]           retire_now_tag,
+  input  logic                 retire_offer,
+  input  logic [5:0]           retire_tag,
+  input  logic                 retired_valid,
+  input  logic [READ_TAGS-1:0] retired,
 
   // active window table
   input  logic [15:0]          win_enable,
@@ -106,17 +108,22 @@ module fmi_snoop #(
   assign match_target = match_target_q;
   assign match_line = match_line_q;
 
-  // match and wait masks in one cycle, leaving out the read whose response is accepted now
-  logic [TAGS-1:0] retiring;
+  // match and wait masks in one cycle
+  // A read is retired one cycle after its response is accepted, so the match leaves out the retired
+  // read. The read offered to the host now is left out one cycle later, from hit_q, if the host accepts
+  // it. Its mask bit is then cleared by the retire.
+  logic [TAGS-1:0] offered;
   logic [TAGS-1:0] hit;
   logic [TAGS-1:0] mask_q [IDS];
   logic            hit_q;
+  logic            offered_hit_q;
+  logic            found;
 
-  for (genvar i = 0; i < TAGS; i++) begin : g_retiring
-    assign retiring[i] = retire_now && (retire_now_tag == 6'(i));
+  for (genvar i = 0; i < TAGS; i++) begin : g_offered
+    assign offered[i] = retire_offer && (retire_tag == 6'(i));
   end
 
-  assign hit = match_hit & ~retiring;
+  assign hit = match_hit & ~retired;
 
   for (genvar e = 0; e < IDS; e++) begin : g_mask
     logic write;
@@ -127,22 +134,25 @@ module fmi_snoop #(
       if (write) begin
         mask_q[e] <= hit;
       end else begin
-        mask_q[e] <= mask_q[e] & ~retiring;
+        mask_q[e] <= mask_q[e] & ~retired;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    hit_q <= (hit != '0);
+    hit_q <= ((hit & ~offered) != '0);
+    offered_hit_q <= ((hit & offered) != '0);
   end
+
+  assign found = hit_q || (offered_hit_q && !retired_valid);
 
   // outcome of a BI, two cycles after the receive register
   logic mapped_miss;
   logic mapped_hit;
   logic unmapped;
 
-  assign mapped_miss = decoded_valid && decoded_mapped && !hit_q;
-  assign mapped_hit = decoded_valid && decoded_mapped && hit_q;
+  assign mapped_miss = decoded_valid && decoded_mapped && !found;
+  assign mapped_hit = decoded_valid && decoded_mapped && found;
   assign unmapped = decoded_valid && !decoded_mapped;
   assign bi_unmapped = unmapped;
 
@@ -315,7 +325,7 @@ module fmi_snoop #(
   end
 
   always_ff @(posedge clk) begin
-    store_miss_q <= !hit_q;
+    store_miss_q <= !found;
     store_id_q <= decoded_id;
     store_addr_q <= decoded_addr;
   end

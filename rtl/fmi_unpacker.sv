@@ -14,6 +14,7 @@ module fmi_unpacker (
   // link sequence
   input  logic         link_up,
   input  logic         link_waiting,
+  input  logic [1:0]   epoch,
   output logic         reset_ack,
 
   // read lines
@@ -47,6 +48,9 @@ module fmi_unpacker (
   logic [127:0] rx_hdr_q;
   logic         rx_data_valid_q;
   logic [255:0] rx_data_q;
+  logic [4:0]   rx_bi_id_q;
+  logic [5:0]   rx_bi_target_q;
+  logic [47:6]  rx_bi_line_q;
 
   assign fab_rx_ready = !reset;
 
@@ -65,7 +69,19 @@ module fmi_unpacker (
     rx_data_q <= fab_rx_data;
   end
 
-  // header slots, discarded until the link is up except after a RESET_ACK in the same beat
+  // back-invalidate fields, taken from the slot that holds the BI_REQ so that the reverse decode starts
+  // from flops
+  logic rx_bi_slot;
+
+  assign rx_bi_slot = !(fab_rx_hdr_valid[0] && (fab_rx_hdr[3:0] == OPCODE_BI_REQ));
+
+  always_ff @(posedge clk) begin
+    rx_bi_id_q <= fab_rx_hdr[64*rx_bi_slot + 12 +: 5];
+    rx_bi_target_q <= fab_rx_hdr[64*rx_bi_slot + 6 +: 6];
+    rx_bi_line_q <= fab_rx_hdr[64*rx_bi_slot + 22 +: 42];
+  end
+
+  // header slots, discarded until the link is up except after a RESET_ACK of the epoch in the same beat
   logic [1:0]  present;
   logic [1:0]  taken;
   logic [1:0]  is_read_data;
@@ -82,7 +98,7 @@ module fmi_unpacker (
     assign is_read_data[s] = present[s] && taken[s] && (header[s][3:0] == OPCODE_READ_DATA);
     assign is_write_cmp[s] = present[s] && taken[s] && (header[s][3:0] == OPCODE_WRITE_CMP);
     assign is_bi_req[s] = present[s] && taken[s] && (header[s][3:0] == OPCODE_BI_REQ);
-    assign is_reset_ack[s] = present[s] && (header[s][3:0] == OPCODE_RESET_ACK);
+    assign is_reset_ack[s] = present[s] && (header[s][3:0] == OPCODE_RESET_ACK) && (header[s][13:12] == epoch);
     assign done_valid[s] = is_write_cmp[s];
     assign done_tag[6*s +: 6] = header[s][17:12];
     assign done_error[s] = (header[s][21:18] != 4'd0);
@@ -93,13 +109,10 @@ module fmi_unpacker (
   assign reset_ack = link_waiting && (is_reset_ack[0] || is_reset_ack[1]);
 
   // back-invalidate request, at most one a beat
-  logic bi_slot;
-
-  assign bi_slot = !is_bi_req[0];
   assign bi_valid = is_bi_req[0] || is_bi_req[1];
-  assign bi_id = header[bi_slot][16:12];
-  assign bi_target = header[bi_slot][11:6];
-  assign bi_line = header[bi_slot][63:22];
+  assign bi_id = rx_bi_id_q;
+  assign bi_target = rx_bi_target_q;
+  assign bi_line = rx_bi_line_q;
 
   // line assembly
   logic         start;
