@@ -82,7 +82,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings.mk",
+    "config": "flow/settings/common.tcl",
     "sdc": [
       "constraints/fmi_func.sdc"
     ]

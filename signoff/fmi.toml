@@ -31,3 +31,71 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# drivers and loads: the host controller sits beside the west edge, while the fabric port drives a
+# channel to the switch, so its inputs come from a stronger driver and its outputs see a longer wire
+[[timing.port]]
+name = "host_*"
+driver = "BUFx4f_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "fab_*"
+driver = "BUFx8_ASAP7_75t_L"
+load_ff = 20
+
+[[timing.port]]
+name = "reg_*"
+driver = "BUFx4f_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "host_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "fab_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4f_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4f_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx4f_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx4f_ASAP7_75t_L"

@@ -1,0 +1,123 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+DESIGN ?= design.json
+OUT ?= build/flow
+READ_TAGS ?=
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -no_splash -threads 6 -exit
+OPENROAD_PYTHON ?= openroad -no_splash -threads 6 -python -exit
+export FLOW_OUT := $(OUT)
+
+STAMPS = $(OUT)/stamps
+LOGS = $(OUT)/logs
+COMMON = flow/platform.tcl flow/settings/common.tcl flow/settings.py
+TIMED = /usr/bin/env TIMEFORMAT="$@: %R s elapsed" bash -c 'time "$$@"' --
+SDC = constraints/fmi_func.sdc constraints/fmi_shift.sdc
+
+.PHONY: all synth floorplan place ci-flow check-flow check-floorplan check-cases clean FORCE
+all: place
+
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_floorplan.odb
+place: $(OUT)/3_place.odb
+
+# A stage reruns when the content of its inputs changes: each stamp holds a hash of
+# them and is rewritten only when that hash moves.
+define stamp
+@mkdir -p $(STAMPS) $(LOGS)
+@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(1)
+endef
+
+# synthesis
+$(STAMPS)/synth: flow/synth.tcl flow/settings/synth.tcl $(COMMON) FORCE
+	@mkdir -p $(OUT)
+	@$(PYTHON) scripts/design_files.py $(DESIGN) > $(OUT)/rtl.list
+	$(call stamp,$(OUT)/rtl.list $$(cat $(OUT)/rtl.list) --value READ_TAGS=$(READ_TAGS))
+
+$(OUT)/1_synth.v: $(STAMPS)/synth
+	RTL_LIST=$(OUT)/rtl.list READ_TAGS=$(READ_TAGS) $(TIMED) $(YOSYS) -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+	$(PYTHON) scripts/cell_count.py $(OUT)/1_synth_stat.json | tee $(OUT)/1_synth_cells.txt
+
+# scan flops, outline with macros and pins, power grid
+$(STAMPS)/scan: $(OUT)/1_synth.v flow/scan.py flow/settings/synth.tcl $(COMMON) FORCE
+	$(stamp)
+
+$(OUT)/2_1_scan.odb: $(STAMPS)/scan
+	$(TIMED) $(OPENROAD_PYTHON) flow/scan.py 2>&1 | tee $(LOGS)/2_1_scan.log
+
+$(STAMPS)/outline: $(OUT)/2_1_scan.odb flow/floorplan.py flow/settings/floorplan.tcl $(COMMON) FORCE
+	$(stamp)
+
+$(OUT)/2_2_outline.odb: $(STAMPS)/outline
+	$(TIMED) $(OPENROAD_PYTHON) flow/floorplan.py 2>&1 | tee $(LOGS)/2_2_outline.log
+
+$(STAMPS)/pdn: $(OUT)/2_2_outline.odb flow/pdn.tcl flow/settings/floorplan.tcl $(COMMON) FORCE
+	$(stamp)
+
+$(OUT)/2_floorplan.odb: $(STAMPS)/pdn
+	$(TIMED) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_3_pdn.log
+
+# placement
+$(STAMPS)/global: $(OUT)/2_floorplan.odb flow/global_place.tcl flow/load.tcl flow/settings/place.tcl $(SDC) $(COMMON) FORCE
+	$(stamp)
+
+$(OUT)/3_1_global.odb: $(STAMPS)/global
+	FLOW_INPUT=2_floorplan.odb $(TIMED) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global.log
+
+$(STAMPS)/place: $(OUT)/3_1_global.odb flow/place.tcl flow/place_report.py flow/image.tcl flow/load.tcl flow/settings/place.tcl $(SDC) $(COMMON) FORCE
+	$(stamp)
+
+$(OUT)/3_place.odb: $(STAMPS)/place
+	FLOW_INPUT=3_1_global.odb $(TIMED) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_2_place.log
+	$(OPENROAD_PYTHON) flow/place_report.py 2>&1 | tee $(LOGS)/3_3_report.log
+	FLOW_INPUT=3_place.odb FLOW_IMAGE=$(OUT)/3_place.png openroad -no_init -no_splash -gui flow/image.tcl > $(LOGS)/3_4_image.log 2>&1
+	@test -s $(OUT)/3_place.png
+
+# checks that CI runs on the globally placed database
+ci-flow: check-flow check-floorplan
+
+check-flow: $(OUT)/3_1_global.odb
+	FLOW_INPUT=3_1_global.odb CHECK_MODE=func $(OPENROAD) scripts/check_flow.tcl 2>&1 | tee $(LOGS)/check_flow_func.log
+	FLOW_INPUT=3_1_global.odb CHECK_MODE=shift $(OPENROAD) scripts/check_flow.tcl 2>&1 | tee $(LOGS)/check_flow_shift.log
+	$(PYTHON) scripts/check_log.py $(LOGS)/3_1_global.log $(LOGS)/check_flow_func.log $(LOGS)/check_flow_shift.log
+
+check-floorplan: $(OUT)/3_1_global.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(OUT)/3_1_global.odb 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# each bad input must be caught, with its own message
+check-cases: $(OUT)/3_1_global.odb
+	@for case in tests/cases/floorplan/*.json; do \
+	  expected=$$(sed -n 's/.*"expected": *"\([^"]*\)".*/\1/p' $$case); \
+	  if $(OPENROAD_PYTHON) scripts/check_floorplan.py --case $$case > $(LOGS)/case.log 2>&1; then \
+	    echo "check-cases: $$case passed, but it must fail"; exit 1; fi; \
+	  grep -q -- "$$expected" $(LOGS)/case.log || { cat $(LOGS)/case.log; echo "check-cases: $$case did not say '$$expected'"; exit 1; }; \
+	  echo "check-cases: $$case failed as it must: $$expected"; \
+	done
+	@for case in tests/cases/floorplan/*.sdc; do \
+	  expected=$$(sed -n 's/^# expected: //p' $$case); \
+	  FLOW_INPUT=3_1_global.odb CHECK_SDC=$$case $(OPENROAD) scripts/check_flow.tcl > $(LOGS)/case.log 2>&1 && \
+	    $(PYTHON) scripts/check_log.py $(LOGS)/case.log > $(LOGS)/case_log.log 2>&1 && \
+	    { echo "check-cases: $$case passed, but it must fail"; exit 1; }; \
+	  grep -q -- "$$expected" $(LOGS)/case.log $(LOGS)/case_log.log || { tail $(LOGS)/case.log; echo "check-cases: $$case did not say '$$expected'"; exit 1; }; \
+	  echo "check-cases: $$case failed as it must: $$expected"; \
+	done
+	@for case in tests/cases/floorplan/*.tcl; do \
+	  expected=$$(sed -n 's/^# expected: //p' $$case); \
+	  FLOW_INPUT=3_1_global.odb CHECK_EDIT=$$case $(OPENROAD) scripts/check_flow.tcl > $(LOGS)/case.log 2>&1 && \
+	    { echo "check-cases: $$case passed, but it must fail"; exit 1; }; \
+	  grep -q -- "$$expected" $(LOGS)/case.log || { tail $(LOGS)/case.log; echo "check-cases: $$case did not say '$$expected'"; exit 1; }; \
+	  echo "check-cases: $$case failed as it must: $$expected"; \
+	done
+
+clean:
+	rm -rf $(OUT)
+
+FORCE:
+
+.DELETE_ON_ERROR:
