@@ -114,6 +114,8 @@ module fmi #(
   logic [383:0] win_base;
   logic [383:0] win_limit;
   logic [319:0] win_dpa_base;
+  logic [383:0] win_span;
+  logic [15:0]  win_span_valid;
   logic [95:0]  win_target;
   logic [31:0]  win_vc;
 
@@ -154,6 +156,8 @@ module fmi #(
     .win_base          (win_base),
     .win_limit         (win_limit),
     .win_dpa_base      (win_dpa_base),
+    .win_span          (win_span),
+    .win_span_valid    (win_span_valid),
     .win_target        (win_target),
     .win_vc            (win_vc)
   );
@@ -515,8 +519,9 @@ module fmi #(
     .retired           (retired),
     .win_enable        (win_enable),
     .win_base          (win_base),
-    .win_limit         (win_limit),
     .win_dpa_base      (win_dpa_base),
+    .win_span          (win_span),
+    .win_span_valid    (win_span_valid),
     .win_target        (win_target),
     .bi_unmapped       (bi_unmapped),
     .snpq_ce           (snpq_ce),

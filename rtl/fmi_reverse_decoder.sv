@@ -7,8 +7,9 @@ module fmi_reverse_decoder (
   input  logic [4:0]   in_id,
   input  logic [15:0]  win_enable,
   input  logic [383:0] win_base,
-  input  logic [383:0] win_limit,
   input  logic [319:0] win_dpa_base,
+  input  logic [383:0] win_span,
+  input  logic [15:0]  win_span_valid,
   input  logic [95:0]  win_target,
   output logic         out_valid,
   output logic [4:0]   out_id,
@@ -34,37 +35,33 @@ module fmi_reverse_decoder (
   logic [23:0] host_unit;
 
   // range check on the device side
-  // The offset o = (d - dpa_base) mod 2^20 must not exceed limit - base. The test is made on
-  // room = limit - base - d + dpa_base, against 2^20 where d - dpa_base wraps, so that no difference
-  // has to be formed ahead of a compare. Two carry-save rows reduce the four operands to two ahead of
-  // a single carry chain, and the two carry-ins of 1 complete the two subtractions. A window with
-  // limit below base never fits, because room then stays below 0, or below 2^20 where d wraps.
+  // The offset o = (d - dpa_base) mod 2^20 must not exceed the span limit - base, which the table
+  // forms at commit. A span of 2^20 or more takes every offset. Otherwise the test is made on
+  // room = span - d + dpa_base, against 2^20 where d - dpa_base wraps, so that no difference has to be
+  // formed ahead of a compare. One carry-save row reduces the three operands to two ahead of a single
+  // carry chain, and its carry-in of 1 completes the subtraction.
   assign device_unit = in_line[47:28];
 
   for (genvar n = 0; n < 16; n++) begin : compare
-    logic [25:0]        limit_term;
-    logic [25:0]        base_term;
-    logic [25:0]        device_term;
-    logic [25:0]        dpa_term;
-    logic [25:0]        first_sum;
-    logic [25:0]        first_carry;
-    logic [25:0]        second_sum;
-    logic [25:0]        second_carry;
-    logic signed [25:0] room;
+    logic [21:0]        span_term;
+    logic [21:0]        device_term;
+    logic [21:0]        dpa_term;
+    logic [21:0]        partial_sum;
+    logic [21:0]        partial_carry;
+    logic signed [21:0] room;
+    logic               wide;
     logic               wraps;
     logic               fits;
 
-    assign limit_term = {2'd0, win_limit[n*24 +: 24]};
-    assign base_term = ~{2'd0, win_base[n*24 +: 24]};
-    assign device_term = ~{6'd0, device_unit};
-    assign dpa_term = {6'd0, win_dpa_base[n*20 +: 20]};
-    assign first_sum = limit_term ^ base_term ^ device_term;
-    assign first_carry = {(limit_term[24:0] & base_term[24:0]) | (limit_term[24:0] & device_term[24:0]) | (base_term[24:0] & device_term[24:0]), 1'b1};
-    assign second_sum = first_sum ^ first_carry ^ dpa_term;
-    assign second_carry = {(first_sum[24:0] & first_carry[24:0]) | (first_sum[24:0] & dpa_term[24:0]) | (first_carry[24:0] & dpa_term[24:0]), 1'b1};
-    assign room = $signed(second_sum + second_carry);
+    assign span_term = {2'd0, win_span[n*24 +: 20]};
+    assign device_term = ~{2'd0, device_unit};
+    assign dpa_term = {2'd0, win_dpa_base[n*20 +: 20]};
+    assign partial_sum = span_term ^ device_term ^ dpa_term;
+    assign partial_carry = {(span_term[20:0] & device_term[20:0]) | (span_term[20:0] & dpa_term[20:0]) | (device_term[20:0] & dpa_term[20:0]), 1'b1};
+    assign room = $signed(partial_sum + partial_carry);
+    assign wide = |win_span[n*24 + 20 +: 4];
     assign wraps = device_unit < win_dpa_base[n*20 +: 20];
-    assign fits = wraps ? (room >= 26'sd1048576) : (room >= 26'sd0);
+    assign fits = win_span_valid[n] & (wide | (wraps ? (room >= 22'sd1048576) : (room >= 22'sd0)));
     assign match[n] = win_enable[n] & (win_target[n*6 +: 6] == in_target) & fits;
     assign node_hit[16 + n] = match[n];
     assign node_window[16 + n] = {win_base[n*24 +: 24], win_dpa_base[n*20 +: 20]};

@@ -23,8 +23,9 @@ module fmi_snoop #(
   // active window table
   input  logic [15:0]          win_enable,
   input  logic [383:0]         win_base,
-  input  logic [383:0]         win_limit,
   input  logic [319:0]         win_dpa_base,
+  input  logic [383:0]         win_span,
+  input  logic [15:0]          win_span_valid,
   input  logic [95:0]          win_target,
   output logic                 bi_unmapped,
 
@@ -69,21 +70,22 @@ module fmi_snoop #(
   logic [51:6] decoded_addr;
 
   fmi_reverse_decoder u_reverse_decoder (
-    .clk          (clk),
-    .reset        (reset),
-    .in_valid     (bi_valid),
-    .in_target    (bi_target),
-    .in_line      (bi_line),
-    .in_id        (bi_id),
-    .win_enable   (win_enable),
-    .win_base     (win_base),
-    .win_limit    (win_limit),
-    .win_dpa_base (win_dpa_base),
-    .win_target   (win_target),
-    .out_valid    (decoded_valid),
-    .out_id       (decoded_id),
-    .out_hit      (decoded_mapped),
-    .out_addr     (decoded_addr)
+    .clk            (clk),
+    .reset          (reset),
+    .in_valid       (bi_valid),
+    .in_target      (bi_target),
+    .in_line        (bi_line),
+    .in_id          (bi_id),
+    .win_enable     (win_enable),
+    .win_base       (win_base),
+    .win_dpa_base   (win_dpa_base),
+    .win_span       (win_span),
+    .win_span_valid (win_span_valid),
+    .win_target     (win_target),
+    .out_valid      (decoded_valid),
+    .out_id         (decoded_id),
+    .out_hit        (decoded_mapped),
+    .out_addr       (decoded_addr)
   );
 
   logic        match_valid_q;

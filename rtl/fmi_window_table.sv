@@ -16,6 +16,8 @@ module fmi_window_table (
   output logic [383:0] win_base,
   output logic [383:0] win_limit,
   output logic [319:0] win_dpa_base,
+  output logic [383:0] win_span,
+  output logic [15:0]  win_span_valid,
   output logic [95:0]  win_target,
   output logic [31:0]  win_vc
 );
@@ -52,6 +54,8 @@ module fmi_window_table (
     logic [23:0] active_base;
     logic [23:0] active_limit;
     logic [19:0] active_dpa_base;
+    logic [23:0] active_span;
+    logic        active_span_valid;
     logic [5:0]  active_target;
     logic [1:0]  active_vc;
     logic        active_enable;
@@ -91,7 +95,9 @@ module fmi_window_table (
 
     // active copy
     // It has no reset of its own. During a reset it loads the staged copy, which is zero from the
-    // first reset cycle on, so the table is clear after two cycles of reset.
+    // first reset cycle on, so the table is clear after two cycles of reset. The span and its valid
+    // bit are formed here from the staged range, so that the reverse decoder does not subtract base
+    // from limit on the BI path.
     fmi_clock_gate u_active_gate (
       .clk         (clk),
       .enable      (commit_load | reset),
@@ -103,6 +109,8 @@ module fmi_window_table (
       active_base <= staged_base;
       active_limit <= staged_limit;
       active_dpa_base <= staged_dpa_base;
+      active_span <= staged_limit - staged_base;
+      active_span_valid <= staged_limit >= staged_base;
       active_target <= staged_target;
       active_vc <= staged_vc;
       active_enable <= staged_enable;
@@ -111,6 +119,8 @@ module fmi_window_table (
     assign win_base[n*24 +: 24] = active_base;
     assign win_limit[n*24 +: 24] = active_limit;
     assign win_dpa_base[n*20 +: 20] = active_dpa_base;
+    assign win_span[n*24 +: 24] = active_span;
+    assign win_span_valid[n] = active_span_valid;
     assign win_target[n*6 +: 6] = active_target;
     assign win_vc[n*2 +: 2] = active_vc;
     assign win_enable[n] = active_enable;
