@@ -20,7 +20,7 @@ COMMON = flow/platform.tcl flow/settings/common.tcl flow/settings.py
 TIMED = /usr/bin/env TIMEFORMAT="$@: %R s elapsed" bash -c 'time "$$@"' --
 SDC = constraints/fmi_func.sdc constraints/fmi_shift.sdc
 
-.PHONY: all synth floorplan place ci-flow check-flow check-floorplan check-cases clean FORCE
+.PHONY: all synth floorplan place ci-flow check-flow check-floorplan check-cases model clean FORCE
 all: place
 
 synth: $(OUT)/1_synth.v
@@ -121,3 +121,7 @@ clean:
 FORCE:
 
 .DELETE_ON_ERROR:
+
+# protocol models, outside CI
+model:
+	bash model/run.sh

@@ -1,0 +1,276 @@
+Verification
+============
+
+The top-level testbench ``fmi_tb`` checks ``fmi`` at its ports against the Interface chapter, which is its
+only reference. It drives the block from a host model, a pool model and a register-port master, and a
+scoreboard watches every port. It never looks inside the design, uses no DPI and writes no files. The
+``signoff`` command builds it with Verilator and runs it once for each run below, with ``+period_ns`` added.
+A run passes when its last line is ``BENCH PASS``. Any mismatch prints ``BENCH FAIL`` with the case, the
+reason and the ``clk_core`` cycle, and the run stops after five of them.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - module
+     - function
+   * - ``fmi_tb``
+     - clocks, resets, the design as ``dut``, the window tables and the test sequences
+   * - ``fmi_tb_host``
+     - host link controller: requests paced to a given cycle, write data before, with or after its request,
+       ready patterns on ``host_rsp`` and ``host_bisnp``, snoop answers that keep host rule 4, answers that
+       are late on purpose
+   * - ``fmi_tb_pool``
+     - memory pool: a line memory, read and write round trips, reordering within a VC, back-pressure on
+       ``fab_tx_ready``, BI requests within 32 credits, RESET handling with epochs, late responses
+   * - ``fmi_tb_reg_master``
+     - four-phase register master, which abandons an access on ``rst_reg_n`` and can start one in the first
+       cycle after a reset
+   * - ``fmi_tb_scoreboard``
+     - every check listed below
+   * - ``fmi_tb_pkg``
+     - constants, forward and reverse decode, header and register encodings, the bench's own random
+       generator
+
+``READ_TAGS`` is held once, in ``fmi_tb_pkg``, equal to the design's default of 40. ``clk_core`` has the
+period given by ``+period_ns`` (1.111 ns by default) and ``clk_reg`` a period of 10 ns, starting 3.73 ns
+into the run. The reset sweeps add 0.37 ns to one ``clk_reg`` low phase after every access, so that the
+phase between the clocks moves through the sweep. Each reset pulse is 40 ns, the minimum length. All
+stimulus is driven 20% of a period after the rising edge and sampled at the edge. The models use their own
+random generator, so a run repeats exactly, and ``+seed=N`` gives another draw. A watchdog ends a run after
+100 us of simulated time.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - subject
+     - check
+   * - channel rules
+     - on ``host_rsp`` (each slot), ``host_bisnp`` and ``fab_tx``: once valid, valid and payload hold until
+       the transfer
+   * - reads
+     - each accepted read answered exactly once with its tag, status 0 with the line that the pool sent for
+       its READ, status 2 with zero data when the pool's status was nonzero, status 1 with zero data when no
+       window maps it, and in request order within its VC
+   * - writes
+     - each write completed exactly once, only after its WRITE_CMP (status 0 or 2) or with status 1 when no
+       window maps it. Its data beat is paired in order and sent on ``fab_tx`` in two beats that equal the
+       host's line. Writes of one line leave in ``host_req`` order
+   * - other opcodes
+     - answered on the data slot with status 3 and zero data, taking no write data
+   * - headers
+     - opcodes, zero fields, slot 0 before slot 1, at most one WRITE a beat, the second data beat next and
+       alone on the data lane, no empty beat, no read or write tag reused while outstanding, translation of
+       target, VC and device line for every READ and WRITE
+   * - translation
+     - forward and reverse decode as specified, lowest window first, with either table accepted for
+       requests and BIs that meet a commit in flight
+   * - snoops
+     - address and bitag of every snoop, no snoop lost or repeated, no snoop presented while a read of its
+       line that was sent before the BI is unanswered, a miss on ``host_bisnp`` within 5 cycles, an unmapped
+       BI answered with tag bit 5 and no snoop, a ``host_birsp`` with no snoop waiting dropped
+   * - BI responses
+     - id and code as answered, sent only after every write accepted before the host's answer has gone out
+       on ``fab_tx`` (a write ended by a decode error is exempt), and never before the answer
+   * - register port
+     - values of every register, unlisted bits 0, ``reg_ack`` only while ``reg_req`` is high and once an
+       access, ``reg_rdata`` changing only as ``reg_ack`` rises for a read or in reset, ``reg_ack`` within 12
+       cycles and its fall within 6
+   * - resets
+     - every valid and ready low at each edge while a reset is in effect, ``reg_ack`` low and ``reg_rdata``
+       cleared in a register-port reset, every output changing only at an edge of its own clock, nothing in
+       flight answered after a core reset, the link sequence (nothing on ``fab_tx`` before the first commit,
+       then RESET alone with the next epoch, discard until the RESET_ACK of that epoch, host readies low
+       until then, ``fab_rx_ready`` high), and the outcome of a register access cut by either reset
+   * - drain
+     - at the end of a run every request is answered and every BI answered, with nothing left over
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - run
+     - what it covers
+     - cases
+   * - ``workload``
+     - 2,560 reads and 2,560 writes together at one line every two cycles each, in bursts of 8 of one kind,
+       with a BI miss every 48 cycles. Reads return within 2 x ``READ_TAGS`` - 6 cycles (66 to 74), and
+       pairs of one VC swap places. Writes return in 122 cycles. Gives the activity for power
+     - ``workload_full_rate``
+   * - ``bi_burst``
+     - BIs back to back, one a receive beat
+     - ``misses_back_to_back``, ``misses_with_writes``, ``hits_back_to_back``, ``mixed_hits_and_misses``,
+       ``reads_of_one_line``, ``match_in_retire_cycle``, ``bi_across_inflight_read``,
+       ``bi_across_inflight_read_with_write``, ``release_not_starved``
+   * - ``order``
+     - 1,500 random requests and BIs on small line sets, heavy reordering within VCs, pool error status,
+       back-pressure on every channel, headers in either slot
+     - ``vc_order_random``
+   * - ``tags``
+     - round trips of 300 cycles and more, so that read and write tags run out
+     - ``tag_exhaustion``, ``writeback_waits_at_host_req``
+   * - ``errors``
+     - decode misses through unmapped, disabled and empty windows, unsupported opcodes, unmapped BIs,
+       overlapping and aliased windows, a window at the top of the HPA, a window rewritten between
+       accesses and with requests in flight, the two error counters
+     - ``decode_miss``, ``unsupported_opcode``, ``unmapped_bi``, ``overlap_and_alias``, ``window_rewritten``
+   * - ``registers``
+     - every register written and read with random values, ten unused indices, a commit write with bit 0
+       clear, traffic on the active table while the staged copy changes
+     - ``register_map``
+   * - ``writeback``
+     - writebacks queued behind 20 writes with a BI to their line, a write ended by a decode error ahead of
+       a BI response
+     - ``writeback_before_bi_rsp``, ``writeback_before_bi_rsp_at_full_rate``,
+       ``decode_error_write_before_bi_rsp``
+   * - ``reset_core``
+     - ``rst_core_n`` alone, four times at random points of random traffic, twice before the first RESET_ACK,
+       and in every ``clk_reg`` cycle of a register transfer for four kinds of access
+     - ``core_reset_mid_traffic``, ``core_reset_twice_before_reset_ack``, ``core_reset_each_reg_cycle``
+   * - ``reset_reg``
+     - ``rst_reg_n`` alone, the same way, while traffic runs on
+     - ``reg_reset_mid_traffic``, ``reg_reset_each_reg_cycle``
+   * - ``reset_both``
+     - both resets together, the same way
+     - ``both_resets_mid_traffic``, ``both_resets_twice_before_reset_ack``, ``both_resets_each_reg_cycle``
+
+Every run starts with both resets, loads the windows, commits them and waits for the link. After every reset
+the host keeps offering its next request, and the register master starts an access in the first ``clk_reg``
+cycle after release. In the mid-traffic core resets the pool still owes responses, sends BIs before any
+window is loaded and reissues the dropped ones after its RESET_ACK (sometimes in the same beat). The host
+then sends a stale answer whose bitag names a BI that is held behind a read, which must be dropped.
+
+Each case prints ``CASE`` with its name and the findings that it covers as it starts. Each run takes less
+than 3 seconds on the RTL.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - figure
+     - meaning
+   * - ``read_cycles_per_line``
+     - ``workload`` only. Cycles between the first and the last read response accepted in the measured
+       window, divided by the responses less one. The window starts 400 cycles after the first request and
+       ends with the last request. Target at most 2.0
+   * - ``write_cycles_per_line``
+     - the same for write completions
+   * - ``snoop_miss_latency_cycles``
+     - every run. The worst latency, from the ``fab_rx`` transfer to the ``host_bisnp`` transfer, over the
+       misses to which the 5-cycle bound applies. 0 when no such miss was sent. Limit 5
+
+The ``workload`` run also fails if ``host_req_ready`` is low in any cycle of the measured window, since the
+Interface chapter promises bursts of 8 of one kind at that rate.
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - finding
+     - run
+     - case and check
+   * - L1
+     - ``bi_burst``
+     - ``bi_across_inflight_read``
+   * - L2, O2
+     - ``bi_burst``
+     - ``misses_back_to_back``, ``misses_with_writes``, ``hits_back_to_back``, ``mixed_hits_and_misses``,
+       and ``snoop_miss_latency_cycles``
+   * - L3
+     - ``reset_core``, ``reset_reg``, ``reset_both``
+     - ``*_each_reg_cycle``
+   * - L4
+     - all runs
+     - readies and valids low at every edge in reset, checked in every run and stressed in ``*_mid_traffic``
+   * - L5
+     - ``reset_core``, ``reset_both``
+     - ``*_mid_traffic`` (late pool responses, stale host answer), ``*_twice_before_reset_ack``
+   * - O1
+     - ``bi_burst``
+     - ``bi_across_inflight_read_with_write``
+   * - O3
+     - ``writeback``
+     - ``writeback_before_bi_rsp``, ``writeback_before_bi_rsp_at_full_rate``
+   * - O4
+     - ``workload``
+     - ``workload_full_rate``, ``read_cycles_per_line``
+   * - O5
+     - ``workload``
+     - ``workload_full_rate``, no stall of ``host_req_ready``
+   * - R1
+     - ``tags``
+     - ``writeback_waits_at_host_req``, which fails unless the host really held its answer for the writeback
+   * - R2
+     - all runs
+     - every output changes only at an edge of its own clock, stressed in ``*_mid_traffic``
+   * - R3
+     - ``writeback``
+     - ``decode_error_write_before_bi_rsp``, which fails if the BI_RSP is not out within 300 cycles
+   * - R4
+     - ``reset_core``, ``reset_both``
+     - ``*_mid_traffic``: BIs before the first commit are discarded and the reissued ones are snooped at the
+       address of the new windows
+   * - R5
+     - ``bi_burst``
+     - ``release_not_starved``, with ``host_bisnp_ready`` high one cycle in four. Fails if more than 3 other
+       snoops go between the read's response and the released snoop
+   * - M1
+     - ``reset_core``, ``reset_both``
+     - ``*_twice_before_reset_ack``: the pool holds its first RESET_ACK until the block has sent its second
+       RESET, then sends it and BIs for 40 cycles as if it had not seen the second RESET, and only then the
+       RESET_ACK of the second. Fails unless such BIs were sent
+
+B1 to B4 concern the floorplan and timing budgets, which a bench cannot show.
+
+Readings of the specification
+-----------------------------
+
+Where the Interface chapter leaves room, the bench takes the reading below.
+
+* A BI is certainly a miss only if no read of its line that may be in flight was accepted on ``host_req``
+  up to 4 cycles after the BI and is still unanswered. Other BIs are not held to the 5-cycle bound, because
+  the match cycle cannot be seen at the ports. The bound is applied only after ``host_bisnp_ready`` has
+  been high for 80 cycles, which leaves no miss queued from an earlier stall.
+* "A write finishes when ... the block ends it with a decode error" cannot be seen at the ports, so such a
+  write does not hold a BI response in the check.
+* The RESET epoch is unknown at power-up. The bench learns it from the first RESET and then requires each
+  RESET to carry the next value.
+* A transmit beat that carries neither a header nor data is taken as an error, since the Fabric channels
+  section lists only the three kinds of beat.
+* Outputs that are not valid are not checked, since their value is not specified.
+* ``DECODE_ERRORS`` and ``BI_UNMAPPED`` may count an event at any point between its request and its answer,
+  so a read is held between those two counts.
+* ``STATUS`` read during a commit or while the link comes up may show either value of the changing bit.
+* An access held through a core reset is taken as made after the reset unless ``reg_ack`` rises before the
+  fourth ``clk_reg`` edge after ``rst_core_n`` falls. The 12 and 6 cycle limits of ``reg_ack`` are checked
+  only on accesses with no reset within 30 ``clk_reg`` cycles before or during them.
+* ``fab_rx_ready`` is required high from the third edge after a core reset until the link is up.
+
+Not covered
+-----------
+
+* Scan (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``). They are held at 0 and ``scan_out`` is not
+  read.
+* Saturation of ``DECODE_ERRORS`` and ``BI_UNMAPPED`` at 2^32 - 1.
+* Ordering of a read and a write to one line, which the block leaves free. Reads and writes use separate
+  lines so that the data a read gets does not depend on that order.
+* Which of two reads of one line, both in flight, a READ header belongs to. Such reads see the same pool
+  data.
+* The RESET epoch after more than one RESET held back at once.
+* Timing of the asynchronous reset inputs against the clocks, which simulation without delays cannot show.
