@@ -62,7 +62,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=snoop",
+      "+test=bi_burst",
       "+test=order",
       "+test=tags",
       "+test=errors",

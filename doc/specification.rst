@@ -206,3 +206,35 @@ hold buffers on their inputs.
 The single-cycle BI match (address fan-out to every tag, a 48-bit compare, the mask with the retiring tag,
 the hit into tag state and wait mask) is the critical stage. Reverse and forward decode and the retire
 scheduler follow.
+
+Size
+----
+
+``READ_TAGS`` is 40, the end of the accepted range that comes nearest 50,000 placed cells. Each read tag
+costs about 350 cells. At 64 tags the first synthesis gave 60,757 cells and placement 63,215. At 40 tags
+the current RTL gives 53,719 cells at synthesis and 55,993 after placement, taps aside. The design stays
+above the planned 50,000 at both ends of the range, so the planned size is corrected here to about 56,000
+placed cells. The plan's estimate left out the host tag kept with each read tag, the staging queues for the
+burst of 8, the response holding register and the inverter that each scan flop needs, because the kit's scan
+flop has only an inverted output.
+
+Floorplan
+---------
+
+The outline is derived from the synthesized cell area and the macro area at 52% utilization, with the height
+1.25 times the width. At the current RTL that gives a die of 150.768 by 188.460 um. The outline is fixed at
+RTL freeze, which has not been declared. The four 64x256 macros stand in two columns 20 um above the core's
+south edge, with their pins facing west, the read buffer column 24 um from the west edge and a 16 um channel
+between the columns. The payload macros and the snoop queue sit at the north edge beside the read tags and
+the snoop engine. Host pins are on M4 and M6 at the west edge, fabric pins on M4 and M6 at the east edge, and
+the register port, clocks, resets and scan on M5 at the south edge. Every third M7 track is blocked for the
+NIC's buses.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps, thin M7 straps on unreserved tracks only, and M8 and M9
+straps, with the supply pins on M9. M6 straps over the macro columns are one pair in 10.8 um to leave
+tracks for the wires that cross the columns. Static IR drop is held within 2.5% per rail with the
+workload's power and 4 mW for each 64x256 macro and 1 mW for each smaller one. It has not been analysed on
+the real design yet.

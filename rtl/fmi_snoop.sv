@@ -487,11 +487,12 @@ module fmi_snoop #(
 
   assign occupancy = {1'b0, response_count} + {3'd0, answer_valid_q} - {3'd0, birsp_pop} + {3'd0, answer_accept};
 
+  // Ready is decided a cycle ahead, so it must leave room for the answer that the next cycle may accept.
   always_ff @(posedge clk) begin
     if (reset) begin
       birsp_ready_q <= 1'b0;
     end else begin
-      birsp_ready_q <= link_up && (occupancy <= 4'(RESPONSE_DEPTH));
+      birsp_ready_q <= link_up && (occupancy < 4'(RESPONSE_DEPTH));
     end
   end
 
