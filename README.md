@@ -19,9 +19,9 @@ The design is **not signed off**. It has been placed but not yet routed, and the
 | placed cells | about 50,000 | 55,993 (53,719 at synthesis) | 82c93a4, run 005 |
 | read tags | 40 to 64 | 40 | 955172f, run 003 |
 | outline | height 1.25 x width, 52% starting utilization | die 150.768 x 188.460 um, 0.5215 at floorplan, aspect 1.25 (not frozen yet) | 82c93a4, run 005 |
-| read rate | one line every 2 cycles | 2.000 cycles a line | after f2a9435 with the BI response queue fix, bench run workload |
-| write rate | one line every 2 cycles | 2.000 cycles a line | after f2a9435 with the BI response queue fix, bench run workload |
-| back-invalidate miss to host | at most 5 cycles | 4 cycles | after f2a9435 with the BI response queue fix, bench run workload |
+| read rate | one line every 2 cycles | 2.000 cycles a line | 9531d76, bench run workload |
+| write rate | one line every 2 cycles | 2.000 cycles a line | 9531d76, bench run workload |
+| back-invalidate miss to host | at most 5 cycles | 4 cycles | 9531d76, bench run workload |
 | hold at FF, routing, DRC, LVS, IR drop, scan | as in the specification | not run yet | |
 
 ## Layout of the repository
