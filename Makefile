@@ -10,9 +10,11 @@ OUT ?= build/flow
 READ_TAGS ?=
 PYTHON ?= python3
 YOSYS ?= yosys
-OPENROAD ?= openroad -no_init -no_splash -threads 6 -exit
-OPENROAD_PYTHON ?= openroad -no_splash -threads 6 -python -exit
+THREADS ?= 6
+OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_PYTHON ?= openroad -no_splash -threads $(THREADS) -python -exit
 export FLOW_OUT := $(OUT)
+export FLOW_THREADS := $(THREADS)
 
 STAMPS = $(OUT)/stamps
 LOGS = $(OUT)/logs
@@ -125,3 +127,7 @@ FORCE:
 # protocol models, outside CI
 model:
 	bash model/run.sh
+
+# clock tree, routing, GDS and views; the project's own sign-off scripts
+include flow/backend.mk
+include flow/checks.mk

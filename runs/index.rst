@@ -74,3 +74,14 @@ the macros rests on the fakeram typical-only view and is an estimate.
      - not run
      - 8,284
      - 55,993
+   * - 006
+     - e4ab820
+     - 40
+     - placement
+     - -32.2
+     - -0.32
+     - not run
+     - not run
+     - not run
+     - 8,293
+     - 56,435

@@ -1,10 +1,14 @@
 include = "signoff/fmi.limits.toml"
 design = "design.json"
 
+# the flow's output folder; signoff run ... -D flow=build/other reads another
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
