@@ -22,7 +22,7 @@ COMMON = flow/platform.tcl flow/settings/common.tcl flow/settings.py
 TIMED = /usr/bin/env TIMEFORMAT="$@: %R s elapsed" bash -c 'time "$$@"' --
 SDC = constraints/fmi_func.sdc constraints/fmi_shift.sdc
 
-.PHONY: all synth floorplan place ci-flow check-flow check-floorplan check-cases model clean FORCE
+.PHONY: all synth floorplan place ci-flow check-flow check-floorplan check-chains scan-shift check-cases scan-shift-cases model clean FORCE
 all: place
 
 synth: $(OUT)/1_synth.v
@@ -72,17 +72,33 @@ $(STAMPS)/global: $(OUT)/2_floorplan.odb flow/global_place.tcl flow/load.tcl flo
 $(OUT)/3_1_global.odb: $(STAMPS)/global
 	FLOW_INPUT=2_floorplan.odb $(TIMED) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global.log
 
-$(STAMPS)/place: $(OUT)/3_1_global.odb flow/place.tcl flow/place_report.py flow/image.tcl flow/load.tcl flow/settings/place.tcl $(SDC) $(COMMON) FORCE
+# scan chains, stitched by location after global placement
+$(STAMPS)/chains: $(OUT)/3_1_global.odb flow/scan_chains.py $(COMMON) FORCE
+	$(stamp)
+
+$(OUT)/3_2_chains.odb: $(STAMPS)/chains
+	FLOW_INPUT=3_1_global.odb $(TIMED) $(OPENROAD_PYTHON) flow/scan_chains.py 2>&1 | tee $(LOGS)/3_2_chains.log
+
+$(STAMPS)/place: $(OUT)/3_2_chains.odb flow/place.tcl flow/place_report.py flow/image.tcl flow/load.tcl flow/settings/place.tcl $(SDC) $(COMMON) FORCE
 	$(stamp)
 
 $(OUT)/3_place.odb: $(STAMPS)/place
-	FLOW_INPUT=3_1_global.odb $(TIMED) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_2_place.log
-	$(OPENROAD_PYTHON) flow/place_report.py 2>&1 | tee $(LOGS)/3_3_report.log
-	FLOW_INPUT=3_place.odb FLOW_IMAGE=$(OUT)/3_place.png openroad -no_init -no_splash -gui flow/image.tcl > $(LOGS)/3_4_image.log 2>&1
+	FLOW_INPUT=3_2_chains.odb $(TIMED) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_3_place.log
+	$(OPENROAD_PYTHON) flow/place_report.py 2>&1 | tee $(LOGS)/3_4_report.log
+	FLOW_INPUT=3_place.odb FLOW_IMAGE=$(OUT)/3_place.png openroad -no_init -no_splash -gui flow/image.tcl > $(LOGS)/3_5_image.log 2>&1
 	@test -s $(OUT)/3_place.png
 
-# checks that CI runs on the globally placed database
-ci-flow: check-flow check-floorplan
+# checks that CI runs on the globally placed database and its scan chains
+ci-flow: check-flow check-floorplan check-chains
+
+# scan chains of any stage's database against the chains as stitched
+CHAINS_DB ?= 3_2_chains
+check-chains: $(OUT)/$(CHAINS_DB).odb $(OUT)/3_2_chains.odb
+	$(OPENROAD_PYTHON) scripts/check_chains.py $(OUT)/$(CHAINS_DB).odb --chains $(OUT)/3_2_chains.json --write $(OUT)/$(CHAINS_DB)_chains.json 2>&1 | tee $(LOGS)/check_chains_$(CHAINS_DB).log
+
+# a pattern flushed through every chain of the netlist written from that database
+scan-shift: check-chains
+	$(PYTHON) scripts/scan_shift.py --database $(OUT)/$(CHAINS_DB).odb --chains $(OUT)/$(CHAINS_DB)_chains.json --work $(OUT)/scan_shift_$(CHAINS_DB) --threads $(THREADS) 2>&1 | tee $(LOGS)/scan_shift_$(CHAINS_DB).log
 
 check-flow: $(OUT)/3_1_global.odb
 	FLOW_INPUT=3_1_global.odb CHECK_MODE=func $(OPENROAD) scripts/check_flow.tcl 2>&1 | tee $(LOGS)/check_flow_func.log
@@ -93,7 +109,7 @@ check-floorplan: $(OUT)/3_1_global.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(OUT)/3_1_global.odb 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # each bad input must be caught, with its own message
-check-cases: $(OUT)/3_1_global.odb
+check-cases: $(OUT)/3_1_global.odb $(OUT)/3_2_chains.odb
 	@for case in tests/cases/floorplan/*.json; do \
 	  expected=$$(sed -n 's/.*"expected": *"\([^"]*\)".*/\1/p' $$case); \
 	  if $(OPENROAD_PYTHON) scripts/check_floorplan.py --case $$case > $(LOGS)/case.log 2>&1; then \
@@ -109,12 +125,29 @@ check-cases: $(OUT)/3_1_global.odb
 	  grep -q -- "$$expected" $(LOGS)/case.log $(LOGS)/case_log.log || { tail $(LOGS)/case.log; echo "check-cases: $$case did not say '$$expected'"; exit 1; }; \
 	  echo "check-cases: $$case failed as it must: $$expected"; \
 	done
+	@for case in tests/cases/scan/*.py tests/cases/scan/*.tcl; do \
+	  expected=$$(sed -n 's/^# expected: //p' $$case); \
+	  if $(OPENROAD_PYTHON) scripts/check_chains.py $(OUT)/3_2_chains.odb --edit $$case > $(LOGS)/case.log 2>&1; then \
+	    echo "check-cases: $$case passed, but it must fail"; exit 1; fi; \
+	  grep -q -- "$$expected" $(LOGS)/case.log || { tail $(LOGS)/case.log; echo "check-cases: $$case did not say '$$expected'"; exit 1; }; \
+	  echo "check-cases: $$case failed as it must: $$expected"; \
+	done
 	@for case in tests/cases/floorplan/*.tcl; do \
 	  expected=$$(sed -n 's/^# expected: //p' $$case); \
 	  FLOW_INPUT=3_1_global.odb CHECK_EDIT=$$case $(OPENROAD) scripts/check_flow.tcl > $(LOGS)/case.log 2>&1 && \
 	    { echo "check-cases: $$case passed, but it must fail"; exit 1; }; \
 	  grep -q -- "$$expected" $(LOGS)/case.log || { tail $(LOGS)/case.log; echo "check-cases: $$case did not say '$$expected'"; exit 1; }; \
 	  echo "check-cases: $$case failed as it must: $$expected"; \
+	done
+
+# a broken chain must fail the shift simulation
+scan-shift-cases: $(OUT)/3_2_chains.odb
+	@for case in $$(grep -l '^# simulation: ' tests/cases/scan/*); do \
+	  expected=$$(sed -n 's/^# simulation: //p' $$case); \
+	  if $(PYTHON) scripts/scan_shift.py --database $(OUT)/3_2_chains.odb --chains $(OUT)/3_2_chains.json --work $(OUT)/scan_shift_case --edit $$case --threads $(THREADS) > $(LOGS)/shift_case.log 2>&1; then \
+	    cat $(LOGS)/shift_case.log; echo "scan-shift-cases: $$case passed, but it must fail"; exit 1; fi; \
+	  grep -q -- "scan_shift: $$expected" $(LOGS)/shift_case.log || { cat $(LOGS)/shift_case.log; echo "scan-shift-cases: $$case did not say '$$expected'"; exit 1; }; \
+	  echo "scan-shift-cases: $$case failed as it must: $$expected"; \
 	done
 
 clean:

@@ -77,6 +77,9 @@ set_output_delay {*}$register_clock -min 0 $register_outputs
 # fabric's budget, which holds the chain ends within reach of the south edge.
 set_input_delay {*}$core_clock -max 500 [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+# chain 0 starts on the register port's clk_reg flops, so its scan input counts from that clock
+set_input_delay {*}$register_clock -max 500 [get_ports {scan_in[0]}]
+set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$core_clock -max 500 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 

@@ -80,6 +80,9 @@ set_input_delay {*}$core_clock -max 3000 [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 3000 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+# chain 0 starts on the register port's clk_reg flops, so its scan input counts from that clock
+set_input_delay {*}$register_clock -max 3000 [get_ports {scan_in[0]}]
+set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[0]}]
 
 # Chains cross between the two clocks through lockup latches, so in shift mode the
 # clocks are timed as one and the crossing keeps its setup and hold checks.

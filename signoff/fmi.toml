@@ -30,6 +30,11 @@ sdc = ["constraints/fmi_func.sdc"]
 name = "shift"
 sdc = ["constraints/fmi_shift.sdc"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch where scan chain 0 passes from the clk_reg flops to the clk_core flops"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
