@@ -3,6 +3,7 @@ import bisect
 import json
 import os
 import re
+import runpy
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
@@ -28,16 +29,40 @@ TURN = {
 }
 
 
-def describe(path):
+def wire_boxes(wire):
+    """Yield the layer and box of every segment and via enclosure of a routed net."""
+    import odb
+
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            shape = item.shape
+            if not shape.isVia():
+                yield shape.getTechLayer(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                continue
+            x, y = shape.getViaXY()
+            yield from via_boxes(shape.getTechVia() or shape.getVia(), x, y)
+
+
+def via_boxes(via, x, y):
+    for box in via.getBoxes():
+        yield box.getTechLayer(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+
+
+def describe(path, edit=None):
     """Read the database into plain figures: outline, macros, pins, keep-outs and the reserved layer."""
     import odb
-    from openroad import Design, Tech
 
-    tech_view = Tech()
-    design = Design(tech_view)
-    design.readDb(path)
-    block = design.getBlock()
-    tech = design.getDb().getTech()
+    database = odb.dbDatabase.create()
+    if odb.read_db(database, path) is None:
+        raise RuntimeError(f"cannot read {path}")
+    block = database.getChip().getBlock()
+    tech = database.getTech()
+    if edit:
+        runpy.run_path(edit, init_globals={"block": block, "tech": tech})
 
     def um(value):
         return round(block.dbuToMicrons(value), 4)
@@ -95,7 +120,7 @@ def describe(path):
                 "halo": [um(halo.xMin()), um(halo.yMin()), um(halo.xMax()), um(halo.yMax())] if halo else None,
                 "pin_edges": sorted(edges),
             })
-        elif master.getType() == "CORE_WELLTAP" or master.getName().startswith("TAPCELL"):
+        elif master.getType() == "CORE_WELLTAP" or master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         else:
             found["cell_area"] += area
@@ -106,41 +131,55 @@ def describe(path):
                 if column != int(column) or row != int(row):
                     found["legalized"] = False
 
+    setup = settings.load("common", "floorplan")
+    layer = tech.findLayer(setup["reserved_layer"])
+    top_signal = tech.findLayer(setup["max_signal_layer"]).getRoutingLevel()
     layers = set()
+    shapes = []
+    found["upper"] = []
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
         boxes = [(shape.getTechLayer().getName(), box(shape)) for bpin in bterm.getBPins() for shape in bpin.getBoxes()]
         found["pins"].append({"name": bterm.getName(), "shapes": boxes})
         layers.update(layer for layer, _ in boxes)
+
+    # routed signal wires and vias, of which only the reserved layer's shapes are kept
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(net.getWire())
-        shape = odb.dbShape()
-        while shapes.next(shape):
-            layers.add(shape.getTechLayer().getName())
+        for shape_layer, (x0, y0, x1, y1) in wire_boxes(net.getWire()):
+            if shape_layer.getType() != "ROUTING":
+                continue
+            layers.add(shape_layer.getName())
+            if shape_layer == layer:
+                shapes.append([f"signal net {net.getName()}", um(x0), um(y0), um(x1), um(y1)])
     found["signal_layers"] = sorted(layers)
     recorded = odb.dbDoubleProperty_find(block, "floorplan_cell_area_um2")
     found["floorplan_cell_area"] = recorded.getValue() if recorded else None
 
-    setup = settings.load("floorplan")
-    layer = tech.findLayer(setup["reserved_layer"])
     grid = block.findTrackGrid(layer)
     tracks = grid.getGridX() if layer.getDirection() == "VERTICAL" else grid.getGridY()
     reserved = [um(tracks[index]) for index in range(setup["reserved_phase"], len(tracks), setup["reserved_every"])]
-    shapes = []
     for net in block.getNets():
+        supply = net.getSigType() in ("POWER", "GROUND")
         for swire in net.getSWires():
             for wire in swire.getWires():
-                if not wire.isVia() and wire.getTechLayer() == layer:
-                    shapes.append([net.getName()] + box(wire))
+                if wire.isVia():
+                    x, y = wire.getViaXY()
+                    boxes = via_boxes(wire.getTechVia() or wire.getBlockVia(), x, y)
+                else:
+                    boxes = [(wire.getTechLayer(), (wire.xMin(), wire.yMin(), wire.xMax(), wire.yMax()))]
+                for shape_layer, (x0, y0, x1, y1) in boxes:
+                    if shape_layer == layer:
+                        shapes.append([f"{'supply' if supply else 'signal'} net {net.getName()}", um(x0), um(y0), um(x1), um(y1)])
+                    if not supply and shape_layer.getType() == "ROUTING" and shape_layer.getRoutingLevel() > top_signal:
+                        found["upper"].append([net.getName(), shape_layer.getName(), um(x0), um(y0), um(x1), um(y1)])
     for bterm in block.getBTerms():
         for bpin in bterm.getBPins():
             for shape in bpin.getBoxes():
                 if shape.getTechLayer() == layer:
-                    shapes.append([bterm.getName()] + box(shape))
+                    shapes.append([f"pin {bterm.getName()}"] + box(shape))
     found["reserved"] = {
         "layer": layer.getName(),
         "half_width": um(layer.getWidth() // 2),
@@ -165,6 +204,9 @@ def check(found, setup):
     utilization = (found["floorplan_cell_area"] + found["macro_area"]) / (core_width * core_height)
     if abs(utilization - setup["utilization"]) > 0.01:
         faults.append(f"utilization {utilization:.4f}, target {setup['utilization']}")
+    frozen = setup.get("frozen_die") or []
+    if frozen and (abs(die[2] - die[0] - frozen[0]) > EPSILON or abs(die[3] - die[1] - frozen[1]) > EPSILON):
+        faults.append(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, frozen at {frozen[0]} x {frozen[1]} um")
     aspect = (die[3] - die[1]) / (die[2] - die[0])
     if abs(aspect - setup["aspect"]) > 0.005:
         faults.append(f"outline aspect {aspect:.4f}, target {setup['aspect']}")
@@ -253,6 +295,11 @@ def check(found, setup):
     for layer in found["signal_layers"]:
         if layer not in allowed:
             faults.append(f"a signal shape lies on {layer}")
+    upper = found.get("upper", [])
+    if upper:
+        name, layer = upper[0][:2]
+        faults.append(f"signal nets have special wires above {setup['max_signal_layer']} ({len(upper)} shapes), "
+                      f"such as net {name} on {layer}, where only power may be")
 
     # reserved tracks
     reserved = found["reserved"]
@@ -265,11 +312,16 @@ def check(found, setup):
     if missing:
         faults.append(f"{len(missing)} reserved {reserved['layer']} tracks are not blocked, such as x = {missing[0]}")
     tracks = sorted(reserved["tracks"])
+    intruders = []
     for name, x0, y0, x1, y1 in reserved["shapes"]:
-        index = bisect.bisect_left(tracks, x0 - half)
+        index = bisect.bisect_left(tracks, x0 - half + EPSILON)
         if index < len(tracks) and tracks[index] - half < x1 - EPSILON:
-            faults.append(f"{name} has a {reserved['layer']} shape on the reserved track at x = {tracks[index]}")
-            break
+            intruders.append((name, tracks[index], y0, y1))
+    if intruders:
+        name, track, y0, y1 = intruders[0]
+        more = f", one of {len(intruders)} shapes on reserved tracks" if len(intruders) > 1 else ""
+        faults.append(f"{name} has a {reserved['layer']} shape on the reserved track at x = {track} "
+                      f"from y = {y0} to {y1}{more}")
     if not found["legalized"]:
         print("check_floorplan: cells are not legalized yet, so keep-outs are judged by rows and blockages")
     print(f"check_floorplan: {len(macros)} macros, {len(found['pins'])} pins, {len(reserved['tracks'])} reserved tracks, "
@@ -277,24 +329,62 @@ def check(found, setup):
     return faults
 
 
+def compare(found, placed):
+    """Macros and pins of a later database against the placed one."""
+    faults = []
+    before = {macro["name"]: macro for macro in placed["macros"]}
+    for macro in found["macros"]:
+        old = before.pop(macro["name"], None)
+        if old is None:
+            faults.append(f"{macro['name']} was not in the placed database")
+        elif old["box"] != macro["box"] or old["orient"] != macro["orient"]:
+            faults.append(f"{macro['name']} moved since placement, from {old['box']} {old['orient']} "
+                          f"to {macro['box']} {macro['orient']}")
+    faults.extend(f"{name} of the placed database is missing" for name in before)
+    def shapes(pin):
+        return sorted(json.dumps(shape) for shape in pin["shapes"])
+
+    pins = {pin["name"]: shapes(pin) for pin in placed["pins"]}
+    changed = [pin["name"] for pin in found["pins"] if pins.pop(pin["name"], None) != shapes(pin)]
+    if changed:
+        faults.append(f"{len(changed)} of {len(found['pins'])} pins changed since placement, such as {changed[0]}")
+    if pins:
+        faults.append(f"{len(pins)} pins of the placed database are missing, such as {next(iter(pins))}")
+    print("check_floorplan: macros and pins compared with the placed database")
+    return faults
+
+
+def load(path, edit=None):
+    if path.endswith(".json"):
+        with open(path) as handle:
+            return json.load(handle)
+    return describe(path, edit)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database", nargs="?")
     parser.add_argument("--case", help="a description in JSON in place of a database")
+    parser.add_argument("--edit", help="a Python file that changes the database after it is read")
+    parser.add_argument("--placed", help="the placed database (or its description), whose macros and pins must stay")
     parser.add_argument("--describe", help="write the description taken from the database")
     args = parser.parse_args()
     if args.case:
-        with open(args.case) as handle:
-            found = json.load(handle)
+        found = load(args.case)
     elif args.database:
-        found = describe(args.database)
+        found = load(args.database, args.edit)
     else:
         sys.exit("check_floorplan: name a database or a case")
     if args.describe:
         with open(args.describe, "w") as handle:
             json.dump(found, handle)
 
-    faults = check(found, settings.load("common", "floorplan"))
+    # a case may stand for a later state of the settings, such as a frozen die
+    setup = settings.load("common", "floorplan")
+    setup.update(found.get("settings", {}))
+    faults = check(found, setup)
+    if args.placed:
+        faults += compare(found, load(args.placed))
     for fault in faults:
         print(f"check_floorplan: FAIL {fault}")
     if faults:
