@@ -310,8 +310,8 @@ The models needed these decisions. Those marked open are not yet in :doc:`interf
    loss, as the Core reset section does.
 #. Open. The RESET header and RESET_ACK carry no identity, so a RESET_ACK still on its way from before a
    second core reset ends the discard early (``messages_stale_reset_ack``). The model passes with a 2-bit
-   epoch that the register side increments on every core reset, that the RESET header carries in its tag
-   field and that RESET_ACK returns. The block then ignores a RESET_ACK with another epoch. This holds
+   epoch that advances with every RESET header sent, that the RESET header carries in its tag field and
+   that RESET_ACK returns. The block then ignores a RESET_ACK with another epoch. This holds
    while fewer than four RESET headers are unanswered and ``rst_reg_n`` is not asserted in between.
 #. The miss bound of the Back-invalidate section holds for a miss that finds no miss queued from an
    earlier stall of ``host_bisnp``. The nominal path (receive register, match, miss queue, output

@@ -64,6 +64,28 @@ response is accepted, and an entry with an empty mask is released to ``host_bisn
 returns the entry. Its BI_RSP waits on ``fab_tx`` until every write accepted before it has finished, which a
 count of accepted writes against finished writes decides.
 
+Address decoders
+----------------
+
+Both decoders take two cycles. The forward decoder compares the host unit (HPA[51:28]) with the base and
+limit of all 16 windows in its first stage and registers the lowest matching window as a one-hot vector.
+The second stage selects that window's target, VC and delta, and forms the device unit as the host unit
+less the delta, modulo 2^20. The delta of a window is its base less its ``dpa_base``.
+
+The reverse decoder tests every window for the BI's target and device unit in its first stage and keeps the
+lowest match within each group of four windows, together with that window's delta and whether the device
+unit lies below ``dpa_base``. In the second stage each group forms its host unit as the delta plus the
+device unit, plus 2^20 where the device unit lies below ``dpa_base``, and the lowest group with a match
+is chosen after the four sums. A miss reaches ``host_bisnp`` at the fourth edge after its acceptance on
+``fab_rx``, one cycle inside the bound.
+
+The window table forms each window's delta, and its span (limit less base), when the window is committed,
+so neither decoder subtracts two table fields on its own path. A commit loads the ranges and enables of the
+active table in one cycle and the mapping fields (target, VC, ``dpa_base``, delta, span and a second copy
+of the enables, which the reverse decoder reads) in the next. A request matched against the old ranges in
+the forward decoder's first stage therefore takes the old fields in its second stage, and every
+translation uses one table.
+
 Memories and slot schedule
 --------------------------
 
@@ -204,8 +226,13 @@ port is placed within reach of its pin. The SRAMs read out 218 ps after the cloc
 hold buffers on their inputs.
 
 The single-cycle BI match (address fan-out to every tag, a 48-bit compare, the mask with the retiring tag,
-the hit into tag state and wait mask) is the critical stage. Reverse and forward decode and the retire
-scheduler follow.
+the hit into tag state and wait mask) is one of the long stages. The first stages of both decoders are as
+long, because each fans an address out to the compares of all 16 windows. The forward decoder therefore
+leaves the field selection and its subtraction to its second stage, and the reverse decoder adds only after
+the group select (see Address decoders). The straight response path, from the receive header through the
+VC head compare to the load of the host response and holding registers, is the other long path after
+placement. The retire scheduler reads the host tag of a buffered line in the cycle that it is pushed rather
+than in the cycle that it is launched, which keeps a 40-way select out of the launch path.
 
 Size
 ----

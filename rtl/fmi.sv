@@ -113,6 +113,8 @@ module fmi #(
   logic [15:0]  win_enable;
   logic [383:0] win_base;
   logic [383:0] win_limit;
+  logic [15:0]  win_map_enable;
+  logic [383:0] win_delta;
   logic [319:0] win_dpa_base;
   logic [383:0] win_span;
   logic [15:0]  win_span_valid;
@@ -155,6 +157,8 @@ module fmi #(
     .win_enable        (win_enable),
     .win_base          (win_base),
     .win_limit         (win_limit),
+    .win_map_enable    (win_map_enable),
+    .win_delta         (win_delta),
     .win_dpa_base      (win_dpa_base),
     .win_span          (win_span),
     .win_span_valid    (win_span_valid),
@@ -164,20 +168,22 @@ module fmi #(
 
   // link sequence after a core reset
   logic       reset_request;
-  logic       reset_loaded;
+  logic       reset_sent;
   logic       reset_ack;
+  logic [1:0] link_epoch;
   logic [1:0] reset_epoch;
 
   fmi_link u_link (
     .clk           (clk_core),
     .reset         (core_reset),
     .committed     (committed),
-    .reset_loaded  (reset_loaded),
+    .reset_sent    (reset_sent),
     .reset_ack     (reset_ack),
     .link_up       (link_up),
     .link_waiting  (link_waiting),
     .reset_request (reset_request),
-    .epoch         (reset_epoch)
+    .epoch         (link_epoch),
+    .next_epoch    (reset_epoch)
   );
 
   // host interface
@@ -259,7 +265,7 @@ module fmi #(
     .win_enable          (win_enable),
     .win_base            (win_base),
     .win_limit           (win_limit),
-    .win_dpa_base        (win_dpa_base),
+    .win_delta           (win_delta),
     .win_target          (win_target),
     .win_vc              (win_vc),
     .decode_error        (decode_error),
@@ -461,7 +467,7 @@ module fmi #(
     .unmapped_pop      (unmapped_pop),
     .reset_request     (reset_request),
     .reset_epoch       (reset_epoch),
-    .reset_loaded      (reset_loaded)
+    .reset_sent        (reset_sent)
   );
 
   // fabric receive
@@ -477,7 +483,7 @@ module fmi #(
     .fab_rx_data       (fab_rx_data),
     .link_up           (link_up),
     .link_waiting      (link_waiting),
-    .epoch             (reset_epoch),
+    .epoch             (link_epoch),
     .reset_ack         (reset_ack),
     .rdpay_read        (rdpay_read),
     .rdpay_addr        (rdpay_read_addr),
@@ -517,8 +523,8 @@ module fmi #(
     .retire_tag        (retire_tag),
     .retired_valid     (retired_valid),
     .retired           (retired),
-    .win_enable        (win_enable),
-    .win_base          (win_base),
+    .win_enable        (win_map_enable),
+    .win_delta         (win_delta),
     .win_dpa_base      (win_dpa_base),
     .win_span          (win_span),
     .win_span_valid    (win_span_valid),

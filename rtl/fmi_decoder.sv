@@ -8,7 +8,7 @@ module fmi_decoder (
   input  logic [15:0]  win_enable,
   input  logic [383:0] win_base,
   input  logic [383:0] win_limit,
-  input  logic [319:0] win_dpa_base,
+  input  logic [383:0] win_delta,
   input  logic [95:0]  win_target,
   input  logic [31:0]  win_vc,
   output logic         out_valid,
@@ -23,16 +23,15 @@ module fmi_decoder (
 
   logic [23:0] host_unit;
   logic [15:0] match;
-  logic [31:1] node_hit;
-  logic [47:0] node_window [31:1];
+  logic [15:0] first;
 
   logic        request_valid;
   logic [3:0]  request_opcode;
   logic [51:6] request_addr;
   logic [15:0] request_tag;
-  logic        window_hit;
-  logic [19:0] window_base;
-  logic [19:0] window_dpa_base;
+  logic        request_hit;
+  logic [15:0] request_first;
+  logic [19:0] window_delta;
   logic [5:0]  window_target;
   logic [1:0]  window_vc;
   logic [19:0] device_unit;
@@ -43,19 +42,16 @@ module fmi_decoder (
 
   for (genvar n = 0; n < 16; n++) begin : compare
     assign match[n] = win_enable[n] & (host_unit >= win_base[n*24 +: 24]) & (host_unit <= win_limit[n*24 +: 24]);
-    assign node_hit[16 + n] = match[n];
-    assign node_window[16 + n] = {win_base[n*24 +: 20], win_dpa_base[n*20 +: 20], win_target[n*6 +: 6], win_vc[n*2 +: 2]};
   end
 
-  // lowest window wins, pairwise in four levels
-  for (genvar node = 1; node < 16; node++) begin : select
-    assign node_hit[node] = node_hit[2*node] | node_hit[2*node + 1];
-    assign node_window[node] = node_hit[2*node] ? node_window[2*node] : node_window[2*node + 1];
+  // lowest window wins, one-hot
+  assign first[0] = match[0];
+
+  for (genvar n = 1; n < 16; n++) begin : lowest
+    assign first[n] = match[n] & ~(|match[n-1:0]);
   end
 
   // first stage
-  // The window's fields are taken here with the match, so that a commit between the two stages cannot
-  // mix two tables in one translation.
   always_ff @(posedge clk) begin
     if (reset) begin
       request_valid <= 1'b0;
@@ -68,12 +64,26 @@ module fmi_decoder (
     request_opcode <= in_opcode;
     request_addr <= in_addr;
     request_tag <= in_tag;
-    window_hit <= node_hit[1];
-    {window_base, window_dpa_base, window_target, window_vc} <= node_window[1];
+    request_hit <= |match;
+    request_first <= first;
+  end
+
+  // window fields
+  // The table loads these one cycle after the ranges at a commit, so a request matched against the old
+  // ranges still takes the old fields here, and no translation mixes two tables.
+  always_comb begin
+    window_delta = '0;
+    window_target = '0;
+    window_vc = '0;
+    for (int n = 0; n < 16; n++) begin
+      window_delta = window_delta | ({20{request_first[n]}} & win_delta[n*24 +: 20]);
+      window_target = window_target | ({6{request_first[n]}} & win_target[n*6 +: 6]);
+      window_vc = window_vc | ({2{request_first[n]}} & win_vc[n*2 +: 2]);
+    end
   end
 
   // device address, modulo 2^20 units
-  assign device_unit = request_addr[47:28] - window_base + window_dpa_base;
+  assign device_unit = request_addr[47:28] - window_delta;
 
   // second stage
   always_ff @(posedge clk) begin
@@ -88,7 +98,7 @@ module fmi_decoder (
     out_opcode <= request_opcode;
     out_addr <= request_addr;
     out_tag <= request_tag;
-    out_hit <= window_hit;
+    out_hit <= request_hit;
     out_target <= window_target;
     out_vc <= window_vc;
     out_device_unit <= device_unit;

@@ -2,12 +2,13 @@ module fmi_link (
   input  logic clk,
   input  logic reset,
   input  logic committed,
-  input  logic reset_loaded,
+  input  logic reset_sent,
   input  logic reset_ack,
   output logic link_up,
   output logic link_waiting,
   output logic reset_request,
-  output logic [1:0] epoch
+  output logic [1:0] epoch,
+  output logic [1:0] next_epoch
 );
 
   typedef enum logic [1:0] {
@@ -30,7 +31,7 @@ module fmi_link (
           end
         end
         SEND_RESET: begin
-          if (reset_loaded) begin
+          if (reset_sent) begin
             state_q <= WAIT_ACK;
           end
         end
@@ -47,15 +48,18 @@ module fmi_link (
   end
 
   // The epoch has no reset, so that a core reset does not clear it. No logic depends on its start value.
+  // It advances only when the pool accepts the RESET, which carries the advanced value, so a RESET that a
+  // core reset cancels in the transmit register leaves no gap in the count.
   logic [1:0] epoch_q;
 
   always_ff @(posedge clk) begin
-    if (!reset && (state_q == WAIT_COMMIT) && committed) begin
-      epoch_q <= epoch_q + 2'd1;
+    if (reset_sent) begin
+      epoch_q <= next_epoch;
     end
   end
 
   assign epoch = epoch_q;
+  assign next_epoch = epoch_q + 2'd1;
   assign reset_request = (state_q == SEND_RESET);
   assign link_waiting = (state_q == WAIT_ACK);
   assign link_up = (state_q == UP);

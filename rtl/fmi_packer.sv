@@ -45,7 +45,7 @@ module fmi_packer (
   // link sequence
   input  logic         reset_request,
   input  logic [1:0]   reset_epoch,
-  output logic         reset_loaded
+  output logic         reset_sent
 );
 
   localparam logic [3:0] OPCODE_READ = 4'd1;
@@ -62,6 +62,7 @@ module fmi_packer (
   logic         beat2_q;
   logic [255:0] high_half_q;
   logic [7:0]   finished_q;
+  logic         tx_reset_q;
 
   // headers
   logic [63:0] read_header;
@@ -84,6 +85,7 @@ module fmi_packer (
   assign wrbuf_addr = write_tag;
 
   // candidates in priority order, two header slots
+  logic         send_reset;
   logic         send_read;
   logic         send_write;
   logic         send_birsp;
@@ -95,6 +97,8 @@ module fmi_packer (
   logic         load;
   logic         transfer;
 
+  // the RESET is loaded once and blocks every other header until it is accepted
+  assign send_reset = reset_request && !tx_reset_q;
   assign send_read = read_valid && !reset_request;
   assign send_write = write_valid && !write_marker && staged_q && !beat2_q && !reset_request;
   assign send_birsp = birsp_valid && !reset_request && !(send_read && send_write);
@@ -125,7 +129,7 @@ module fmi_packer (
     end
   end
 
-  assign beat_hdr_valid[0] = reset_request || send_read || send_write || send_birsp || send_unmapped;
+  assign beat_hdr_valid[0] = send_reset || send_read || send_write || send_birsp || send_unmapped;
   assign beat_hdr_valid[1] = ({1'b0, send_read} + {1'b0, send_write} + {1'b0, send_birsp} + {1'b0, send_unmapped}) == 2'd2;
   assign beat_valid = beat_hdr_valid[0] || beat2_q;
 
@@ -137,7 +141,7 @@ module fmi_packer (
   assign write_pop = (load && send_write) || marker;
   assign birsp_pop = load && send_birsp;
   assign unmapped_pop = load && send_unmapped;
-  assign reset_loaded = load && reset_request;
+  assign reset_sent = transfer && tx_reset_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -145,9 +149,11 @@ module fmi_packer (
       staged_q <= 1'b0;
       beat2_q <= 1'b0;
       finished_q <= '0;
+      tx_reset_q <= 1'b0;
     end else begin
       if (load) begin
         tx_valid_q <= beat_valid;
+        tx_reset_q <= send_reset;
       end
       if (wrbuf_read) begin
         staged_q <= 1'b1;
@@ -165,11 +171,20 @@ module fmi_packer (
     end
   end
 
+  // lane valids are outputs, so they are cleared in reset like the beat's own valid
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tx_hdr_valid_q <= 2'b00;
+      tx_data_valid_q <= 1'b0;
+    end else if (load && beat_valid) begin
+      tx_hdr_valid_q <= beat_hdr_valid;
+      tx_data_valid_q <= beat2_q || send_write;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load && beat_valid) begin
-      tx_hdr_valid_q <= beat_hdr_valid;
       tx_hdr_q <= {slot1, slot0};
-      tx_data_valid_q <= beat2_q || send_write;
       tx_data_q <= beat2_q ? high_half_q : wrbuf_lo;
     end
   end
@@ -181,9 +196,9 @@ module fmi_packer (
     end
   end
 
-  assign fab_tx_hdr_valid = tx_hdr_valid_q;
+  assign fab_tx_hdr_valid = tx_hdr_valid_q & {2{!reset}};
   assign fab_tx_hdr = tx_hdr_q;
-  assign fab_tx_data_valid = tx_data_valid_q;
+  assign fab_tx_data_valid = tx_data_valid_q && !reset;
   assign fab_tx_data = tx_data_q;
   assign writes_finished = finished_q;
 

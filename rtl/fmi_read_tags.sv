@@ -79,7 +79,6 @@ module fmi_read_tags #(
   logic [5:0]      order_tail_q [VCS];
   logic            pending_q;
   logic [5:0]      pending_tag_q;
-  logic [15:0]     pending_host_tag_q;
   logic            pending_error_q;
   logic [1:0]      turn_q;
   logic [1:0]      hdr_count;
@@ -158,7 +157,8 @@ module fmi_read_tags #(
   assign buffer_push = pending_q && (rsp_room != 2'd0);
   assign straight_push = line_valid && line_heads && (rsp_room > {1'b0, buffer_push});
   assign buffer_tag = pending_tag_q;
-  assign buffer_host_tag = pending_host_tag_q;
+  // the host tag is read from the tag, which holds it until it retires, in the cycle of the push
+  assign buffer_host_tag = host_tag_q[pending_tag_q];
   assign buffer_error = pending_error_q;
 
   always_ff @(posedge clk) begin
@@ -178,7 +178,6 @@ module fmi_read_tags #(
   always_ff @(posedge clk) begin
     if (launch) begin
       pending_tag_q <= launch_tag;
-      pending_host_tag_q <= host_tag_q[launch_tag];
       pending_error_q <= error_q[launch_tag];
     end
   end

@@ -6,7 +6,7 @@ module fmi_reverse_decoder (
   input  logic [47:6]  in_line,
   input  logic [4:0]   in_id,
   input  logic [15:0]  win_enable,
-  input  logic [383:0] win_base,
+  input  logic [383:0] win_delta,
   input  logic [319:0] win_dpa_base,
   input  logic [383:0] win_span,
   input  logic [15:0]  win_span_valid,
@@ -20,18 +20,16 @@ module fmi_reverse_decoder (
   logic [19:0] device_unit;
   logic [15:0] match;
   logic [31:4] node_hit;
-  logic [43:0] node_window [31:4];
+  logic [24:0] node_window [31:4];
 
   logic        request_valid;
   logic [4:0]  request_id;
   logic [47:6] request_line;
   logic [3:0]  group_hit;
-  logic [43:0] group_window [4];
+  logic [24:0] group_window [4];
+  logic [23:0] group_unit [4];
   logic [3:1]  final_hit;
-  logic [43:0] final_window [3:1];
-  logic [23:0] window_base;
-  logic [19:0] window_dpa_base;
-  logic [19:0] window_offset;
+  logic [23:0] final_unit [3:1];
   logic [23:0] host_unit;
 
   // range check on the device side
@@ -64,7 +62,7 @@ module fmi_reverse_decoder (
     assign fits = win_span_valid[n] & (wide | (wraps ? (room >= 22'sd1048576) : (room >= 22'sd0)));
     assign match[n] = win_enable[n] & (win_target[n*6 +: 6] == in_target) & fits;
     assign node_hit[16 + n] = match[n];
-    assign node_window[16 + n] = {win_base[n*24 +: 24], win_dpa_base[n*20 +: 20]};
+    assign node_window[16 + n] = {win_delta[n*24 +: 24], wraps};
   end
 
   // lowest window of each group of four
@@ -93,18 +91,21 @@ module fmi_reverse_decoder (
     end
   end
 
+  // host unit of each group
+  // base + ((d - dpa_base) mod 2^20) is formed as delta + d, with 2^20 added where d - dpa_base wraps.
+  // Each group adds from its own flops, and the lowest group's sum is chosen behind the carry chains.
+  for (genvar group = 0; group < 4; group++) begin : sum
+    assign group_unit[group] = group_window[group][24:1] + {3'd0, group_window[group][0], request_line[47:28]};
+  end
+
   // lowest group wins
   assign final_hit[2] = group_hit[0] | group_hit[1];
   assign final_hit[3] = group_hit[2] | group_hit[3];
   assign final_hit[1] = final_hit[2] | final_hit[3];
-  assign final_window[2] = group_hit[0] ? group_window[0] : group_window[1];
-  assign final_window[3] = group_hit[2] ? group_window[2] : group_window[3];
-  assign final_window[1] = final_hit[2] ? final_window[2] : final_window[3];
-  assign {window_base, window_dpa_base} = final_window[1];
-
-  // host address, no carry out of 24 bits because the offset is within the window
-  assign window_offset = request_line[47:28] - window_dpa_base;
-  assign host_unit = window_base + {4'd0, window_offset};
+  assign final_unit[2] = group_hit[0] ? group_unit[0] : group_unit[1];
+  assign final_unit[3] = group_hit[2] ? group_unit[2] : group_unit[3];
+  assign final_unit[1] = final_hit[2] ? final_unit[2] : final_unit[3];
+  assign host_unit = final_unit[1];
 
   // second stage
   always_ff @(posedge clk) begin

@@ -22,7 +22,7 @@ module fmi_snoop #(
 
   // active window table
   input  logic [15:0]          win_enable,
-  input  logic [383:0]         win_base,
+  input  logic [383:0]         win_delta,
   input  logic [319:0]         win_dpa_base,
   input  logic [383:0]         win_span,
   input  logic [15:0]          win_span_valid,
@@ -77,7 +77,7 @@ module fmi_snoop #(
     .in_line        (bi_line),
     .in_id          (bi_id),
     .win_enable     (win_enable),
-    .win_base       (win_base),
+    .win_delta      (win_delta),
     .win_dpa_base   (win_dpa_base),
     .win_span       (win_span),
     .win_span_valid (win_span_valid),

@@ -15,6 +15,8 @@ module fmi_window_table (
   output logic [15:0]  win_enable,
   output logic [383:0] win_base,
   output logic [383:0] win_limit,
+  output logic [15:0]  win_map_enable,
+  output logic [383:0] win_delta,
   output logic [319:0] win_dpa_base,
   output logic [383:0] win_span,
   output logic [15:0]  win_span_valid,
@@ -45,6 +47,7 @@ module fmi_window_table (
     logic        range_clock;
     logic        map_clock;
     logic        active_clock;
+    logic        mapping_clock;
     logic [23:0] staged_base;
     logic [23:0] staged_limit;
     logic [19:0] staged_dpa_base;
@@ -53,12 +56,14 @@ module fmi_window_table (
     logic        staged_enable;
     logic [23:0] active_base;
     logic [23:0] active_limit;
+    logic        active_enable;
+    logic        active_map_enable;
+    logic [23:0] active_delta;
     logic [19:0] active_dpa_base;
     logic [23:0] active_span;
     logic        active_span_valid;
     logic [5:0]  active_target;
     logic [1:0]  active_vc;
-    logic        active_enable;
 
     // staged copy, cleared by clocking in zeros during a reset
     assign range_write = write_strobe & window_register & (window_index == n) & ~core_access_addr[0];
@@ -93,11 +98,9 @@ module fmi_window_table (
     assign range_value[n] = {8'd0, staged_limit, 8'd0, staged_base};
     assign map_value[n] = {staged_enable, 21'd0, staged_vc, 2'd0, staged_target, 12'd0, staged_dpa_base};
 
-    // active copy
+    // active copy, ranges
     // It has no reset of its own. During a reset it loads the staged copy, which is zero from the
-    // first reset cycle on, so the table is clear after two cycles of reset. The span and its valid
-    // bit are formed here from the staged range, so that the reverse decoder does not subtract base
-    // from limit on the BI path.
+    // first reset cycle on, so the table is clear after two cycles of reset.
     fmi_clock_gate u_active_gate (
       .clk         (clk),
       .enable      (commit_load | reset),
@@ -108,16 +111,36 @@ module fmi_window_table (
     always_ff @(posedge active_clock) begin
       active_base <= staged_base;
       active_limit <= staged_limit;
+      active_enable <= staged_enable;
+    end
+
+    // active copy, mapping
+    // These fields load one cycle after the ranges. The forward decoder matches the ranges in its first
+    // stage and takes the fields in its second, so a request that straddles a commit still sees one
+    // table. The reverse decoder reads only this copy, with its own enable. The span, its valid bit and
+    // the host-minus-device delta are formed here from the staged window, so that neither decoder
+    // subtracts two table fields on its own path.
+    fmi_clock_gate u_mapping_gate (
+      .clk         (clk),
+      .enable      (commit | reset),
+      .test_enable (scan_en),
+      .gated_clk   (mapping_clock)
+    );
+
+    always_ff @(posedge mapping_clock) begin
+      active_map_enable <= staged_enable;
+      active_delta <= staged_base - {4'd0, staged_dpa_base};
       active_dpa_base <= staged_dpa_base;
       active_span <= staged_limit - staged_base;
       active_span_valid <= staged_limit >= staged_base;
       active_target <= staged_target;
       active_vc <= staged_vc;
-      active_enable <= staged_enable;
     end
 
     assign win_base[n*24 +: 24] = active_base;
     assign win_limit[n*24 +: 24] = active_limit;
+    assign win_map_enable[n] = active_map_enable;
+    assign win_delta[n*24 +: 24] = active_delta;
     assign win_dpa_base[n*20 +: 20] = active_dpa_base;
     assign win_span[n*24 +: 24] = active_span;
     assign win_span_valid[n] = active_span_valid;
