@@ -238,24 +238,32 @@ Size
 ----
 
 ``READ_TAGS`` is 40, the end of the accepted range that comes nearest 50,000 placed cells. Each read tag
-costs about 350 cells. At 64 tags the first synthesis gave 60,757 cells and placement 63,215. At 40 tags
-the current RTL gives 53,719 cells at synthesis and 55,993 after placement, taps aside. The design stays
-above the planned 50,000 at both ends of the range, so the planned size is corrected here to about 56,000
-placed cells. The plan's estimate left out the host tag kept with each read tag, the staging queues for the
-burst of 8, the response holding register and the inverter that each scan flop needs, because the kit's scan
-flop has only an inverted output.
+costs about 350 cells. At 64 tags the first synthesis gave 60,757 cells and placement 63,215. The frozen RTL
+at 40 tags gives 56,673 cells at synthesis and 57,962 after placement, taps aside (run 007). The design
+stays above 50,000 at both ends of the range, so the estimate is corrected here to about 58,000 placed
+cells. The plan's estimate left out the host tag kept with each read tag, the staging queues for the burst of
+8, the response holding register and the inverter that each scan flop needs, because the kit's scan flop has
+only an inverted output. The target itself is not moved: placed cells, counted without taps, fillers and
+decaps, are held to 50,000 within 10% (45,000 to 55,000), and the design misses that by about 5%.
 
 Floorplan
 ---------
 
 The outline is derived from the synthesized cell area and the macro area at 52% utilization, with the height
-1.25 times the width. At the current RTL that gives a die of 150.768 by 188.460 um. The outline is fixed at
-RTL freeze, which has not been declared. The four 64x256 macros stand in two columns 20 um above the core's
+1.25 times the width. It was fixed at RTL freeze from the synthesized netlist of the frozen RTL (8,306.9 um2
+of cells and 6,468.1 um2 of macros): the die is 152.496 by 190.620 um (29,068.8 um2) and the core, 1.08 um
+inside it, 150.336 by 188.460 um. Later netlists keep this outline. The four 64x256 macros stand in two columns 20 um above the core's
 south edge, with their pins facing west, the read buffer column 24 um from the west edge and a 16 um channel
 between the columns. The payload macros and the snoop queue sit at the north edge beside the read tags and
 the snoop engine. Host pins are on M4 and M6 at the west edge, fabric pins on M4 and M6 at the east edge, and
 the register port, clocks, resets and scan on M5 at the south edge. Every third M7 track is blocked for the
 NIC's buses.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 3266aa0 on, with the outline above. A later change to the RTL needs a reason
+from a report, a design-review finding or a failing test, which its run record gives.
 
 Power grid
 ----------

@@ -85,3 +85,14 @@ the macros rests on the fakeram typical-only view and is an estimate.
      - not run
      - 8,293
      - 56,435
+   * - 007
+     - 3266aa0 (RTL freeze)
+     - 40
+     - placement
+     - -57.8
+     - -0.19
+     - not run
+     - not run
+     - not run
+     - 8,536
+     - 57,962

@@ -4,8 +4,8 @@ set aspect 1.25
 set core_margin 1.08
 set die_grid_x 0.432
 set die_grid_y 0.54
-# width and height in um once the RTL is frozen, empty while the netlist sizes it
-set frozen_die {}
+# width and height in um, fixed at RTL freeze from the synthesized netlist of the frozen RTL
+set frozen_die {152.496 190.620}
 
 # macros
 set macro_halo 2.16

@@ -6,19 +6,20 @@ range decoder to a fabric target and device address, and carries the lines over 
 pair to the memory pool. Back-invalidates from the pool become host snoops, held behind any read of the
 same line still on its way to the host. The block is built flat on ASAP7 at 900 MHz with seven SRAMs.
 
-![placed layout](runs/006-placement-tip.png)
+![placed layout](runs/007-placement-frozen.png)
 
-The design is **not signed off**. It has been placed but not yet routed, and the open items are listed in
-`signoff/pending`.
+The design is **not signed off**. The open items are listed in `signoff/pending`. The RTL is frozen from
+commit 3266aa0 on, with the outline given below; a later RTL change needs a reason from a report, a review
+finding or a failing test.
 
 ## Targets and results
 
 | target | specification | measured | commit and run |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | -32.2 ps worst setup slack after placement (target -55 ps at placement, 0 at sign-off) | e4ab820, run 006 |
-| placed cells | about 50,000 | 56,435 (54,743 at synthesis) | e4ab820, run 006 |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | -57.8 ps worst setup slack after placement of the frozen RTL (target -55 ps at placement, 0 at sign-off) | 3266aa0, run 007 |
+| placed cells | about 50,000 (within 10%) | 57,962 (56,673 at synthesis) | 3266aa0, run 007 |
 | read tags | 40 to 64 | 40 | 955172f, run 003 |
-| outline | height 1.25 x width, 52% starting utilization | die 151.200 x 189.000 um, 0.5207 at floorplan, aspect 1.25 (not frozen yet) | e4ab820, run 006 |
+| outline | height 1.25 x width, 52% starting utilization | frozen: die 152.496 x 190.620 um (29,068.8 um2), 0.5215 at floorplan, aspect 1.25 | 3266aa0, run 007 |
 | read rate | one line every 2 cycles | 2.000 cycles a line | 9531d76, bench run workload |
 | write rate | one line every 2 cycles | 2.000 cycles a line | 9531d76, bench run workload |
 | back-invalidate miss to host | at most 5 cycles | 4 cycles | 9531d76, bench run workload |
