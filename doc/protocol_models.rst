@@ -308,7 +308,7 @@ The models needed these decisions. Those marked open are not yet in :doc:`interf
    ``host_bisnp`` at a later edge. The host link controller must keep that order.
 #. A core reset loses every write accepted and not yet sent on ``fab_tx``. The data check accepts that
    loss, as the Core reset section does.
-#. Open. The RESET header and RESET_ACK carry no identity, so a RESET_ACK still on its way from before a
+#. Without an identity on the RESET header and RESET_ACK, a RESET_ACK still on its way from before a
    second core reset ends the discard early (``messages_stale_reset_ack``). The model passes with a 2-bit
    epoch that advances with every RESET header sent, that the RESET header carries in its tag field and
    that RESET_ACK returns. The block then ignores a RESET_ACK with another epoch. This holds
@@ -365,5 +365,5 @@ arbitration, throughput and the burst of 8), the register port handshake and its
 boundary for requests between ``reg_req`` and ``reg_ack``, and the pairing of ``host_wdata`` beats with
 requests. ``python3 -m pytest tests/model -q`` runs its tests. They include the counterexamples above as
 scenarios and replay the bad transfer lists in ``tests/cases/model/``, each of which the model must reject
-at its last transfer. The test of a stale RESET_ACK is marked as an expected failure until decision 5 is
-settled.
+at its last transfer. The model carries the RESET epoch of decision 5, so its test of a stale RESET_ACK
+passes.

@@ -108,22 +108,33 @@ Runs
        pairs of one VC swap places. Writes return in 122 cycles. Gives the activity for power
      - ``workload_full_rate``
    * - ``bi_burst``
-     - BIs back to back, one a receive beat
+     - BIs back to back, one a receive beat. Each BI id used twice in a row, so that its second snoop
+       goes out while the host's last answer still names that id
      - ``misses_back_to_back``, ``misses_with_writes``, ``hits_back_to_back``, ``mixed_hits_and_misses``,
        ``reads_of_one_line``, ``match_in_retire_cycle``, ``bi_across_inflight_read``,
-       ``bi_across_inflight_read_with_write``, ``release_not_starved``
+       ``bi_across_inflight_read_with_write``, ``release_not_starved``, ``bi_id_reuse``
    * - ``order``
      - 1,500 random requests and BIs on small line sets, heavy reordering within VCs, pool error status,
        back-pressure on every channel, headers in either slot
      - ``vc_order_random``
    * - ``tags``
-     - round trips of 300 cycles and more, so that read and write tags run out
-     - ``tag_exhaustion``, ``writeback_waits_at_host_req``
+     - round trips of 300 cycles and more, so that read and write tags run out. Writes alone, with a
+       decode error after each, until all 64 write tags are held, so that decode errors meet tags of every
+       number. Then 64 writes completed with a pool error status in slot 1, one a beat, while
+       ``host_rsp_ready`` is low, so that every completion waits in the block
+     - ``tag_exhaustion``, ``writeback_waits_at_host_req``, ``write_tag_exhaustion``, ``write_error_held``
    * - ``errors``
-     - decode misses through unmapped, disabled and empty windows, unsupported opcodes, unmapped BIs,
-       overlapping and aliased windows, a window at the top of the HPA, a window rewritten between
-       accesses and with requests in flight, the two error counters
-     - ``decode_miss``, ``unsupported_opcode``, ``unmapped_bi``, ``overlap_and_alias``, ``window_rewritten``
+     - decode misses through unmapped, disabled and empty windows and below the lowest window,
+       unsupported opcodes, unmapped BIs, overlapping and aliased windows, a window at the top of the
+       HPA, a window rewritten between accesses and with requests in flight, the two error counters.
+       Half of the pool's READ_DATA and WRITE_CMP with an error status, sharing beats in either slot.
+       All 16 windows in a shuffled order with gaps between them, first all enabled, then with every
+       device base inverted, then the even and the odd windows alone. Each table is first only staged
+       and then committed, and gets reads and writes at both ends of every window and in the gaps, and
+       BIs with random ids at both ends of every device range and just outside it, one range wrapping at
+       2^20
+     - ``decode_miss``, ``unsupported_opcode``, ``unmapped_bi``, ``overlap_and_alias``, ``window_rewritten``,
+       ``pool_error_status``, ``every_window``
    * - ``registers``
      - every register written and read with random values, ten unused indices, a commit write with bit 0
        clear, traffic on the active table while the staged copy changes
@@ -272,5 +283,8 @@ Not covered
   lines so that the data a read gets does not depend on that order.
 * Which of two reads of one line, both in flight, a READ header belongs to. Such reads see the same pool
   data.
+* Which read or write tag the block uses for a request, and the order among misses queued by a stall of
+  ``host_bisnp`` and among releases that are ready in the same cycle. The Interface chapter leaves all of
+  them free.
 * The RESET epoch after more than one RESET held back at once.
 * Timing of the asynchronous reset inputs against the clocks, which simulation without delays cannot show.

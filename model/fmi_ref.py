@@ -35,6 +35,7 @@ REG_BI_UNMAPPED = 0x23
 REG_ID = 0x24
 
 NO_MAPPING = 0x20
+EPOCH_MASK = 0x3
 
 ZERO_LINE = bytes(64)
 
@@ -158,7 +159,9 @@ class BiResponse:
 class Fmi:
     """State of one fmi window as seen from its ports."""
 
-    def __init__(self):
+    def __init__(self, epoch=None):
+        # the epoch is unknown at power-up and survives the core reset
+        self.epoch = epoch
         self.staged = [Window() for _ in range(WINDOWS)]
         self.core_reset()
 
@@ -332,8 +335,12 @@ class Fmi:
         if header.opcode == TX_RESET:
             if self.link != "send_reset":
                 raise ProtocolError("RESET header before the first window commit or twice")
-            if header != Header(TX_RESET):
+            epoch = header.tag & EPOCH_MASK
+            if header != Header(TX_RESET, tag=epoch):
                 raise ProtocolError("RESET header with nonzero fields")
+            if self.epoch is not None and epoch != (self.epoch + 1) & EPOCH_MASK:
+                raise ProtocolError(f"RESET header with epoch {epoch} after epoch {self.epoch}")
+            self.epoch = epoch
             self.link = "wait_ack"
             return
         if self.link != "up" and header.opcode != TX_BI_RSP:
@@ -406,7 +413,9 @@ class Fmi:
         discarding = self.link != "up"
         for header in headers:
             if discarding:
-                if header.opcode == RX_RESET_ACK and self.link == "wait_ack":
+                # a RESET_ACK of an earlier epoch is discarded with the rest
+                if (header.opcode == RX_RESET_ACK and self.link == "wait_ack"
+                        and header.tag & EPOCH_MASK == self.epoch):
                     self.link = "up"
                     discarding = False
                 continue

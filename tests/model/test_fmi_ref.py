@@ -155,28 +155,45 @@ def test_receive_discarded_until_reset_ack(fmi):
     program(fmi, 0, 0, 15, 0x40, TARGET, 1)
     read_back(fmi, 4, 9)
     fmi.reg_write(REG_WIN_COMMIT, 1)
-    fmi.fab_tx(Header(TX_RESET))
+    fmi.fab_tx(Header(TX_RESET, tag=1))
     bi(fmi, 2, LINE_X)
     assert fmi.snoops == {}
-    fmi.fab_rx([Header(RX_RESET_ACK), Header(RX_BI_REQ, target=TARGET, tag=3, line=dpa(LINE_X))])
+    fmi.fab_rx([Header(RX_RESET_ACK, tag=1), Header(RX_BI_REQ, target=TARGET, tag=3, line=dpa(LINE_X))])
     assert fmi.snoop_ready(3)
     with pytest.raises(ProtocolError, match="no READ outstanding"):
         read_back(fmi, 4, 9)
 
 
-@pytest.mark.xfail(strict=True, reason="the RESET header carries no epoch, so a stale RESET_ACK ends the discard")
 def test_stale_reset_ack_after_second_core_reset():
     """Counterexample messages_stale_reset_ack, bench case reset_core_twice_before_reset_ack."""
     model = Fmi()
     program(model, 0, 0, 15, 0x40, TARGET, 1)
     model.reg_write(REG_WIN_COMMIT, 1)
-    model.fab_tx(Header(TX_RESET))
+    model.fab_tx(Header(TX_RESET, tag=3))
     model.core_reset()
     program(model, 0, 0, 15, 0x40, TARGET, 1)
     model.reg_write(REG_WIN_COMMIT, 1)
-    model.fab_tx(Header(TX_RESET))
-    model.fab_rx([Header(RX_RESET_ACK)])
+    model.fab_tx(Header(TX_RESET, tag=0))
+    model.fab_rx([Header(RX_RESET_ACK, tag=3), Header(RX_BI_REQ, target=TARGET, tag=1, line=dpa(LINE_X))])
     assert model.reg_read(REG_STATUS) & 2 == 0
+    assert model.snoops == {}
+    model.fab_rx([Header(RX_RESET_ACK, tag=0)])
+    assert model.reg_read(REG_STATUS) & 2 == 2
+
+
+def test_reset_epoch_survives_core_reset_and_advances():
+    model = Fmi(epoch=2)
+    model.reg_write(REG_WIN_COMMIT, 1)
+    with pytest.raises(ProtocolError, match="epoch 2 after epoch 2"):
+        model.fab_tx(Header(TX_RESET, tag=2))
+    model.fab_tx(Header(TX_RESET, tag=3))
+    model.fab_rx([Header(RX_RESET_ACK, tag=3)])
+    model.core_reset()
+    model.reg_write(REG_WIN_COMMIT, 1)
+    with pytest.raises(ProtocolError, match="nonzero fields"):
+        model.fab_tx(Header(TX_RESET, tag=4))
+    model.fab_tx(Header(TX_RESET, tag=0))
+    assert model.epoch == 0
 
 
 def test_birsp_after_reset_is_dropped(fmi):
