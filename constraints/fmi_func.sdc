@@ -75,8 +75,10 @@ set_output_delay {*}$register_clock -min 0 $register_outputs
 
 # The scan ports carry data only while shifting. In functional mode they keep the
 # fabric's budget, which holds the chain ends within reach of the south edge.
-set_input_delay {*}$core_clock -max 500 [get_ports scan_in*]
-set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+# chains 1 to 11 start on clk_core flops
+set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set_input_delay {*}$core_clock -max 500 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
 # chain 0 starts on the register port's clk_reg flops, so its scan input counts from that clock
 set_input_delay {*}$register_clock -max 500 [get_ports {scan_in[0]}]
 set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[0]}]

@@ -76,8 +76,10 @@ set_output_delay {*}$register_clock -min 0 $register_outputs
 
 # The tester reaches the scan pins through the chip's test network at 100 MHz, so 3 ns
 # each side leaves 4 ns for the wire to the first and from the last flop of a chain.
-set_input_delay {*}$core_clock -max 3000 [get_ports scan_in*]
-set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+# chains 1 to 11 start on clk_core flops
+set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set_input_delay {*}$core_clock -max 3000 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
 set_output_delay {*}$core_clock -max 3000 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 # chain 0 starts on the register port's clk_reg flops, so its scan input counts from that clock

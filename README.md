@@ -48,7 +48,7 @@ sign-off. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7` at run ti
 
 | command | what it does |
 |---|---|
-| `signoff run signoff/fmi.toml --only lock,design,bench` | the test command: the testbench on the RTL |
+| `signoff run signoff/fmi.toml --only lock,design,bench,mutants,coverage` | the test command: the testbench on the RTL, its mutants and its coverage |
 | `python3 -m pytest tests/model -q` | reference model tests |
 | `make place` | synthesis, scan, floorplan, power grid and placement into `build/flow/` |
 | `make ci-flow check-cases` | the flow through global placement with its checks, and the bad cases that the checks must reject |
