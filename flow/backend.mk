@@ -1,18 +1,87 @@
 # clock tree, routing, fill, GDS and hand-off views
-BACKEND = flow/load_corners.tcl flow/clock_report.tcl $(SDC) $(COMMON)
+BACKEND = flow/load_corners.tcl flow/clock_report.tcl flow/settings/cts.tcl $(SDC) $(COMMON)
 CTS_INPUT ?= 3_place.odb
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+OPENROAD_GUI ?= openroad -no_init -no_splash -threads $(THREADS) -gui
 
 .PHONY: cts global-route detail-route final route views
-cts: $(OUT)/4_cts.odb
-global-route: $(OUT)/5_1_grt.odb
+cts: $(OUT)/4_cts_report.txt
+global-route: $(OUT)/5_1_grt.png $(OUT)/5_1_grt_m6_columns.txt
 detail-route: $(OUT)/5_2_route.odb
-final: $(OUT)/6_final.odb
-route: $(OUT)/6_final.gds
+final: $(OUT)/6_final_func.txt
+route: $(OUT)/6_final.gds $(OUT)/6_final_func.txt
 views: $(OUT)/views/stamp
 
 # clock tree and repair at both corners
-$(STAMPS)/cts: $(OUT)/$(CTS_INPUT) flow/cts.tcl flow/settings/cts.tcl $(BACKEND) FORCE
+$(STAMPS)/cts: $(OUT)/$(CTS_INPUT) flow/cts.tcl $(BACKEND) FORCE
 	$(stamp)
 
 $(OUT)/4_cts.odb: $(STAMPS)/cts
-	FLOW_INPUT=$(CTS_INPUT) $(TIMED) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+	FLOW_INPUT=$(CTS_INPUT) $(TIMED) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
+
+$(OUT)/4_cts_report.txt: $(OUT)/4_cts.odb flow/report.tcl $(BACKEND)
+	FLOW_INPUT=4_cts.odb FLOW_PARASITICS=placement FLOW_REPORT=$@ $(TIMED) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/4_2_cts_report.log
+
+# global route with repair on its parasitics
+$(STAMPS)/grt: $(OUT)/4_cts.odb flow/global_route.tcl flow/settings/route.tcl $(BACKEND) FORCE
+	$(stamp)
+
+$(OUT)/5_1_grt.odb: $(STAMPS)/grt
+	FLOW_INPUT=4_cts.odb $(TIMED) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+
+$(OUT)/5_1_grt.png: $(OUT)/5_1_grt.odb flow/route_image.tcl flow/settings/route.tcl
+	FLOW_INPUT=5_1_grt.odb FLOW_IMAGE=$@ $(OPENROAD_GUI) flow/route_image.tcl > $(LOGS)/5_1_grt_image.log 2>&1
+	@test -s $@
+
+# M6 use across the two 64x256 macro columns, from the global route's guides
+$(OUT)/5_1_grt_m6_columns.txt: $(OUT)/5_1_grt.odb flow/route_usage.py
+	FLOW_INPUT=5_1_grt.odb $(OPENROAD_PYTHON) flow/route_usage.py 2>&1 | tee $(LOGS)/5_1_grt_m6_columns.log
+	@test -s $@
+
+# detailed route, after decap and filler
+$(STAMPS)/route: $(OUT)/5_1_grt.odb flow/detail_route.tcl flow/settings/route.tcl $(BACKEND) FORCE
+	$(stamp)
+
+$(OUT)/5_2_route.odb: $(STAMPS)/route
+	FLOW_INPUT=5_1_grt.odb $(TIMED) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+
+# final database, netlist, DEF and parasitics
+$(STAMPS)/final: $(OUT)/5_2_route.odb flow/final.tcl flow/settings/route.tcl $(BACKEND) FORCE
+	$(stamp)
+
+$(OUT)/6_final.odb: $(STAMPS)/final
+	FLOW_INPUT=5_2_route.odb $(TIMED) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_1_final.log
+
+$(OUT)/6_final.v $(OUT)/6_final.def $(OUT)/6_final_SS.spef $(OUT)/6_final_FF.spef: $(OUT)/6_final.odb ;
+
+# timing on the extracted parasitics with the committed SDC of each mode
+$(OUT)/6_final_func.txt: $(OUT)/6_final.odb flow/report.tcl $(BACKEND)
+	FLOW_INPUT=6_final.odb FLOW_PARASITICS=extracted FLOW_SDC=constraints/fmi_func.sdc FLOW_REPORT=$@ \
+	  $(TIMED) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/6_2_report_func.log
+	FLOW_INPUT=6_final.odb FLOW_PARASITICS=extracted FLOW_SDC=constraints/fmi_shift.sdc FLOW_REPORT=$(OUT)/6_final_shift.txt \
+	  $(TIMED) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/6_3_report_shift.log
+
+# GDS: the DEF with the kit's cell layouts
+$(STAMPS)/gds: $(OUT)/6_final.odb flow/gds.py FORCE
+	$(call stamp,$(OUT)/6_final.def $(OUT)/6_final.lefs)
+
+$(OUT)/6_final.gds: $(STAMPS)/gds
+	$(TIMED) $(KLAYOUT_PYTHON) flow/gds.py 2>&1 | tee $(LOGS)/6_4_gds.log
+	FLOW_INPUT=6_final.odb FLOW_IMAGE=$(OUT)/6_final.png $(OPENROAD_GUI) flow/route_image.tcl > $(LOGS)/6_5_image.log 2>&1
+
+# hand-off views: Liberty one corner a session, abstract, netlist, parasitics, GDS, SDC by mode
+$(STAMPS)/views: $(OUT)/6_final.gds flow/views.tcl flow/settings/floorplan.tcl $(BACKEND) FORCE
+	$(call stamp,$(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final_SS.spef $(OUT)/6_final_FF.spef)
+
+$(OUT)/views/stamp: $(STAMPS)/views
+	@mkdir -p $(OUT)/views
+	for corner in SS TT FF; do \
+	  FLOW_INPUT=6_final.odb FLOW_CORNERS=$$corner $(TIMED) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$$corner.log || exit 1; \
+	done
+	cp $(OUT)/6_final.gds $(OUT)/views/fmi.gds
+	cp $(OUT)/6_final.v $(OUT)/views/fmi.v
+	cp $(OUT)/6_final_SS.spef $(OUT)/views/fmi_SS.spef
+	cp $(OUT)/6_final_FF.spef $(OUT)/views/fmi_FF.spef
+	cp constraints/fmi_func.sdc constraints/fmi_shift.sdc $(OUT)/views/
+	@test -s $(OUT)/views/fmi.lef
+	@date > $@

@@ -1,0 +1,39 @@
+source [file dirname [file normalize [info script]]]/load_corners.tcl
+source $flow_dir/settings/cts.tcl
+source $flow_dir/clock_report.tcl
+
+# the flow's copy with scan_en free, or a committed SDC as sign-off reads it
+set ::clock_tree_built 1
+if {[info exists ::env(FLOW_SDC)]} {
+  read_sdc $::env(FLOW_SDC)
+} else {
+  read_sdc [flow_sdc $sdc report_func.sdc]
+}
+set_wire_rc -clock -layer $clock_wire_layer
+set_wire_rc -signal -layer $signal_wire_layer
+
+# parasitics from the stage that wrote the database
+switch $::env(FLOW_PARASITICS) {
+  placement {
+    estimate_parasitics -placement
+  }
+  extracted {
+    foreach corner $corners {
+      read_spef -corner $corner $out/6_final_$corner.spef
+    }
+  }
+}
+clock_report $::env(FLOW_REPORT) $corners
+
+set handle [open $::env(FLOW_REPORT) a]
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {incr slvt}
+}
+puts $handle "cells $cells (core class, no taps or fill), SLVT $slvt ([format %.1f [expr {100.0 * $slvt / $cells}]]%)"
+close $handle
+report_design_area
