@@ -91,10 +91,12 @@ $(OUT)/3_place.odb: $(STAMPS)/place
 # checks that CI runs on the globally placed database and its scan chains
 ci-flow: check-flow check-floorplan check-chains
 
-# scan chains of any stage's database against the chains as stitched
+# scan chains of any stage's database against the chains as stitched, or as reordered
+# after the clock tree from 4_2_chains on
 CHAINS_DB ?= 3_2_chains
-check-chains: $(OUT)/$(CHAINS_DB).odb $(OUT)/3_2_chains.odb
-	$(OPENROAD_PYTHON) scripts/check_chains.py $(OUT)/$(CHAINS_DB).odb --chains $(OUT)/3_2_chains.json --write $(OUT)/$(CHAINS_DB)_chains.json 2>&1 | tee $(LOGS)/check_chains_$(CHAINS_DB).log
+CHAINS_JSON = $(if $(filter 3_%,$(CHAINS_DB)),3_2_chains,4_2_chains)
+check-chains: $(OUT)/$(CHAINS_DB).odb $(OUT)/$(CHAINS_JSON).odb
+	$(OPENROAD_PYTHON) scripts/check_chains.py $(OUT)/$(CHAINS_DB).odb --chains $(OUT)/$(CHAINS_JSON).json --write $(OUT)/$(CHAINS_DB)_chains.json 2>&1 | tee $(LOGS)/check_chains_$(CHAINS_DB).log
 
 # a pattern flushed through every chain of the netlist written from that database
 scan-shift: check-chains

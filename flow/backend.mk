@@ -12,15 +12,29 @@ final: $(OUT)/6_final_func.txt
 route: $(OUT)/6_final.gds $(OUT)/6_final_func.txt
 views: $(OUT)/views/stamp
 
-# clock tree and repair at both corners
-$(STAMPS)/cts: $(OUT)/$(CTS_INPUT) flow/cts.tcl $(BACKEND) FORCE
+# clock tree
+$(STAMPS)/tree: $(OUT)/$(CTS_INPUT) flow/cts.tcl $(BACKEND) FORCE
+	$(stamp)
+
+$(OUT)/4_1_tree.odb: $(STAMPS)/tree
+	FLOW_INPUT=$(CTS_INPUT) $(TIMED) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
+
+# scan chains reordered by clock leaf
+$(STAMPS)/reorder: $(OUT)/4_1_tree.odb $(OUT)/3_2_chains.odb flow/scan_reorder.py FORCE
+	$(call stamp,$(OUT)/3_2_chains.json)
+
+$(OUT)/4_2_chains.odb: $(STAMPS)/reorder
+	FLOW_INPUT=4_1_tree.odb $(TIMED) $(OPENROAD_PYTHON) flow/scan_reorder.py 2>&1 | tee $(LOGS)/4_2_reorder.log
+
+# repair at both corners
+$(STAMPS)/cts: $(OUT)/4_2_chains.odb flow/cts_repair.tcl $(BACKEND) FORCE
 	$(stamp)
 
 $(OUT)/4_cts.odb: $(STAMPS)/cts
-	FLOW_INPUT=$(CTS_INPUT) $(TIMED) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
+	FLOW_INPUT=4_2_chains.odb $(TIMED) $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/4_3_repair.log
 
 $(OUT)/4_cts_report.txt: $(OUT)/4_cts.odb flow/report.tcl $(BACKEND)
-	FLOW_INPUT=4_cts.odb FLOW_PARASITICS=placement FLOW_REPORT=$@ $(TIMED) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/4_2_cts_report.log
+	FLOW_INPUT=4_cts.odb FLOW_PARASITICS=placement FLOW_REPORT=$@ $(TIMED) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/4_4_cts_report.log
 
 # global route with repair on its parasitics
 $(STAMPS)/grt: $(OUT)/4_cts.odb flow/global_route.tcl flow/settings/route.tcl $(BACKEND) FORCE

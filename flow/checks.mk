@@ -81,7 +81,7 @@ signoff: route views
 	@failed=""; \
 	[ "$$(cat $(LOGS)/signoff.status)" = 0 ] || failed="signoff"; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check CHAINS_DB=6_final || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: $$(tail -1 $(LOGS)/signoff.log), and every own check passed"

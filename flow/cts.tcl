@@ -44,9 +44,21 @@ foreach item $macro_clocks {
   if {$best eq ""} {
     error "cts: no leaf of $clock for [$inst getName]"
   }
-  $clock_pin connect $best
-  puts "cts: [$inst getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+  # A leaf buffer with an SRAM's clock pin on it arrives about 130 ps after its flops, so the
+  # SRAM takes a buffer of its own, fed from the net that feeds the leaf buffer.
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_[$inst getName]]
+  $buffer setLocation {*}[$leaf_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  set macro_net [odb::dbNet_create $block clknet_[$inst getName]]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $macro_net
+  $clock_pin connect $macro_net
+  puts "cts: [$inst getName] on its own buffer beside [$leaf_buffer getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
+global_connect
 
 # The two clocks come from one tester source while shifting, so clk_reg's tree is
 # delayed at its root to the core tree's mean insertion delay. Otherwise every path
@@ -69,24 +81,12 @@ estimate_parasitics -placement
 set delayed [dict get [lindex [::clock_arrival::measure $delayed_clock] 2] $corner]
 puts [format "cts: %d delay buffers at the root of %s, %.1f ps from the mean of %s" $count $delayed_clock [expr {($target - $delayed) * 1e12}] $reference_clock]
 
+# the clock arrival of every clk_core register at the slow corner orders the scan chains next
+lassign [::clock_arrival::measure clk_core] name pins means
+set handle [open $out/4_1_tree_arrival.txt w]
+dict for {pin times} $pins {
+  puts $handle "[[sta::sta_to_db_inst [$pin instance]] getName] [format %.1f [expr {[dict get $times $corner] * 1e12}]]"
+}
+close $handle
+
 write_db $out/4_1_tree.odb
-
-# port budgets follow the tree from here on
-read_sdc $flow_sdc
-estimate_parasitics -placement
-clock_report $out/4_cts_tree.txt $corners
-
-# repair at both corners; scan_en, held constant through placement, gets its buffer tree here
-unset_dont_use *_ASAP7_75t_SL
-set_dont_use $repair_dont_use
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_dont_touch [get_cells -filter "ref_name =~ ICG*"]
-repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-unset_dont_touch [get_cells -filter "ref_name =~ ICG*"]
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-write_db $out/4_cts.odb
-

@@ -7,6 +7,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set signal_wire_layer M3
 set clock_net_pattern {clknet_leaf_*_%s_regs}
+set macro_clock_buffer BUFx4_ASAP7_75t_L
 
 # clk_reg's tree delayed to clk_core's mean arrival at the slow corner, in steps of one buffer
 set delayed_clock clk_reg

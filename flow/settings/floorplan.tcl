@@ -35,7 +35,9 @@ set reserved_phase 0
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 5.4
+# The snoop queue and payload macros are 6 um across and draw their supply only where
+# an M5 pair crosses their M4 pins, so the pairs stand 2.7 um apart.
+set m5_pitch 2.7
 set m6_width 0.288
 set m6_spacing 2.112
 set m6_pitch 10.8
