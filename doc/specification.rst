@@ -171,6 +171,15 @@ starts only when the returned acknowledge is low.
 Flops and clock buffers are LVT. SLVT is used for combinational repair only, at most 35% of cells. Clock
 gating uses the kit's ICG cell through ``fmi_clock_gate``, with its test enable on ``scan_en``.
 
+The clock tree is built with LVT buffers (BUFx4 to BUFx12) and its wires estimated on M5. The SRAM clock
+pins are taken off while the tree is built, because the builder would otherwise give them a tree of their
+own that arrives well before the registers'. Each SRAM then gets a BUFx4 of its own, fed from the input of
+the nearest leaf buffer of the ungated register tree. That buffer drives the 25 fF clock pin and up to 21 um
+of wire in about 106 ps, so the SRAMs still arrive up to 120 ps after the registers around them (run 009). In
+shift mode both clocks come from one tester source, so ``clk_reg``'s tree is delayed at its root by BUFx12
+stages to ``clk_core``'s mean insertion delay at the slow corner, and the paths between them, the lockup
+latch among them, hold against the skew alone.
+
 Resets
 ------
 
@@ -205,8 +214,13 @@ covers the core's own synchronizer and pipeline.
 Scan
 ----
 
-Every flop is a scan flop in one of twelve chains of near-equal length, stitched by location. ``scan_en``
-opens every clock gate in shift. A chain that passes from ``clk_reg`` flops to ``clk_core`` flops does so
+Every flop is a scan flop in one of twelve chains of near-equal length, stitched by location after global
+placement: the chains fill twelve horizontal bands of equal flop count from south to north, each ordered as a
+snake from ``scan_in`` at the south-west corner to ``scan_out`` at the south-east corner. Chain 0 takes the
+``clk_reg`` flops of the register port first. After the clock tree each chain keeps its flops but is linked
+again leaf by leaf, the later-clocked leaves first within each run of eight, because a scan path whose
+capture flop is clocked later than its launch flop needs hold buffers. ``scan_en`` opens every clock gate in
+shift. A chain that passes from ``clk_reg`` flops to ``clk_core`` flops does so
 through a lockup latch, and no chain ends on the first stage of a synchronizer. In the ``shift`` mode both
 clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
 
@@ -270,6 +284,8 @@ Power grid
 
 The grid has M1 and M2 rails, M5 and M6 straps, thin M7 straps on unreserved tracks only, and M8 and M9
 straps, with the supply pins on M9. M6 straps over the macro columns are one pair in 10.8 um to leave
-tracks for the wires that cross the columns. Static IR drop is held within 2.5% per rail with the
-workload's power and 4 mW for each 64x256 macro and 1 mW for each smaller one. It has not been analysed on
-the real design yet.
+tracks for the wires that cross the columns. The macros connect through their M4 pins to the M5 pairs that
+cross them, one pair every 2.7 um. The snoop queue and payload macros are only 6 um across, and with pairs
+5.4 um apart each drew its current through a single pair (3.1% drop on VDD and 3.6% on VSS in the first
+routed pass). Static IR drop is held within 2.5% per rail with the workload's power and 4 mW for each
+64x256 macro and 1 mW for each smaller one.
