@@ -1,9 +1,11 @@
 Runs
 ====
 
-Every figure is at the slow corner (SS) with ideal clocks and placement parasitics, from ``make place`` on 6
-threads. Hold, overflow and DRC come with the clock tree and routing, which have not been run. Slack through
-the macros rests on the fakeram typical-only view and is an estimate.
+Every run is on 6 threads. Up to run 007 the figures are at the slow corner (SS) with ideal clocks and
+placement parasitics, from ``make place``. Run 008 stopped in global route, and its cell count is after the clock tree,
+taps included. Run 009's WNS, TNS and hold are the ``signoff`` command's on its
+own extraction, and its cell area and count are of the final database without taps, fill and decap. Slack
+through the macros rests on the fakeram typical-only view and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +98,25 @@ the macros rests on the fakeram typical-only view and is an estimate.
      - not run
      - 8,536
      - 57,962
+   * - 008
+     - beb25af flow on the 3266aa0 RTL
+     - 40
+     - global route, failed
+     - not reported
+     - not reported
+     - not reported
+     - 12 (GRT-0116)
+     - not run
+     - not measured
+     - 76,441 after the tree, taps included
+   * - 009
+     - 390fe2b
+     - 40
+     - GDS and full sign-off
+     - -32.2
+     - -0.26
+     - -1.2 ps func FF, -52.0 ps shift SS
+     - 0
+     - 8 (V7.M7.EN.1)
+     - 9,775
+     - 67,937

@@ -35,6 +35,41 @@ what = "latch"
 names = ["scan_lockup_0"]
 reason = "lockup latch where scan chain 0 passes from the clk_reg flops to the clk_core flops"
 
+# crossings between clk_reg and clk_core, and the reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1_q_reg"]
+reason = "asynchronous core reset, synchronized for assertion and release by its own two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset_sync.stage1_q_reg"]
+reason = "asynchronous register port reset, synchronized for assertion and release by its own two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2_q_reg", "u_reg_reset_sync.stage2_q_reg"]
+reason = "each domain's in-reset state enters the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_q_reg", "u_reg_port.acknowledge_q_reg"]
+reason = "the four-phase request and acknowledge levels, each through fmi_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write_q_reg", "u_reg_port.request_addr_q[*]_reg", "u_reg_port.request_wdata_q[*]_reg"]
+to = ["u_reg_port.core_access_write_reg", "u_reg_port.core_access_addr[*]_reg", "u_reg_port.core_access_wdata[*]_reg"]
+reason = "held stable from the request's rise until its acknowledge returns, and taken by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.response_q[*]_reg"]
+to = ["u_reg_port.reg_rdata[*]_reg"]
+reason = "held stable by the core from the acknowledge's rise until the request falls, and taken on the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
