@@ -62,7 +62,8 @@ First round
      - major
      - The write buffer halves merge in the east band, M6 straps over the columns are one pair in about
        11 um, and M6 use over the columns is judged first at global route.
-     - global route congestion report of the first full pass
+     - global route of run 009: 519 and 592 nets cross the two columns on M6 against 1,383 free tracks
+       each, with no overflow
    * - B3
      - South edge pins were planned on horizontal layers, which cannot be entered from the south.
      - minor
