@@ -77,5 +77,9 @@ yet traced one by one. The own checks on the final database: ``check_cells.py`` 
 45,000 to 55,000), ``check_floorplan.py`` passes, the four-state simulation fails after the first RESET_ACK
 as listed, and the chain check and shift simulation pass.
 
+A second full run with the crossing entries and the pending list as committed, and with ``--record``
+(``build/signoff3``), ended ``SIGNOFF OPEN fmi (not signed off): 23 passed; open: structure, drc, slack,
+clocks, electrical``, so every remaining failure stands on the pending list. It wrote ``runs/signoff.csv``.
+
 The next changes are a stronger SRAM clock buffer beside its pin, a buffer below each window-table clock
 gate, a hold repair pass with the shift constraints, and the reverse decoder's first stage.

@@ -1,6 +1,9 @@
 Runs
 ====
 
+``runs/signoff.csv`` holds the main figures of run 009 as ``signoff run signoff/fmi.toml -D flow=build/flow2
+--record`` wrote them, and later runs are held within 2% of it.
+
 Every run is on 6 threads. Up to run 007 the figures are at the slow corner (SS) with ideal clocks and
 placement parasitics, from ``make place``. Run 008 stopped in global route, and its cell count is after the clock tree,
 taps included. Run 009's WNS, TNS and hold are the ``signoff`` command's on its

@@ -1,0 +1,17 @@
+name,figure,value
+fmi,bench_read_cycles_per_line,2
+fmi,bench_snoop_miss_latency_cycles,4
+fmi,bench_write_cycles_per_line,2
+fmi,cell_area_um2,9774.52
+fmi,core_area_um2,28332.3
+fmi,die_area_um2,29068.8
+fmi,excepted_endpoints,248
+fmi,exceptions,10
+fmi,hold_slack_ns,-0.051953
+fmi,max_delays_ns,1.111
+fmi,period_ns,1.111
+fmi,power_mw,60.1654
+fmi,setup_slack_ns,-0.032207
+fmi,synth_cells,56666
+fmi,timed_endpoints,59070
+fmi,wire_length_um,637243

@@ -9,9 +9,9 @@ same line still on its way to the host. The block is built flat on ASAP7 at 900 
 ![routed layout](runs/009-routed.png)
 
 The design is **not signed off**. It has been routed to GDS and the full `signoff run` has been made on it
-(run 009): 21 checks pass, among them equivalence, gate-level simulation, LVS, IR drop, routing, coverage and
-mutants, and setup, hold, slew, clock, DRC and structure misses remain. Each stands in `signoff/pending`
-with its figure and cause. The RTL is frozen from commit 3266aa0 on, with the outline given below; a later
+(run 009): it ends SIGNOFF OPEN, with 23 checks passed, among them equivalence, gate-level simulation, LVS,
+IR drop, routing, crossings, coverage and mutants, while setup, hold, slew, clock, DRC and structure misses
+remain. Each stands in `signoff/pending` with its figure and cause. The RTL is frozen from commit 3266aa0 on, with the outline given below; a later
 RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
