@@ -81,5 +81,11 @@ A second full run with the crossing entries and the pending list as committed, a
 (``build/signoff3``), ended ``SIGNOFF OPEN fmi (not signed off): 23 passed; open: structure, drc, slack,
 clocks, electrical``, so every remaining failure stands on the pending list. It wrote ``runs/signoff.csv``.
 
+``make signoff OUT=build/flow2`` was then run whole on the built database. Its sign-off run started before
+``runs/signoff.csv`` existed and failed only on ``record`` for that reason (23 passed, the rest open). Of
+the own checks, ``check-cells``, ``four-state`` and ``four-state-final`` failed as listed in the pending
+file, and the routed layout check, the chain check, the shift simulation and every bad case passed, so the
+target ended with ``signoff: failed: signoff check-cells four-state four-state-final``.
+
 The next changes are a stronger SRAM clock buffer beside its pin, a buffer below each window-table clock
 gate, a hold repair pass with the shift constraints, and the reverse decoder's first stage.
