@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import os
 import pathlib
 import sys
 
@@ -12,6 +13,8 @@ def main():
     parser.add_argument("--value", action="append", default=[], help="NAME=VALUE that the stage also depends on")
     args = parser.parse_args()
 
+    # names inside the output folder are hashed relative to it, so a copied folder keeps its stamps
+    out = os.environ.get("FLOW_OUT", "").rstrip("/")
     digest = hashlib.sha256()
     for value in sorted(args.value):
         digest.update(f"value {value}\n".encode())
@@ -19,7 +22,10 @@ def main():
         path = pathlib.Path(name)
         if not path.is_file():
             sys.exit(f"stamp: missing input {name}")
-        digest.update(f"file {name}\n".encode())
+        label = name
+        if out and name.startswith(out + "/"):
+            label = "$OUT/" + name[len(out) + 1:]
+        digest.update(f"file {label}\n".encode())
         digest.update(hashlib.sha256(path.read_bytes()).hexdigest().encode())
     text = digest.hexdigest() + "\n"
 
