@@ -330,6 +330,13 @@ beat transferred on the same channel. A beat may carry headers without data, dat
 second data beat), or both. Headers in one beat are ordered slot 0 first. The block fills slot 0 before
 slot 1.
 
+On ``fab_tx``, slot 0 takes the first header waiting in the order RESET, READ, WRITE, BI_RSP, and slot 1 the
+next WRITE or BI_RSP. A READ or a RESET therefore always stands in slot 0, and slot 1 carries only a WRITE or
+a BI_RSP. One READ a beat is twice the read rate. A WRITE takes slot 0, or slot 1 beside a READ, and no
+WRITE starts in its second data beat, which can still carry a READ and a BI_RSP. In every two beats one READ
+and one WRITE thus fill two of the four slots and leave two for BI_RSPs, so both directions keep one line
+every two cycles while ``fab_tx_ready`` is high.
+
 Header format
 ~~~~~~~~~~~~~
 
@@ -513,9 +520,12 @@ On RESET the pool drops this window's outstanding BIs and their credits and send
 response that it still owes for requests received before the RESET. It then reissues the BIs that it
 still needs. The host link controller resets its back-invalidate state with ``rst_core_n``.
 
-The epoch is a two-bit count that the core reset does not clear and that advances with every RESET header
-sent. It tells apart the RESET_ACK of an earlier RESET, which can still be on its way when the core is reset
-twice in quick succession, so that messages sent between the two RESETs are discarded as well.
+The epoch is a two-bit count that advances with every RESET header accepted on ``fab_tx``. The core reset
+alone keeps it, and ``rst_reg_n`` alone does not change it. It tells apart the RESET_ACK of an earlier RESET,
+which can still be on its way when the core is reset twice in quick succession, so that messages sent
+between the two RESETs are discarded as well. This holds while fewer than four RESETs are unanswered. A
+RESET is unanswered from its acceptance on ``fab_tx`` until its RESET_ACK is accepted on ``fab_rx``. Both
+resets together start the count again (see Both resets).
 
 A register access that has not been acknowledged when the core reset begins is held and performed after
 the core reset ends. Its effect is that of one access made after the reset. The two clocks are asynchronous,
@@ -531,6 +541,18 @@ core, its windows and its traffic are not affected. An access in flight is aband
 may not take effect. The first access after the reset may start in the first cycle after release. The block
 acknowledges it only after the core has finished its part of the abandoned access.
 
+Both resets
+~~~~~~~~~~~
+
+``rst_core_n`` and ``rst_reg_n`` low together have the effects of both resets above, and they also start the
+epoch again, so that the first RESET after them carries epoch 0. This is the reset at power-up, when the
+epoch has no known value. Both resets low together for at least 40 ns start the epoch again. With a shorter
+overlap the epoch may or may not start again.
+
+A RESET_ACK of a RESET sent before both resets cannot be told apart from the answer to a RESET sent after
+them. Both resets together must therefore be applied only while no RESET is unanswered. That is the case
+from power-up until the first RESET, and whenever ``STATUS`` shows the link up.
+
 Rules on the host and the pool
 ------------------------------
 
@@ -542,7 +564,7 @@ The block relies on these rules. The testbench's host and pool models keep them.
 #. The pool keeps at most 32 BIs outstanding on one window, counted until their BI_RSP, issues no second BI
    for a line while one is outstanding, and sends at most one BI_REQ in a receive beat.
 #. The pool answers each RESET with one RESET_ACK that carries the RESET's epoch, sent after every response
-   owed for requests received before that RESET.
+   owed for requests received before that RESET, the RESET_ACKs of earlier RESETs among them.
 #. The pool leaves at least one receive beat without a BI_REQ in every 32 beats, so that held snoops find a
    turn on ``host_bisnp`` while it is ready.
 #. The host asserts ``host_birsp_valid`` for a line only after every earlier write of that line has been

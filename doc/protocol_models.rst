@@ -34,7 +34,7 @@ of an agent is a rule, so all interleavings are explored.
      - one queue of two requests in host order, accepted by the block in any cycle in which it is ready
    * - block
      - one read tag, a write queue of two, one pending snoop entry, one BI response held behind earlier
-       writes, window table state, the reset sequence of the Core reset section
+       writes, window table state, the reset sequence of the Core reset section and the epoch
    * - fab_tx
      - a queue of four, delivered to the pool in order
    * - fab_rx
@@ -65,9 +65,11 @@ A message that its receiver does not expect in its state is an error. These prop
      - from every reachable state, a state with every channel, queue and entry empty can be reached
        (liveness property ``traffic drains``), and no state is without a successor
 
-Three core resets are allowed in a run. The reset loses every accepted request, so a writeback lost by
-the reset restarts the data check from the pool's memory. The model leaves out reads and writes of more
-than one coherent line, more than one read tag, the VC order, the pool's status codes, unsupported
+Three resets are allowed in a run, each either the core reset alone or both resets together. The core reset
+loses every accepted request, so a writeback lost by the reset restarts the data check from the pool's
+memory. Both resets together also start the epoch again, and they are allowed only while no RESET is
+unanswered, as the Both resets section of :doc:`interface` requires. The model leaves out reads and writes
+of more than one coherent line, more than one read tag, the VC order, the pool's status codes, unsupported
 opcodes and the register port, which the reference model covers.
 
 Pipeline model
@@ -146,13 +148,13 @@ runs stop at the first error, so their state counts are partial.
      - result
    * - ``messages``
      - none
-     - 39,438
-     - 0.4
+     - 88,266
+     - 0.8
      - no error
    * - ``pipeline``
      - none
      - 408,822
-     - 125
+     - 119
      - no error
    * - ``messages_pool_parks_read``
      - interface rule 1, reads
@@ -191,17 +193,22 @@ runs stop at the first error, so their state counts are partial.
      - ownership
    * - ``messages_reset_header_before_commit``
      - RESET after the first commit
-     - 12,695
+     - 23,617
      - 0.1
      - ownership
    * - ``messages_no_discard_after_reset``
      - discard until RESET_ACK
-     - 195
+     - 318
      - 0.0
      - unexpected message
    * - ``messages_stale_reset_ack``
      - RESET epoch (see Decisions)
-     - 1,686
+     - 3,132
+     - 0.0
+     - unexpected message
+   * - ``messages_both_resets_unanswered``
+     - both resets only while no RESET is unanswered
+     - 4,191
      - 0.0
      - unexpected message
    * - ``pipeline_match_takes_retiring``
@@ -217,7 +224,7 @@ runs stop at the first error, so their state counts are partial.
    * - ``pipeline_misses_always_first``
      - queued misses take turns
      - 391,062
-     - 99
+     - 97
      - starvation
 
 The miss bound has margin in the model. With the bound set to 4 cycles the pipeline model passes
@@ -227,7 +234,7 @@ a miss accepted in the stalled cycle.
 Counterexamples
 ---------------
 
-Each counterexample is a case for the testbench.
+Each counterexample is a case for the testbench, except the one on a rule that the block cannot see.
 
 .. list-table::
    :header-rows: 1
@@ -279,6 +286,12 @@ Each counterexample is a case for the testbench.
        while the link is up. Messages sent by the pool between the two RESETs, such as a BI that the second
        RESET drops, would then be processed by the block.
      - ``reset_core_twice_before_reset_ack``
+   * - ``messages_both_resets_unanswered``
+     - Both resets are applied, the windows are committed and a RESET with epoch 0 is sent. Both resets are
+       applied again before its RESET_ACK, and the next RESET carries epoch 0 as well. The first RESET_ACK
+       then brings the link up, and the second arrives while the link is up.
+     - none, since the block cannot see the rule. The reference model test
+       ``test_both_resets_while_reset_unanswered`` rejects it, and the testbench keeps the rule
    * - ``pipeline_match_takes_retiring``
      - A read of A is allocated. Its line arrives and goes straight to the host response register as a BI
        for A is accepted. In the next cycle ``host_rsp`` accepts the response and the BI is matched. The hit
@@ -311,8 +324,11 @@ The models needed these decisions. Those marked open are not yet in :doc:`interf
 #. Without an identity on the RESET header and RESET_ACK, a RESET_ACK still on its way from before a
    second core reset ends the discard early (``messages_stale_reset_ack``). The model passes with a 2-bit
    epoch that advances with every RESET header sent, that the RESET header carries in its tag field and
-   that RESET_ACK returns. The block then ignores a RESET_ACK with another epoch. This holds
-   while fewer than four RESET headers are unanswered and ``rst_reg_n`` is not asserted in between.
+   that RESET_ACK returns. The block then ignores a RESET_ACK with another epoch. This holds while fewer
+   than four RESET headers are unanswered. The epoch must have a known value after power-up, when both
+   resets are low, so both resets together start it again and the core reset alone keeps it. Both resets
+   while a RESET is unanswered let a RESET_ACK from before them end the discard early
+   (``messages_both_resets_unanswered``), so the interface allows them only while none is.
 #. The miss bound of the Back-invalidate section holds for a miss that finds no miss queued from an
    earlier stall of ``host_bisnp``. The nominal path (receive register, match, miss queue, output
    register) presents a miss 3 cycles after acceptance. Once ``host_bisnp_ready`` has been low, *k* queued
@@ -351,8 +367,8 @@ where it states a rule for them.
      - snoop and snoop response transfers
    * - ``fab_tx``, ``fab_rx``
      - transmit header with its line, receive beat with its headers in slot order
-   * - ``core_reset``
-     - the core reset, after which the model expects the reset sequence
+   * - ``core_reset``, ``both_resets``
+     - the core reset alone, or both resets together, after which the model expects the reset sequence
    * - ``expected_responses``, ``snoop_ready``, ``snoop_must_be_miss``
      - what may come next, and whether the miss bound applies to a BI
    * - ``replay``
@@ -365,5 +381,5 @@ arbitration, throughput and the burst of 8), the register port handshake and its
 boundary for requests between ``reg_req`` and ``reg_ack``, and the pairing of ``host_wdata`` beats with
 requests. ``python3 -m pytest tests/model -q`` runs its tests. They include the counterexamples above as
 scenarios and replay the bad transfer lists in ``tests/cases/model/``, each of which the model must reject
-at its last transfer. The model carries the RESET epoch of decision 5, so its test of a stale RESET_ACK
-passes.
+at its last transfer. The model carries the RESET epoch of decision 5 from power-up, which it takes as both
+resets together, and rejects both resets while a RESET is unanswered.

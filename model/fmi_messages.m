@@ -7,6 +7,7 @@ const
   RESET_HEADER_AFTER_COMMIT : true;
   DISCARD_UNTIL_RESET_ACK : true;
   RESET_EPOCH : true;
+  BOTH_RESETS_WHILE_ANSWERED : true;
   POOL_SERVES_READ_DURING_BI : true;
   POOL_TAKES_WRITE_DURING_BI : true;
   POOL_KEEPS_HOST_AFTER_LATE_READ : true;
@@ -196,6 +197,24 @@ begin
   end;
   assert count <= 3 "more writebacks in flight than the host can have";
   return count;
+end;
+
+function resets_answered() : boolean;
+begin
+  if phase = WAIT_RESET_ACK then
+    return false;
+  end;
+  for i : 0..TX_DEPTH - 1 do
+    if i < tx_count & tx_queue[i].kind = TX_RESET then
+      return false;
+    end;
+  end;
+  for i : 0..RX_DEPTH - 1 do
+    if i < rx_count & rx_queue[i].kind = RX_RESET_ACK then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 procedure writes_ahead_finished();
@@ -476,15 +495,9 @@ end;
 
 -- core reset and window commit
 
-rule "core reset"
-  resets_left > 0
-==>
+procedure core_reset();
 begin
   resets_left := resets_left - 1;
-  -- the epoch is kept on the register side, which this reset does not clear
-  if RESET_EPOCH then
-    epoch := (epoch + 1) % 4;
-  end;
   if tag != TAG_FREE then
     host_read_pending := false;
   end;
@@ -523,6 +536,24 @@ begin
   end;
 end;
 
+-- the core reset alone keeps the epoch
+rule "core reset"
+  resets_left > 0
+==>
+begin
+  core_reset();
+end;
+
+-- both resets together restart the epoch, so that the next RESET carries 0, which is allowed only
+-- while every RESET has been answered
+rule "both resets"
+  resets_left > 0 & (!BOTH_RESETS_WHILE_ANSWERED | resets_answered())
+==>
+begin
+  core_reset();
+  epoch := 3;
+end;
+
 rule "software commits windows"
   !mapped
 ==>
@@ -537,6 +568,9 @@ rule "block sends reset header"
   phase = SEND_RESET & tx_count < TX_DEPTH
 ==>
 begin
+  if RESET_EPOCH then
+    epoch := (epoch + 1) % 4;
+  end;
   tx_push(TX_RESET);
   tx_queue[tx_count - 1].data := epoch;
   phase := WAIT_RESET_ACK;

@@ -159,15 +159,22 @@ class BiResponse:
 class Fmi:
     """State of one fmi window as seen from its ports."""
 
-    def __init__(self, epoch=None):
-        # the epoch is unknown at power-up and survives the core reset
-        self.epoch = epoch
-        self.staged = [Window() for _ in range(WINDOWS)]
-        self.core_reset()
+    def __init__(self):
+        # power-up, which is both resets together
+        self.resets_unanswered = 0
+        self.both_resets()
 
     # resets and registers
 
+    def both_resets(self):
+        """Both resets together: the core reset, and the epoch set so that the next RESET carries 0."""
+        if self.resets_unanswered:
+            raise ProtocolError("both resets while a RESET is unanswered")
+        self.epoch = EPOCH_MASK
+        self.core_reset()
+
     def core_reset(self):
+        """The core reset alone, which keeps the epoch of the last RESET sent."""
         self.staged = [Window() for _ in range(WINDOWS)]
         self.active = [Window() for _ in range(WINDOWS)]
         self.committed = False
@@ -338,9 +345,10 @@ class Fmi:
             epoch = header.tag & EPOCH_MASK
             if header != Header(TX_RESET, tag=epoch):
                 raise ProtocolError("RESET header with nonzero fields")
-            if self.epoch is not None and epoch != (self.epoch + 1) & EPOCH_MASK:
+            if epoch != (self.epoch + 1) & EPOCH_MASK:
                 raise ProtocolError(f"RESET header with epoch {epoch} after epoch {self.epoch}")
             self.epoch = epoch
+            self.resets_unanswered += 1
             self.link = "wait_ack"
             return
         if self.link != "up" and header.opcode != TX_BI_RSP:
@@ -414,10 +422,13 @@ class Fmi:
         for header in headers:
             if discarding:
                 # a RESET_ACK of an earlier epoch is discarded with the rest
-                if (header.opcode == RX_RESET_ACK and self.link == "wait_ack"
-                        and header.tag & EPOCH_MASK == self.epoch):
-                    self.link = "up"
-                    discarding = False
+                if header.opcode == RX_RESET_ACK:
+                    if not self.resets_unanswered:
+                        raise ProtocolError("pool rule: RESET_ACK with no RESET outstanding")
+                    self.resets_unanswered -= 1
+                    if self.link == "wait_ack" and header.tag & EPOCH_MASK == self.epoch:
+                        self.link = "up"
+                        discarding = False
                 continue
             if header.opcode == RX_READ_DATA:
                 self._read_data(header, data)

@@ -119,6 +119,7 @@ else
   check messages_reset_header_before_commit "$messages" "$owner" RESET_HEADER_AFTER_COMMIT=false
   check messages_no_discard_after_reset "$messages" "with no read in flight" DISCARD_UNTIL_RESET_ACK=false
   check messages_stale_reset_ack "$messages" "reset ack while running" RESET_EPOCH=false
+  check messages_both_resets_unanswered "$messages" "reset ack while running" BOTH_RESETS_WHILE_ANSWERED=false
 
   check pipeline "$pipeline" pass
   check pipeline_match_takes_retiring "$pipeline" 'wait mask names a read' \

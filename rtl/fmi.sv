@@ -108,6 +108,7 @@ module fmi #(
   logic         committed;
   logic         link_up;
   logic         link_waiting;
+  logic         reg_reset_seen;
   logic         decode_error;
   logic         bi_unmapped;
   logic [15:0]  win_enable;
@@ -137,7 +138,8 @@ module fmi #(
     .core_access_write (access_write),
     .core_access_addr  (access_addr),
     .core_access_wdata (access_wdata),
-    .core_access_rdata (access_rdata)
+    .core_access_rdata (access_rdata),
+    .reg_reset_seen    (reg_reset_seen)
   );
 
   fmi_window_table u_window_table (
@@ -174,16 +176,17 @@ module fmi #(
   logic [1:0] reset_epoch;
 
   fmi_link u_link (
-    .clk           (clk_core),
-    .reset         (core_reset),
-    .committed     (committed),
-    .reset_sent    (reset_sent),
-    .reset_ack     (reset_ack),
-    .link_up       (link_up),
-    .link_waiting  (link_waiting),
-    .reset_request (reset_request),
-    .epoch         (link_epoch),
-    .next_epoch    (reset_epoch)
+    .clk            (clk_core),
+    .reset          (core_reset),
+    .reg_reset_seen (reg_reset_seen),
+    .committed      (committed),
+    .reset_sent     (reset_sent),
+    .reset_ack      (reset_ack),
+    .link_up        (link_up),
+    .link_waiting   (link_waiting),
+    .reset_request  (reset_request),
+    .epoch          (link_epoch),
+    .next_epoch     (reset_epoch)
   );
 
   // host interface

@@ -1,6 +1,7 @@
 module fmi_link (
   input  logic clk,
   input  logic reset,
+  input  logic reg_reset_seen,
   input  logic committed,
   input  logic reset_sent,
   input  logic reset_ack,
@@ -47,13 +48,16 @@ module fmi_link (
     end
   end
 
-  // The epoch has no reset, so that a core reset does not clear it. No logic depends on its start value.
-  // It advances only when the pool accepts the RESET, which carries the advanced value, so a RESET that a
-  // core reset cancels in the transmit register leaves no gap in the count.
+  // The epoch is set only while both resets are in effect, as at power-up, so that a core reset alone
+  // keeps the count. It is set to 3, so the first RESET after both resets carries epoch 0. It advances
+  // only when the pool accepts the RESET, which carries the advanced value, so a RESET that a core reset
+  // cancels in the transmit register leaves no gap in the count.
   logic [1:0] epoch_q;
 
   always_ff @(posedge clk) begin
-    if (reset_sent) begin
+    if (reset && reg_reset_seen) begin
+      epoch_q <= 2'd3;
+    end else if (reset_sent) begin
       epoch_q <= next_epoch;
     end
   end

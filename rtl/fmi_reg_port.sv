@@ -14,7 +14,8 @@ module fmi_reg_port (
   output logic        core_access_write,
   output logic [7:0]  core_access_addr,
   output logic [63:0] core_access_wdata,
-  input  logic [63:0] core_access_rdata
+  input  logic [63:0] core_access_rdata,
+  output logic        reg_reset_seen
 );
 
   logic        request_q;
@@ -33,7 +34,6 @@ module fmi_reg_port (
   logic        acknowledge_q;
   logic [63:0] response_q;
   logic        request_seen;
-  logic        reg_reset_seen;
   logic        start_access;
   logic        response_load;
   logic        access_clock;
@@ -122,11 +122,10 @@ module fmi_reg_port (
     .out   (request_seen)
   );
 
-  fmi_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_reg_reset_sync (
+  // not cleared by the core reset, so that the link can tell both resets from the core reset alone
+  fmi_sync u_reg_reset_sync (
     .clk   (clk_core),
-    .reset (core_reset),
+    .reset (1'b0),
     .in    (reg_reset),
     .out   (reg_reset_seen)
   );

@@ -35,6 +35,33 @@ what = "latch"
 names = ["scan_lockup_0"]
 reason = "lockup latch where scan chain 0 passes from the clk_reg flops to the clk_core flops"
 
+# port bits that the interface fixes or ignores
+[[allow]]
+what = "constant_output"
+names = ["fab_tx_hdr[3]", "fab_tx_hdr[67]"]
+reason = "the transmit opcodes are 1 to 4, so opcode bit 3 is 0 in both header slots (the interface's section Header format)"
+
+[[allow]]
+what = "constant_output"
+names = ["fab_tx_hdr[65]", "fab_tx_hdr[66]"]
+reason = "slot 1 carries only a WRITE or a BI_RSP, opcode 2 or 3, so its opcode bits 1 and 2 are 1 and 0 (the interface's section Fabric channels); an unused slot 1 holds a BI_RSP header"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[56]", "reg_rdata[57]", "reg_rdata[58]", "reg_rdata[59]", "reg_rdata[60]", "reg_rdata[61]", "reg_rdata[62]"]
+reason = "no register has bits 62 to 56, which read 0 (the interface's section Register port)"
+
+[[allow]]
+what = "unread_input"
+names = ["fab_rx_hdr[4]", "fab_rx_hdr[5]", "fab_rx_hdr[68]", "fab_rx_hdr[69]"]
+reason = "the vc field of both receive header slots is ignored by every receive opcode (the interface's section Header format)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
+         "reg_wdata[56]", "reg_wdata[57]", "reg_wdata[58]", "reg_wdata[59]", "reg_wdata[60]", "reg_wdata[61]", "reg_wdata[62]"]
+reason = "no register stores bits 31 to 24 or 62 to 56 of a write (the interface's section Register port)"
+
 # crossings between clk_reg and clk_core, and the reset inputs
 [[crossing]]
 scheme = "reset"

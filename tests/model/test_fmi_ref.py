@@ -169,31 +169,69 @@ def test_stale_reset_ack_after_second_core_reset():
     model = Fmi()
     program(model, 0, 0, 15, 0x40, TARGET, 1)
     model.reg_write(REG_WIN_COMMIT, 1)
-    model.fab_tx(Header(TX_RESET, tag=3))
+    model.fab_tx(Header(TX_RESET, tag=0))
     model.core_reset()
     program(model, 0, 0, 15, 0x40, TARGET, 1)
     model.reg_write(REG_WIN_COMMIT, 1)
-    model.fab_tx(Header(TX_RESET, tag=0))
-    model.fab_rx([Header(RX_RESET_ACK, tag=3), Header(RX_BI_REQ, target=TARGET, tag=1, line=dpa(LINE_X))])
+    model.fab_tx(Header(TX_RESET, tag=1))
+    model.fab_rx([Header(RX_RESET_ACK, tag=0), Header(RX_BI_REQ, target=TARGET, tag=1, line=dpa(LINE_X))])
     assert model.reg_read(REG_STATUS) & 2 == 0
     assert model.snoops == {}
-    model.fab_rx([Header(RX_RESET_ACK, tag=0)])
+    model.fab_rx([Header(RX_RESET_ACK, tag=1)])
     assert model.reg_read(REG_STATUS) & 2 == 2
 
 
-def test_reset_epoch_survives_core_reset_and_advances():
-    model = Fmi(epoch=2)
-    model.reg_write(REG_WIN_COMMIT, 1)
-    with pytest.raises(ProtocolError, match="epoch 2 after epoch 2"):
-        model.fab_tx(Header(TX_RESET, tag=2))
-    model.fab_tx(Header(TX_RESET, tag=3))
-    model.fab_rx([Header(RX_RESET_ACK, tag=3)])
-    model.core_reset()
+def test_reset_epoch_survives_core_reset_and_wraps():
+    model = Fmi()
+    for epoch in (0, 1, 2, 3, 0):
+        model.reg_write(REG_WIN_COMMIT, 1)
+        with pytest.raises(ProtocolError, match=f"epoch {(epoch + 1) & 3} after epoch {(epoch - 1) & 3}"):
+            model.fab_tx(Header(TX_RESET, tag=(epoch + 1) & 3))
+        model.fab_tx(Header(TX_RESET, tag=epoch))
+        model.fab_rx([Header(RX_RESET_ACK, tag=epoch)])
+        model.core_reset()
     model.reg_write(REG_WIN_COMMIT, 1)
     with pytest.raises(ProtocolError, match="nonzero fields"):
-        model.fab_tx(Header(TX_RESET, tag=4))
+        model.fab_tx(Header(TX_RESET, tag=5))
+    model.fab_tx(Header(TX_RESET, tag=1))
+    assert model.epoch == 1
+
+
+def test_both_resets_restart_epoch():
+    model = Fmi()
+    bring_up(model)
+    model.core_reset()
+    model.reg_write(REG_WIN_COMMIT, 1)
+    model.fab_tx(Header(TX_RESET, tag=1))
+    model.fab_rx([Header(RX_RESET_ACK, tag=1)])
+    model.both_resets()
+    model.reg_write(REG_WIN_COMMIT, 1)
+    with pytest.raises(ProtocolError, match="epoch 2 after epoch 3"):
+        model.fab_tx(Header(TX_RESET, tag=2))
     model.fab_tx(Header(TX_RESET, tag=0))
-    assert model.epoch == 0
+    model.fab_rx([Header(RX_RESET_ACK, tag=0)])
+    assert model.reg_read(REG_STATUS) == 3
+
+
+def test_both_resets_while_reset_unanswered():
+    """Counterexample messages_both_resets_unanswered."""
+    model = Fmi()
+    model.both_resets()
+    model.reg_write(REG_WIN_COMMIT, 1)
+    model.fab_tx(Header(TX_RESET, tag=0))
+    with pytest.raises(ProtocolError, match="both resets while a RESET is unanswered"):
+        model.both_resets()
+    model.core_reset()
+    model.reg_write(REG_WIN_COMMIT, 1)
+    model.fab_tx(Header(TX_RESET, tag=1))
+    model.fab_rx([Header(RX_RESET_ACK, tag=0)])
+    with pytest.raises(ProtocolError, match="both resets while a RESET is unanswered"):
+        model.both_resets()
+    model.fab_rx([Header(RX_RESET_ACK, tag=1)])
+    model.both_resets()
+    model.reg_write(REG_WIN_COMMIT, 1)
+    with pytest.raises(ProtocolError, match="no RESET outstanding"):
+        model.fab_rx([Header(RX_RESET_ACK, tag=1)])
 
 
 def test_birsp_after_reset_is_dropped(fmi):
