@@ -166,6 +166,6 @@ model:
 # clock tree, routing, GDS and views; the project's own sign-off scripts
 include flow/backend.mk
 include flow/checks.mk
--include flow/summary.mk
+include flow/summary.mk
 -include eco/kit.mk
 -include eco/eco.mk
