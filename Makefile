@@ -167,5 +167,5 @@ model:
 include flow/backend.mk
 include flow/checks.mk
 include flow/summary.mk
--include eco/kit.mk
+include eco/kit.mk
 -include eco/eco.mk
