@@ -38,10 +38,11 @@ Bench structure
 ``READ_TAGS`` is held once, in ``fmi_tb_pkg``, equal to the design's default of 40. ``clk_core`` has the
 period given by ``+period_ns`` (1.111 ns by default) and ``clk_reg`` a period of 10 ns, starting 3.73 ns
 into the run. The reset sweeps add 0.37 ns to one ``clk_reg`` low phase after every access, so that the
-phase between the clocks moves through the sweep. Each reset pulse is 40 ns, the minimum length. All
-stimulus is driven 20% of a period after the rising edge and sampled at the edge. The models use their own
-random generator, so a run repeats exactly, and ``+seed=N`` gives another draw. A watchdog ends a run after
-100 us of simulated time.
+phase between the clocks moves through the sweep, and the commit case stretches one low phase before each
+commit to place the next ``clk_reg`` edge at a chosen phase. Each reset pulse is 40 ns, the minimum
+length. All stimulus is driven 20% of a period after the rising edge and sampled at the edge. The models
+use their own random generator, so a run repeats exactly, and ``+seed=N`` gives another draw. A watchdog
+ends a run after 100 us of simulated time.
 
 Checks
 ------
@@ -70,8 +71,10 @@ Checks
        alone on the data lane, no empty beat, no read or write tag reused while outstanding, translation of
        target, VC and device line for every READ and WRITE
    * - translation
-     - forward and reverse decode as specified, lowest window first, with either table accepted for
-       requests and BIs that meet a commit in flight
+     - forward and reverse decode as specified, lowest window first. A request or BI accepted before
+       ``reg_req`` rose for a ``WIN_COMMIT`` write takes the old table, one accepted at an edge after the rise
+       of ``reg_ack`` the new table, and one in between either table, with target, VC and device line all from
+       the same one
    * - snoops
      - address and bitag of every snoop, no snoop lost or repeated, no snoop presented while a read of its
        line that was sent before the BI is unanswered, a miss on ``host_bisnp`` within 5 cycles, an unmapped
@@ -87,8 +90,9 @@ Checks
      - every valid and ready low at each edge while a reset is in effect, ``reg_ack`` low and ``reg_rdata``
        cleared in a register-port reset, every output changing only at an edge of its own clock, nothing in
        flight answered after a core reset, the link sequence (nothing on ``fab_tx`` before the first commit,
-       then RESET alone with the next epoch, discard until the RESET_ACK of that epoch, host readies low
-       until then, ``fab_rx_ready`` high), and the outcome of a register access cut by either reset
+       then RESET alone with the next epoch, or epoch 0 after both resets, discard until the RESET_ACK of
+       that epoch, host readies low until then, ``fab_rx_ready`` high), and the outcome of a register
+       access cut by either reset
    * - drain
      - at the end of a run every request is answered and every BI answered, with nothing left over
 
@@ -137,8 +141,10 @@ Runs
        ``pool_error_status``, ``every_window``
    * - ``registers``
      - every register written and read with random values, ten unused indices, a commit write with bit 0
-       clear, traffic on the active table while the staged copy changes
-     - ``register_map``
+       clear, traffic on the active table while the staged copy changes. Then 16 window commits, each with
+       a read or a write accepted on ``host_req`` in every cycle and a BI offered in every cycle, from before
+       ``reg_req`` rises until after ``reg_ack`` has risen (see below)
+     - ``register_map``, ``commit_each_cycle``
    * - ``writeback``
      - writebacks queued behind 20 writes with a BI to their line, a write ended by a decode error ahead of
        a BI response
@@ -153,7 +159,8 @@ Runs
      - ``reg_reset_mid_traffic``, ``reg_reset_each_reg_cycle``
    * - ``reset_both``
      - both resets together, the same way
-     - ``both_resets_mid_traffic``, ``both_resets_twice_before_reset_ack``, ``both_resets_each_reg_cycle``
+     - ``both_resets_mid_traffic``, ``both_resets_then_core_reset_before_reset_ack``,
+       ``both_resets_each_reg_cycle``
 
 Every run starts with both resets, loads the windows, commits them and waits for the link. After every reset
 the host keeps offering its next request, and the register master starts an access in the first ``clk_reg``
@@ -163,6 +170,33 @@ then sends a stale answer whose bitag names a BI that is held behind a read, whi
 
 Each case prints ``CASE`` with its name and the findings that it covers as it starts. Each run takes less
 than 3 seconds on the RTL.
+
+Both resets are applied only while no RESET is unanswered, as the Interface chapter requires, so in
+``reset_both`` the second of the two resets before the RESET_ACK is a core reset alone.
+
+Window commit
+~~~~~~~~~~~~~
+
+``commit_each_cycle`` alternates between two tables of four windows. The first two windows swap their host
+ranges, and so do the other two, and every mapping changes, so each host line and each BI of the case
+translates to a different target, VC and device line in each table. A request that took the ranges of one
+table and a field of the other, or fields of both, matches neither translation. The BIs are for targets 10
+and 13, which both tables map, to different host lines.
+
+Each commit stages the other table and stretches one ``clk_reg`` low phase, so that the next ``clk_reg``
+edge falls in the middle of one eighth of the ``clk_core`` period. From that edge on, a stream alternates
+reads and writes on ``host_req`` in every cycle and offers a BI on ``fab_rx`` in every cycle for 160
+cycles, and ``WIN_COMMIT`` is written at the next ``clk_reg`` edge. Offsets are counted from the first
+``clk_core`` edge after ``reg_req`` rises. Each phase gets two commits, one in each direction, and the second
+puts the reads on the other cycles. After the stream has drained, every request and BI must have used
+exactly one table, the old one before offset 0 and the new one from the first edge after ``reg_ack`` rose,
+and every cycle from offset -4 to 4 cycles after the rise of ``reg_ack`` must have accepted a request. Over
+the 16 commits every offset from -4 to 4 past the earliest ``reg_ack`` must have had a read, a write and a
+BI. At each of the eight phases the change of table must have fallen once between a read and the next
+write and once between a write and the next read, in consecutive cycles, and once between BIs in
+consecutive cycles, so that at every phase a read, a write and a BI each stood on either side of the change.
+The case prints one line a commit with the phase, the offset of ``reg_ack`` and the offsets at which
+requests and BIs changed tables, and then the coverage of offsets and phases.
 
 Figures
 -------
@@ -211,7 +245,8 @@ Review findings
      - readies and valids low at every edge in reset, checked in every run and stressed in ``*_mid_traffic``
    * - L5
      - ``reset_core``, ``reset_both``
-     - ``*_mid_traffic`` (late pool responses, stale host answer), ``*_twice_before_reset_ack``
+     - ``*_mid_traffic`` (late pool responses, stale host answer), ``core_reset_twice_before_reset_ack``,
+       ``both_resets_then_core_reset_before_reset_ack``
    * - O1
      - ``bi_burst``
      - ``bi_across_inflight_read_with_write``
@@ -243,11 +278,42 @@ Review findings
        snoops go between the read's response and the released snoop
    * - M1
      - ``reset_core``, ``reset_both``
-     - ``*_twice_before_reset_ack``: the pool holds its first RESET_ACK until the block has sent its second
-       RESET, then sends it and BIs for 40 cycles as if it had not seen the second RESET, and only then the
-       RESET_ACK of the second. Fails unless such BIs were sent
+     - ``core_reset_twice_before_reset_ack``, ``both_resets_then_core_reset_before_reset_ack``: the pool holds
+       its first RESET_ACK until the block has sent its second RESET, then sends it and BIs for 40 cycles as
+       if it had not seen the second RESET, and only then the RESET_ACK of the second. Fails unless such BIs
+       were sent
 
 B1 to B4 concern the floorplan and timing budgets, which a bench cannot show.
+
+Checks seen to fail
+-------------------
+
+The window commit checks were run on three patched copies of the RTL, kept in ``tests/cases/bench``. Each
+patch was applied with ``patch -p1`` to a copy of the repository, and ``signoff run signoff/fmi.toml
+--only design,bench`` was run in that copy. Every patch failed the bench as it must.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - patch
+     - fault
+     - result
+   * - ``window_mapping_late.patch``
+     - the mapping fields load two cycles after the ranges
+     - ``registers`` fails in ``commit_each_cycle`` with a WRITE to target 10, VC 0, that matches no
+       host write (a request matched on the new ranges took the old fields of its window). The other nine
+       runs pass
+   * - ``window_target_late.patch``
+     - each window's target loads a cycle after the rest of its mapping
+     - ``registers`` fails in ``commit_each_cycle``, first with a BI answered by the block although both
+       tables map it, then with a WRITE that matches no host write. The other nine runs pass
+   * - ``window_commit_after_ack.patch``
+     - the table loads 28 cycles after the ``WIN_COMMIT`` write, a few cycles after ``reg_ack`` rises
+     - ``registers`` fails in ``commit_each_cycle`` on BIs accepted at the first edge after the rise of
+       ``reg_ack`` and up to 4 cycles later, snooped through the old table. A check that took ``reg_ack``
+       at the next ``clk_reg`` edge, 9 cycles later, would accept them. ``reset_core`` and ``reset_both``
+       fail as well, with decode errors, because the link comes up before the table has loaded
 
 Readings of the specification
 -----------------------------
@@ -260,8 +326,11 @@ Where the Interface chapter leaves room, the bench takes the reading below.
   been high for 80 cycles, which leaves no miss queued from an earlier stall.
 * "A write finishes when ... the block ends it with a decode error" cannot be seen at the ports, so such a
   write does not hold a BI response in the check.
-* The RESET epoch is unknown at power-up. The bench learns it from the first RESET and then requires each
-  RESET to carry the next value.
+* Both resets overlap for the time that both inputs are low together. After an overlap of at least 40 ns,
+  the power-up reset among them, the next RESET must carry epoch 0, and after a shorter one either 0 or the
+  next value.
+* A request or BI accepted at a ``clk_core`` edge that coincides with the ``clk_reg`` edge at which
+  ``reg_ack`` rises for a commit is not after that rise, so it may use either table.
 * A transmit beat that carries neither a header nor data is taken as an error, since the Fabric channels
   section lists only the three kinds of beat.
 * Outputs that are not valid are not checked, since their value is not specified.
