@@ -7,7 +7,7 @@ OPENROAD_GUI ?= openroad -no_init -no_splash -threads $(THREADS) -gui
 .PHONY: cts global-route detail-route final route views
 cts: $(OUT)/4_cts_report.txt
 global-route: $(OUT)/5_1_grt.png $(OUT)/5_1_grt_m6_columns.txt
-detail-route: $(OUT)/5_2_route.odb
+detail-route: $(OUT)/5_3_repair.odb
 final: $(OUT)/6_final_func.txt
 route: $(OUT)/6_final.gds $(OUT)/6_final_func.txt
 views: $(OUT)/views/stamp
@@ -26,12 +26,13 @@ $(STAMPS)/reorder: $(OUT)/4_1_tree.odb $(OUT)/3_2_chains.odb flow/scan_reorder.p
 $(OUT)/4_2_chains.odb: $(STAMPS)/reorder
 	FLOW_INPUT=4_1_tree.odb $(TIMED) $(OPENROAD_PYTHON) flow/scan_reorder.py 2>&1 | tee $(LOGS)/4_2_reorder.log
 
-# repair at both corners
-$(STAMPS)/cts: $(OUT)/4_2_chains.odb flow/cts_repair.tcl $(BACKEND) FORCE
+# repair at both corners, then hold in shift mode in a session of its own
+$(STAMPS)/cts: $(OUT)/4_2_chains.odb flow/cts_repair.tcl flow/shift_hold.tcl $(BACKEND) FORCE
 	$(stamp)
 
 $(OUT)/4_cts.odb: $(STAMPS)/cts
 	FLOW_INPUT=4_2_chains.odb $(TIMED) $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/4_3_repair.log
+	FLOW_INPUT=4_3_repair.odb FLOW_OUTPUT=4_cts.odb $(TIMED) $(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOGS)/4_4_shift_hold.log
 
 $(OUT)/4_cts_report.txt: $(OUT)/4_cts.odb flow/report.tcl $(BACKEND)
 	FLOW_INPUT=4_cts.odb FLOW_PARASITICS=placement FLOW_REPORT=$@ $(TIMED) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/4_4_cts_report.log
@@ -59,12 +60,20 @@ $(STAMPS)/route: $(OUT)/5_1_grt.odb flow/detail_route.tcl flow/settings/route.tc
 $(OUT)/5_2_route.odb: $(STAMPS)/route
 	FLOW_INPUT=5_1_grt.odb $(TIMED) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
+# repair on the routed database's extracted parasitics, with the changed nets routed again
+$(STAMPS)/route_repair: $(OUT)/5_2_route.odb flow/extract.tcl flow/route_repair.tcl flow/settings/route.tcl $(BACKEND) FORCE
+	$(stamp)
+
+$(OUT)/5_3_repair.odb: $(STAMPS)/route_repair
+	FLOW_INPUT=5_2_route.odb FLOW_SPEF=5_2_route.spef $(TIMED) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_3_extract.log
+	FLOW_INPUT=5_2_route.odb $(TIMED) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_repair.log
+
 # final database, netlist, DEF and parasitics
-$(STAMPS)/final: $(OUT)/5_2_route.odb flow/final.tcl flow/settings/route.tcl $(BACKEND) FORCE
+$(STAMPS)/final: $(OUT)/5_3_repair.odb flow/final.tcl flow/settings/route.tcl $(BACKEND) FORCE
 	$(stamp)
 
 $(OUT)/6_final.odb: $(STAMPS)/final
-	FLOW_INPUT=5_2_route.odb $(TIMED) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_1_final.log
+	FLOW_INPUT=5_3_repair.odb $(TIMED) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_1_final.log
 
 $(OUT)/6_final.v $(OUT)/6_final.def $(OUT)/6_final_SS.spef $(OUT)/6_final_FF.spef: $(OUT)/6_final.odb ;
 

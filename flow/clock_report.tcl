@@ -58,3 +58,15 @@ proc clock_report {file corners} {
   }
   close $handle
 }
+
+# Every net of the clock trees, so that the repairs leave them alone. Without this,
+# repair_design split a long tree net with a buffer and made its leaves 75 ps late.
+proc clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets [get_nets -quiet [$net getName]]
+    }
+  }
+  return $nets
+}

@@ -21,9 +21,28 @@ foreach inst [$block getInsts] {
 }
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size $leaf_sinks -sink_clustering_max_diameter $leaf_diameter \
+  -balance_levels -repair_clock_nets -apply_ndr none
 
-# SRAM clock pins on the nearest leaf of the ungated register tree of their own clock
+# SRAM clock pins, each on a buffer of its own beside the pin. A leaf buffer would arrive late with
+# the 25 fF pin on it, so the buffer is fed from the tree level whose arrival brings the SRAM to its
+# target, a set offset from the mean register arrival at the slow corner.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set corner [lindex $corners 0]
+set dbu [$block getDbUnitsPerMicron]
+set register_mean [dict get [lindex [::clock_arrival::measure $reference_clock] 2] $corner]
+
+proc macro_arrival {inst corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise]
+  dict for {clock corners} $found {
+    return [dict get $corners $corner]
+  }
+  error "cts: [$inst getName] has no clock arrival"
+}
+
 foreach item $macro_clocks {
   lassign $item inst clock
   set clock_pin [$inst findITerm clk]
@@ -44,32 +63,60 @@ foreach item $macro_clocks {
   if {$best eq ""} {
     error "cts: no leaf of $clock for [$inst getName]"
   }
-  # A leaf buffer with an SRAM's clock pin on it arrives about 130 ps after its flops, so the
-  # SRAM takes a buffer of its own, fed from the net that feeds the leaf buffer.
-  set leaf_buffer [[$best getFirstOutput] getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
+
+  # the buffer sits west of the macro's keep-out, level with the pin
+  set box [$inst getBBox]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_[$inst getName]]
-  $buffer setLocation {*}[$leaf_buffer getLocation]
+  $buffer setLocation [expr {[$box xMin] - int($macro_clock_buffer_gap * $dbu)}] $pin_y
   $buffer setPlacementStatus PLACED
   set macro_net [odb::dbNet_create $block clknet_[$inst getName]]
   $macro_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $macro_net
   $clock_pin connect $macro_net
-  puts "cts: [$inst getName] on its own buffer beside [$leaf_buffer getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+
+  set offset $macro_clock_offset
+  if {[dict exists $macro_clock_offsets [$inst getName]]} {
+    set offset [dict get $macro_clock_offsets [$inst getName]]
+  }
+  set macro_target [expr {$register_mean + $offset * 1e-12}]
+
+  # climb from the leaf's parent until the SRAM arrives no later than its target, then keep
+  # whichever of the last two levels comes nearer to it
+  set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  set level 1
+  set previous ""
+  while 1 {
+    [$buffer findITerm A] connect $feed
+    estimate_parasitics -placement
+    set arrival [macro_arrival $inst $corner]
+    if {$arrival <= $macro_target} break
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {$upper eq "NULL" || [$upper getSigType] ne "CLOCK"} break
+    set previous [list $feed $arrival $level]
+    [$buffer findITerm A] disconnect
+    set feed $upper
+    incr level
+  }
+  if {$previous ne "" && abs([lindex $previous 1] - $macro_target) < abs($arrival - $macro_target)} {
+    [$buffer findITerm A] disconnect
+    lassign $previous feed arrival level
+    [$buffer findITerm A] connect $feed
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s on its own buffer, fed %d levels above its nearest leaf %s, %+.1f ps from the register mean for %+d" \
+    [$inst getName] $level [[[$best getFirstOutput] getInst] getName] [expr {($arrival - $register_mean) * 1e12}] $offset]
 }
 global_connect
 
 # The two clocks come from one tester source while shifting, so clk_reg's tree is
 # delayed at its root to the core tree's mean insertion delay. Otherwise every path
 # between them, the lockup latch too, holds against the whole difference.
-set ::clock_tree_built 1
 estimate_parasitics -placement
 set clock_pin [$block findBTerm $delayed_clock]
 set box [$clock_pin getBBox]
-set dbu [$block getDbUnitsPerMicron]
 set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 2}]]
-set corner [lindex $corners 0]
 set target [dict get [lindex [::clock_arrival::measure $reference_clock] 2] $corner]
 set delayed [dict get [lindex [::clock_arrival::measure $delayed_clock] 2] $corner]
 set count [expr {min($delay_buffer_limit, int(round(($target - $delayed) * 1e12 / $delay_buffer_step)))}]
@@ -80,6 +127,69 @@ for {set index 0} {$index < $count} {incr index} {
 estimate_parasitics -placement
 set delayed [dict get [lindex [::clock_arrival::measure $delayed_clock] 2] $corner]
 puts [format "cts: %d delay buffers at the root of %s, %.1f ps from the mean of %s" $count $delayed_clock [expr {($target - $delayed) * 1e12}] $reference_clock]
+
+# Port registers near the mean arrival, since their budgets are set from it. A late one moves
+# to the net that feeds its leaf buffer, unless a clock gate drives the leaf. Early ones on one
+# leaf share a delay buffer, once: a second one overshot by up to 94 ps on a trial.
+for {set round 1} {1} {incr round} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure $reference_clock] name pins means
+  set mean [dict get $means $corner]
+  set arrival {}
+  dict for {pin times} $pins {
+    dict set arrival [[sta::sta_to_db_inst [$pin instance]] getName] [dict get $times $corner]
+  }
+  set raise {}
+  set lower {}
+  set worst 0
+  set outside 0
+  foreach register [port_registers] {
+    if {![dict exists $arrival $register]} continue
+    set offset [expr {([dict get $arrival $register] - $mean) * 1e12}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+    if {abs($offset) > $port_skew_target} {
+      incr outside
+    }
+    if {$round > $port_rounds} continue
+    set inst [$block findInst $register]
+    set clock_iterm ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_iterm $iterm
+      }
+    }
+    if {$clock_iterm eq "" || [string match clkdelay_* [[$clock_iterm getNet] getName]]} continue
+    if {$offset > $port_skew_target} {
+      set leaf_buffer [[[$clock_iterm getNet] getFirstOutput] getInst]
+      if {[string match BUF* [[$leaf_buffer getMaster] getName]]} {
+        lappend raise [list $clock_iterm [[$leaf_buffer findITerm A] getNet]]
+      }
+    } elseif {$offset < -$port_early_target} {
+      dict lappend lower [[$clock_iterm getNet] getName] $register/[[$clock_iterm getMTerm] getName]
+    }
+  }
+  puts [format "cts: port registers before round %d, %d more than %d ps from the mean, worst %+.1f ps" $round $outside $port_skew_target $worst]
+  if {$round > $port_rounds || $outside == 0} break
+  foreach item $raise {
+    lassign $item clock_iterm feed
+    $clock_iterm disconnect
+    $clock_iterm connect $feed
+  }
+  estimate_parasitics -placement
+  set lowered 0
+  set index 0
+  dict for {leaf loads} $lower {
+    insert_buffer -load_pins [get_pins $loads] -buffer_cell $port_delay_buffer \
+      -buffer_name clkdelay_${round}_$index -net_name clkdelay_${round}_$index
+    incr index
+    incr lowered [llength $loads]
+  }
+  set raised [llength $raise]
+  puts "cts: port registers round $round, $raised moved one level up, $lowered given a delay buffer"
+}
+estimate_parasitics -placement
 
 # the clock arrival of every clk_core register at the slow corner orders the scan chains next
 lassign [::clock_arrival::measure clk_core] name pins means

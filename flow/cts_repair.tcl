@@ -17,14 +17,16 @@ clock_report $out/4_cts_tree.txt $corners
 # repair at both corners; scan_en, held constant through placement, gets its buffer tree here
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $repair_dont_use
+set_dont_touch [clock_nets]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_dont_touch [get_cells -filter "ref_name =~ ICG*"]
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 unset_dont_touch [get_cells -filter "ref_name =~ ICG*"]
+unset_dont_touch [clock_nets]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
-write_db $out/4_cts.odb
+write_db $out/4_3_repair.odb
 

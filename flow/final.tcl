@@ -34,10 +34,10 @@ foreach corner $corners {
 
 # routing figures
 set drc_count 0
-if {[file exists $out/5_2_route_drc.rpt]} {
-  set handle [open $out/5_2_route_drc.rpt]
+if {[file exists $out/5_3_repair_drc.rpt]} {
+  set handle [open $out/5_3_repair_drc.rpt]
   set drc_count [regexp -all -line {^violation type:} [read $handle]]
   close $handle
 }
-puts "final: $drc_count router violations left in 5_2_route_drc.rpt"
+puts "final: $drc_count router violations left in 5_3_repair_drc.rpt"
 check_antennas

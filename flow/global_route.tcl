@@ -20,6 +20,7 @@ estimate_parasitics -global_routing
 clock_report $out/5_1_grt_before_repair.txt $corners
 
 # repair on global-route parasitics, then route what moved
+set_dont_touch [clock_nets]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
@@ -30,6 +31,7 @@ set_dont_touch [get_cells -filter "ref_name =~ ICG*"]
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 unset_dont_touch [get_cells -filter "ref_name =~ ICG*"]
+unset_dont_touch [clock_nets]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_timing.rpt

@@ -61,7 +61,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # the default M6 to M7 via arrays break the cut spacing rule, and so do the M8 to M9 ones
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid core -layers {M7 M8}
+# The default V7 array fills the M8 strap's full height, so at an M7 strap that ends on the
+# lowest M8 strap its last cut has 4 nm of M7 past it, against the 11 nm of V7.M7.EN.1.
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros take the core's M5 straps on their M4 pins

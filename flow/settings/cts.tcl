@@ -7,7 +7,20 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set signal_wire_layer M3
 set clock_net_pattern {clknet_leaf_*_%s_regs}
-set macro_clock_buffer BUFx4_ASAP7_75t_L
+# Leaves of at most 10 sinks within 30 um. The gated window-table branches, built without
+# clustering at 13 sinks a leaf, reached 128 ps of clock slew at TT after routing.
+set leaf_sinks 10
+set leaf_diameter 30
+
+# Each SRAM clock pin gets a BUFx12 just outside the macro's 2.16 um keep-out, and arrives ahead
+# of the register mean at SS. Each SRAM input needs about 50 ps of hold, which an early clock
+# gives, while every SRAM output had 337 ps of setup slack or more (run 009). The SRAMs take 60 ps,
+# which their input setup slack of 133 ps or more covers, except the write payload, whose inputs
+# had 95 ps and which takes 20.
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_buffer_gap 3.7
+set macro_clock_offset -60
+set macro_clock_offsets {u_wrpay.u_ram -20}
 
 # clk_reg's tree delayed to clk_core's mean arrival at the slow corner, in steps of one buffer
 set delayed_clock clk_reg
@@ -16,11 +29,25 @@ set delay_buffer BUFx12_ASAP7_75t_L
 set delay_buffer_step 22
 set delay_buffer_limit 20
 
+# Port registers more than 30 ps from the mean arrival at the tree are counted against the
+# specification's port skew of 5% of the period. No round of moves is made: moving the late ones to
+# the net above their leaf loaded the tree's upper nets, and the rest of the registers came later
+# (244 to 321 outside 30 ps, worst +75.4 to +114.0 ps on the run 010 tree).
+set port_skew_target 30
+set port_early_target 40
+set port_delay_buffer BUFx2_ASAP7_75t_L
+set port_rounds 0
+
 # repair after the tree: SLVT for logic only, never in flops, latches or clock gates
 set repair_dont_use {*xp33_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 # slew and capacitance kept 20% inside the limits, which extraction after routing ate into
 set slew_margin 20
 set cap_margin 20
-set setup_margin 0
+set setup_margin 25
 set hold_margin 12
 set hold_buffer_percent 25
+
+# Repair on the routed database's extracted parasitics. The setup margin covers the later rule
+# release, whose 12% more wire capacitance on M1 to M7 cost run 009 54.9 ps at SS.
+set route_setup_margin 55
+set route_hold_margin 5

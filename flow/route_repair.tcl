@@ -1,0 +1,89 @@
+source [file dirname [file normalize [info script]]]/load_corners.tcl
+source $flow_dir/settings/cts.tcl
+source $flow_dir/settings/route.tcl
+source $flow_dir/clock_report.tcl
+set block [ord::get_db_block]
+
+# Repair on the routed database with its own extracted parasitics. The earlier repairs held
+# their margins on estimates, which extraction does not keep exactly.
+set ::clock_tree_built 1
+read_sdc [flow_sdc $sdc 5_3_repair_func.sdc]
+set_dont_use $repair_dont_use
+foreach corner $corners {
+  read_spef -corner $corner $out/5_2_route.spef
+}
+clock_report $out/5_3_before_repair.txt $corners
+
+# each net's pins and their places, to find what the repair changed
+proc net_shapes {block} {
+  set shapes {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+set before [net_shapes $block]
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set fixed [$inst getName] [$inst getMaster]
+  }
+}
+
+remove_fillers
+set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+set_dont_touch [clock_nets]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_dont_touch [get_cells -filter "ref_name =~ ICG*"]
+repair_timing -setup -setup_margin $route_setup_margin -verbose
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+unset_dont_touch [get_cells -filter "ref_name =~ ICG*"]
+unset_dont_touch [clock_nets]
+
+# Only new and resized cells move, so that the wires of every other net stay valid. The gaps
+# take plain filler: decap there would land under wires that were routed around the old decap.
+set locked {}
+dict for {name master} $fixed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getMaster] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+filler_placement $filler_cells
+check_placement -verbose
+
+# wires of every net whose pins changed or moved are routed again
+set after [net_shapes $block]
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "route_repair: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $out/5_3_congestion.rpt
+
+detailed_route -droute_end_iter $route_end_iteration -verbose 1 \
+  -output_drc $out/5_3_repair_drc.rpt -output_maze $out/5_3_repair_maze.log
+global_connect
+check_antennas -report_file $out/5_3_repair_antenna.rpt
+write_db $out/5_3_repair.odb

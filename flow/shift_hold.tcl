@@ -1,0 +1,23 @@
+source [file dirname [file normalize [info script]]]/load_corners.tcl
+source $flow_dir/settings/cts.tcl
+set block [ord::get_db_block]
+
+# Shift mode clocks both domains from one tester source, so the register port's synchronizers
+# and the reset synchronizers get a hold check there that functional mode, where they cross
+# between asynchronous clocks, never makes. Their repair is a session of its own on the shift SDC.
+set ::clock_tree_built 1
+read_sdc $shift_sdc
+set_wire_rc -clock -layer $clock_wire_layer
+set_wire_rc -signal -layer $signal_wire_layer
+set_dont_use $repair_dont_use
+estimate_parasitics -placement
+
+puts [format "shift_hold: worst hold before repair %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+set_dont_touch [get_cells -filter "ref_name =~ ICG*"]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+unset_dont_touch [get_cells -filter "ref_name =~ ICG*"]
+puts [format "shift_hold: worst hold after repair %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+detailed_placement
+check_placement -verbose
+global_connect
+write_db $out/$::env(FLOW_OUTPUT)
