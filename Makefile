@@ -96,11 +96,11 @@ ci-flow: check-flow check-floorplan check-chains
 CHAINS_DB ?= 3_2_chains
 CHAINS_JSON = $(if $(filter 3_%,$(CHAINS_DB)),3_2_chains,4_2_chains)
 check-chains: $(OUT)/$(CHAINS_DB).odb $(OUT)/$(CHAINS_JSON).odb
-	$(OPENROAD_PYTHON) scripts/check_chains.py $(OUT)/$(CHAINS_DB).odb --chains $(OUT)/$(CHAINS_JSON).json --write $(OUT)/$(CHAINS_DB)_chains.json 2>&1 | tee $(LOGS)/check_chains_$(CHAINS_DB).log
+	$(OPENROAD_PYTHON) scripts/check_chains.py $(OUT)/$(CHAINS_DB).odb --chains $(OUT)/$(CHAINS_JSON).json --write $(OUT)/$(CHAINS_DB)_chains.json 2>&1 | tee $(LOGS)/check_chains_$(subst /,_,$(CHAINS_DB)).log
 
 # a pattern flushed through every chain of the netlist written from that database
 scan-shift: check-chains
-	$(PYTHON) scripts/scan_shift.py --database $(OUT)/$(CHAINS_DB).odb --chains $(OUT)/$(CHAINS_DB)_chains.json --work $(OUT)/scan_shift_$(CHAINS_DB) --threads $(THREADS) 2>&1 | tee $(LOGS)/scan_shift_$(CHAINS_DB).log
+	$(PYTHON) scripts/scan_shift.py --database $(OUT)/$(CHAINS_DB).odb --chains $(OUT)/$(CHAINS_DB)_chains.json --work $(OUT)/scan_shift_$(subst /,_,$(CHAINS_DB)) --threads $(THREADS) 2>&1 | tee $(LOGS)/scan_shift_$(subst /,_,$(CHAINS_DB)).log
 
 check-flow: $(OUT)/3_1_global.odb
 	FLOW_INPUT=3_1_global.odb CHECK_MODE=func $(OPENROAD) scripts/check_flow.tcl 2>&1 | tee $(LOGS)/check_flow_func.log

@@ -10,6 +10,15 @@ PLANNED_TOLERANCE = 0.10
 SLVT_MAX_SHARE = 0.35
 
 SLVT = re.compile(r"_ASAP7_75t_SL$")
+
+# where each placed cell came from, by the name that the step gives it
+ORIGINS = (
+    ("hold buffers", re.compile(r"^hold\d+$")),
+    ("clock tree", re.compile(r"^(clkbuf_|clkload\d|delaybuf_|clk_reg_delay_|clkdelay_)")),
+    ("port buffers", re.compile(r"^(input|output)\d+$")),
+    ("scan", re.compile(r"^(scan_|test_mode_buffer$)")),
+    ("repair", re.compile(r"^(place|rebuffer|wire|load_slew|split|max_length|max_cap|gain|fanout)\d+$")),
+)
 KINDS = ("cells", "slvt", "unplaced", "taps", "fillers", "decaps", "macros")
 
 
@@ -52,6 +61,9 @@ def describe(path, edit=None):
             found["cells"] += 1
             if SLVT.search(master.getName()):
                 found["slvt"] += 1
+            origin = next((label for label, pattern in ORIGINS if pattern.search(inst.getName())), "synthesis")
+            found.setdefault("origins", {}).setdefault(origin, 0)
+            found["origins"][origin] += 1
     return found
 
 
@@ -62,6 +74,10 @@ def check(found):
     print(f"check_cells: placed cells {cells}, counting every standard cell but taps, fillers and decaps")
     print(f"check_cells: taps {found['taps']}, fillers {found['fillers']}, decaps {found['decaps']}, "
           f"macros {found['macros']}, none of them counted")
+
+    origins = found.get("origins", {})
+    if origins:
+        print("check_cells: by origin " + ", ".join(f"{label} {count}" for label, count in sorted(origins.items())))
 
     if found["unplaced"]:
         faults.append(f"{found['unplaced']} standard cells are not placed, such as {found['unplaced_example']}")
