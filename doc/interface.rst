@@ -334,8 +334,11 @@ On ``fab_tx``, slot 0 takes the first header waiting in the order RESET, READ, W
 next WRITE or BI_RSP. A READ or a RESET therefore always stands in slot 0, and slot 1 carries only a WRITE or
 a BI_RSP. One READ a beat is twice the read rate. A WRITE takes slot 0, or slot 1 beside a READ, and no
 WRITE starts in its second data beat, which can still carry a READ and a BI_RSP. In every two beats one READ
-and one WRITE thus fill two of the four slots and leave two for BI_RSPs, so both directions keep one line
-every two cycles while ``fab_tx_ready`` is high.
+and one WRITE thus take two of the four slots, so both directions keep one line every two cycles while
+``fab_tx_ready`` is high. A BI_RSP takes a slot that neither holds, at most one from the host a beat and none
+in a beat that carries a READ and a WRITE. While READs and WRITEs arrive in the same beats, host BI_RSPs
+therefore leave at one every two beats, and a BI_RSP that the block answers itself leaves in a beat with no
+host BI_RSP waiting.
 
 Header format
 ~~~~~~~~~~~~~
@@ -547,7 +550,9 @@ Both resets
 ``rst_core_n`` and ``rst_reg_n`` low together have the effects of both resets above, and they also start the
 epoch again, so that the first RESET after them carries epoch 0. This is the reset at power-up, when the
 epoch has no known value. Both resets low together for at least 40 ns start the epoch again. With a shorter
-overlap the epoch may or may not start again.
+overlap the epoch may or may not start again. The core side sees ``rst_reg_n`` through a synchronizer, for
+up to about 23 ns after the pin rises, so a core reset that begins less than 40 ns after ``rst_reg_n`` rises
+counts as both resets as well: it may start the epoch again, and the rule below applies to it.
 
 A RESET_ACK of a RESET sent before both resets cannot be told apart from the answer to a RESET sent after
 them. Both resets together must therefore be applied only while no RESET is unanswered. That is the case

@@ -36,6 +36,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# decap comes out with the filler, and goes back wherever its sites stay free
+set decaps {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $decap_cells [[$inst getMaster] getName]] >= 0} {
+    lappend decaps [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
 remove_fillers
 set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
 foreach {layer adjustment} $layer_adjustments {
@@ -51,20 +58,53 @@ repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_bu
 unset_dont_touch [get_cells -filter "ref_name =~ ICG*"]
 unset_dont_touch [clock_nets]
 
-# Only new and resized cells move, so that the wires of every other net stay valid. The gaps
-# take plain filler: decap there would land under wires that were routed around the old decap.
+# Only new and resized cells move, so that the wires of every other net stay valid
 set locked {}
+set unchanged {}
 dict for {name master} $fixed {
   set inst [$block findInst $name]
   if {$inst ne "NULL" && [$inst getMaster] eq $master} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+    dict set unchanged $name 1
   }
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# Decap goes back only at its old place, since the wires were routed around it there, and only
+# where no new or resized cell now stands. The gaps left take plain filler.
+set moved {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $unchanged [$inst getName]]} {
+    lappend moved [$inst getBBox]
+  }
+}
+set restored 0
+foreach item $decaps {
+  lassign $item name master x y orient
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set box [$inst getBBox]
+  set free 1
+  foreach other_box $moved {
+    if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] &&
+        [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+      set free 0
+      break
+    }
+  }
+  if {$free} {
+    incr restored
+  } else {
+    odb::dbInst_destroy $inst
+  }
+}
+puts "route_repair: [llength $decaps] decap cells removed, $restored put back"
 filler_placement $filler_cells
 check_placement -verbose
 
@@ -82,8 +122,32 @@ dict for {name pins} $after {
 puts "route_repair: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $out/5_3_congestion.rpt
 
-detailed_route -droute_end_iter $route_end_iteration -verbose 1 \
-  -output_drc $out/5_3_repair_drc.rpt -output_maze $out/5_3_repair_maze.log
+# A pin without an access point (DRT-1231) stops the router, even on a net that the repair did
+# not touch. Such a pin's net loses its wires and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -droute_end_iter $route_end_iteration -verbose 1 \
+      -output_drc $out/5_3_repair_drc.rpt -output_maze $out/5_3_repair_maze.log
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline -line {No access point for (\S+)/([^/\s]+)} $log]
+  if {$attempt == $route_attempts || [llength $pins] == 0} {
+    error "route_repair: detailed route failed in attempt $attempt: $message"
+  }
+  foreach {- inst_name pin_name} $pins {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "route_repair: attempt $attempt stopped on [expr {[llength $pins] / 3}] pins without access"
+}
 global_connect
 check_antennas -report_file $out/5_3_repair_antenna.rpt
 write_db $out/5_3_repair.odb

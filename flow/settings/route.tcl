@@ -22,3 +22,6 @@ foreach flavour {L SL} {
   }
   lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
+
+# detailed route attempts of the repair stage, each after a pin without access point
+set route_attempts 3

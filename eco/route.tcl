@@ -1,0 +1,46 @@
+source [file dirname [file normalize [info script]]]/load.tcl
+source $eco_dir/settings.tcl
+set block [ord::get_db_block]
+set stage [file rootname $::env(ECO_OUTPUT)]
+
+# The gaps take plain filler only. Decap in a gap that held filler would land under wires
+# that were routed around the old fill, which gave 44,768 router violations on a trial.
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+
+# A pin that the router finds no access point for stops it, even on a net that the ECO
+# did not touch. That pin's nets are unrouted and the route is run again.
+set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -droute_end_iter $route_end_iteration -verbose 1 \
+      -output_drc ${stage}_drc.rpt -output_maze ${stage}_maze.log
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline -line {No access point for (\S+)/([^/\s]+)} $log]
+  if {$attempt == $eco_route_attempts || [llength $pins] == 0} {
+    error "route: detailed route failed in attempt $attempt: $message"
+  }
+  set unrouted 0
+  foreach {- inst_name pin_name} $pins {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "route: attempt $attempt stopped on [expr {[llength $pins] / 3}] pins without access, $unrouted nets unrouted"
+}
+puts "route: detailed route done in attempt $attempt"
+
+# ASAP7's technology LEF has no antenna rules and the kit has no diode cell, so the
+# check below reports nothing to repair.
+check_antennas -report_file ${stage}_antenna.rpt
+write_db $::env(ECO_OUTPUT)
