@@ -66,7 +66,8 @@ $(STAMPS)/route_repair: $(OUT)/5_2_route.odb flow/extract.tcl flow/route_repair.
 
 $(OUT)/5_3_repair.odb: $(STAMPS)/route_repair
 	FLOW_INPUT=5_2_route.odb FLOW_SPEF=5_2_route.spef $(TIMED) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_3_extract.log
-	FLOW_INPUT=5_2_route.odb $(TIMED) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_repair.log
+	FLOW_INPUT=5_2_route.odb FLOW_SPEF=5_2_route.spef FLOW_MODE=func FLOW_OUTPUT=5_3_repair.odb \
+	  $(TIMED) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_repair.log
 
 # final database, netlist, DEF and parasitics
 $(STAMPS)/final: $(OUT)/5_3_repair.odb flow/final.tcl flow/settings/route.tcl $(BACKEND) FORCE

@@ -128,132 +128,30 @@ estimate_parasitics -placement
 set delayed [dict get [lindex [::clock_arrival::measure $delayed_clock] 2] $corner]
 puts [format "cts: %d delay buffers at the root of %s, %.1f ps from the mean of %s" $count $delayed_clock [expr {($target - $delayed) * 1e12}] $reference_clock]
 
-# Port budgets count from the mean register arrival, and the registers at the edges sit on the
-# tree's latest leaves, up to 75 ps after the mean at SS. Late port registers on one leaf share a
-# new buffer beside them, fed from the tree level whose arrival brings them nearest the mean.
-# Moving them onto the level above without a buffer loaded that net and made its other leaves
-# later (244 to 321 registers more than 30 ps off on a trial).
-proc pin_arrival {name corner} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins $name] vertices] 0]
-  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
-    return [dict get $corners $corner]
-  }
-  error "cts: $name has no clock arrival"
+# Port budgets count from the mean register arrival, and the registers at the die's edges sit on
+# the tree's latest leaves. Their spread is reported here. Buffers of their own, fed from a higher
+# level, loaded the upper nets and made other leaves later (727 to 862 port registers more than
+# 30 ps off on the seeded placement), so none are added.
+estimate_parasitics -placement
+lassign [::clock_arrival::measure $reference_clock] name pins means
+set mean [dict get $means $corner]
+set arrival {}
+dict for {pin times} $pins {
+  dict set arrival [[sta::sta_to_db_inst [$pin instance]] getName] [dict get $times $corner]
 }
-
-proc estimate_net {name} {
-  est::estimate_parasitic_net [sta::find_net $name]
-}
-
-proc port_offsets {corner} {
-  global reference_clock
-  estimate_parasitics -placement
-  lassign [::clock_arrival::measure $reference_clock] name pins means
-  set mean [dict get $means $corner]
-  set arrival {}
-  dict for {pin times} $pins {
-    dict set arrival [[sta::sta_to_db_inst [$pin instance]] getName] [dict get $times $corner]
+set worst 0
+set outside 0
+foreach register [port_registers] {
+  if {![dict exists $arrival $register]} continue
+  set offset [expr {([dict get $arrival $register] - $mean) * 1e12}]
+  if {abs($offset) > abs($worst)} {
+    set worst $offset
   }
-  set offsets {}
-  foreach register [port_registers] {
-    if {[dict exists $arrival $register]} {
-      dict set offsets $register [expr {([dict get $arrival $register] - $mean) * 1e12}]
-    }
-  }
-  return [list $mean $offsets]
-}
-
-proc report_ports {label offsets} {
-  global port_skew_target
-  set worst 0
-  set outside 0
-  dict for {register offset} $offsets {
-    if {abs($offset) > abs($worst)} {
-      set worst $offset
-    }
-    if {abs($offset) > $port_skew_target} {
-      incr outside
-    }
-  }
-  puts [format "cts: port registers %s, %d more than %d ps from the mean, worst %+.1f ps" $label $outside $port_skew_target $worst]
-}
-
-lassign [port_offsets $corner] mean offsets
-report_ports "before their buffers" $offsets
-set groups {}
-dict for {register offset} $offsets {
-  if {$offset <= $port_late_target} continue
-  set inst [$block findInst $register]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      set leaf_buffer [[$net getFirstOutput] getInst]
-      if {[string match BUF* [[$leaf_buffer getMaster] getName]]} {
-        dict lappend groups [$net getName] $iterm
-      }
-    }
+  if {abs($offset) > $port_skew_target} {
+    incr outside
   }
 }
-
-set index 0
-dict for {leaf iterms} $groups {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_clock_buffer] clkbuf_port_$index]
-  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-  $buffer setPlacementStatus PLACED
-  set port_net [odb::dbNet_create $block clknet_port_$index]
-  $port_net setSigType CLOCK
-  [$buffer findITerm Y] connect $port_net
-  set probe ""
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $port_net
-    set probe [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  estimate_net $leaf
-  estimate_net [$port_net getName]
-
-  # climb from the leaf's parent until the group arrives at the mean, then keep whichever of
-  # the last two levels comes nearer to it; only the nets that change are estimated again
-  set feed [[[[[$block findNet $leaf] getFirstOutput] getInst] findITerm A] getNet]
-  set level 1
-  set previous ""
-  while 1 {
-    [$buffer findITerm A] connect $feed
-    estimate_net [$feed getName]
-    set arrival [pin_arrival $probe $corner]
-    if {$arrival <= $mean} break
-    set driver [$feed getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
-    set upper [[[$driver getInst] findITerm A] getNet]
-    if {$upper eq "NULL" || [$upper getSigType] ne "CLOCK"} break
-    set previous [list $feed $arrival $level]
-    [$buffer findITerm A] disconnect
-    estimate_net [$feed getName]
-    set feed $upper
-    incr level
-  }
-  if {$previous ne "" && abs([lindex $previous 1] - $mean) < abs($arrival - $mean)} {
-    [$buffer findITerm A] disconnect
-    estimate_net [$feed getName]
-    lassign $previous feed arrival level
-    [$buffer findITerm A] connect $feed
-    estimate_net [$feed getName]
-  }
-  puts [format "cts: %d port registers of %s on clkbuf_port_%d, fed %d levels above the leaf, %+.1f ps from the mean" \
-    [llength $iterms] $leaf $index $level [expr {($arrival - $mean) * 1e12}]]
-  incr index
-}
-global_connect
-lassign [port_offsets $corner] mean offsets
-report_ports "after their buffers" $offsets
+puts [format "cts: port registers, %d more than %d ps from the mean, worst %+.1f ps" $outside $port_skew_target $worst]
 
 # the clock arrival of every clk_core register at the slow corner orders the scan chains next
 lassign [::clock_arrival::measure clk_core] name pins means

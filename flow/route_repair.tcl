@@ -5,14 +5,21 @@ source $flow_dir/clock_report.tcl
 set block [ord::get_db_block]
 
 # Repair on the routed database with its own extracted parasitics. The earlier repairs held
-# their margins on estimates, which extraction does not keep exactly.
+# their margins on estimates, which extraction does not keep exactly. The functional pass repairs
+# slew, setup and hold; the shift pass, on the shift SDC, repairs hold alone.
+set mode $::env(FLOW_MODE)
+set stage [file rootname $::env(FLOW_OUTPUT)]
 set ::clock_tree_built 1
-read_sdc [flow_sdc $sdc 5_3_repair_func.sdc]
+switch $mode {
+  func {read_sdc [flow_sdc $sdc ${stage}_func.sdc]}
+  shift {read_sdc $shift_sdc}
+  default {error "route_repair: unknown mode $mode"}
+}
 set_dont_use $repair_dont_use
 foreach corner $corners {
-  read_spef -corner $corner $out/5_2_route.spef
+  read_spef -corner $corner $out/$::env(FLOW_SPEF)
 }
-clock_report $out/5_3_before_repair.txt $corners
+clock_report $out/${stage}_before.txt $corners
 
 # each net's pins and their places, to find what the repair changed
 proc net_shapes {block} {
@@ -51,9 +58,13 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -start_incremental
 
 set_dont_touch [clock_nets]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+if {$mode eq "func"} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
 set_dont_touch [get_cells -filter "ref_name =~ ICG*"]
-repair_timing -setup -setup_margin $route_setup_margin -verbose
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin $route_setup_margin -verbose
+}
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 unset_dont_touch [get_cells -filter "ref_name =~ ICG*"]
 unset_dont_touch [clock_nets]
@@ -120,7 +131,7 @@ dict for {name pins} $after {
   incr rerouted
 }
 puts "route_repair: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $out/5_3_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/${stage}_congestion.rpt
 
 # A pin without an access point (DRT-1231) stops the router, even on a net that the repair did
 # not touch. Such a pin's net loses its wires and the route runs again.
@@ -128,7 +139,7 @@ for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
     detailed_route -droute_end_iter $route_end_iteration -verbose 1 \
-      -output_drc $out/5_3_repair_drc.rpt -output_maze $out/5_3_repair_maze.log
+      -output_drc $out/${stage}_drc.rpt -output_maze $out/${stage}_maze.log
   } message]
   set log [utl::teeStringEnd]
   if {!$failed} break
@@ -149,5 +160,5 @@ for {set attempt 1} {1} {incr attempt} {
   puts "route_repair: attempt $attempt stopped on [expr {[llength $pins] / 3}] pins without access"
 }
 global_connect
-check_antennas -report_file $out/5_3_repair_antenna.rpt
-write_db $out/5_3_repair.odb
+check_antennas -report_file $out/${stage}_antenna.rpt
+write_db $out/$::env(FLOW_OUTPUT)

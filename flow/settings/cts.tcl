@@ -29,11 +29,8 @@ set delay_buffer BUFx12_ASAP7_75t_L
 set delay_buffer_step 22
 set delay_buffer_limit 20
 
-# Port registers are held within 5% of the period (55.6 ps) of the mean arrival. Those more than
-# 35 ps late at SS take a buffer of their own, and the count beyond 30 ps is reported.
+# port registers more than 30 ps from the mean arrival are counted
 set port_skew_target 30
-set port_late_target 35
-set port_clock_buffer BUFx4_ASAP7_75t_L
 
 # repair after the tree: SLVT for logic only, never in flops, latches or clock gates
 set repair_dont_use {*xp33_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}

@@ -1,0 +1,167 @@
+source [file dirname [file normalize [info script]]]/load.tcl
+source $eco_dir/settings.tcl
+set block [ord::get_db_block]
+set mode $::env(ECO_MODE)
+set stage [file rootname $::env(ECO_OUTPUT)]
+
+# One pass a mode, with SS and FF loaded. The port budgets then count from the register nearest
+# the mean at both corners, which reads hold at SS some 14 ps worse than sign-off, one corner a
+# session, does, so the pass repairs a little more than it must. The functional pass reads the
+# flow's copy of the SDC with scan_en free, so that scan paths get their hold repair, and the
+# shift pass the committed shift SDC, whose clocks are related, for the synchronizers' hold.
+set ::clock_tree_built 1
+switch $mode {
+  func {read_sdc [eco_sdc $sdc [file tail $stage]_func.sdc]}
+  shift {read_sdc $shift_sdc}
+  default {error "eco: unknown mode $mode"}
+}
+# nets that an earlier pass changed no longer match the extraction and are estimated below
+suppress_message STA 1650
+suppress_message STA 1651
+read_corners $::env(ECO_SPEF)
+set_dont_use [get_lib_cells -quiet $eco_dont_use]
+
+# cells and nets that earlier steps changed
+set changed_cells [read_names $::env(ECO_CHANGED_CELLS)]
+set moving {}
+foreach name $changed_cells {
+  dict set moving $name 1
+}
+set changed_nets [read_names $::env(ECO_CHANGED_NETS)]
+set before [net_pins $block]
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Nets keep their extracted parasitics and take an estimate from placement, on the flow's
+# wire layers with the raised capacitance, where their pins changed. A repair drops the
+# parasitics of every net that it touches, and judges its own moves on what is left, so
+# after each repair the extraction is read again and only the changed nets are estimated.
+# The global router takes routed nets from their wires, from which no estimate can be
+# built (RSZ-0074), so it gives no estimates here.
+set_wire_rc -clock -layer $clock_wire_layer
+set_wire_rc -signal -layer $signal_wire_layer
+proc restore_parasitics {} {
+  global block before changed_nets
+  est::set_parasitics_src placement
+  read_corners $::env(ECO_SPEF)
+  set estimated $changed_nets
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      lappend estimated $name
+    }
+  }
+  foreach name [lsort -unique $estimated] {
+    set net [sta::find_net $name]
+    if {$net ne "NULL" && $net ne ""} {
+      est::estimate_parasitic_net $net
+    }
+  }
+}
+
+proc worst {side} {
+  global corners
+  set worst 1.0
+  foreach corner $corners {
+    set worst [expr {min($worst, [sta::worst_slack_scene $corner $side])}]
+  }
+  return $worst
+}
+
+restore_parasitics
+set handle [open $stage.txt w]
+foreach line [slack_lines $mode] {
+  puts $handle "before $line"
+}
+
+# Slew first, then rounds of setup and hold. Setup is repaired by sizing and flavour
+# alone, which keep each net's wire.
+if {$mode eq "func" && $corners eq $eco_slew_corner} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  restore_parasitics
+}
+set_dont_touch [get_cells -filter "ref_name =~ ICG*"]
+for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
+  if {$mode eq "func" && [worst max] < $eco_setup_margin * 1e-12} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+    restore_parasitics
+  }
+  if {[worst min] < $eco_hold_margin * 1e-12} {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+    restore_parasitics
+  }
+  set setup [expr {[worst max] * 1e12}]
+  set hold [expr {[worst min] * 1e12}]
+  puts $handle [format "round %d setup worst %.1f hold worst %.1f" $round $setup $hold]
+  puts [format "eco: round %d, setup worst %.1f ps, hold worst %.1f ps" $round $setup $hold]
+  if {($mode ne "func" || $setup >= $eco_setup_margin) && $hold >= $eco_hold_margin} break
+}
+unset_dont_touch [get_cells -filter "ref_name =~ ICG*"]
+close $handle
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $moving $name]} continue
+  if {![dict exists $placed $name]} continue
+  if {[dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# every net whose pins changed or moved is routed again
+set after [net_pins $block]
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    lappend changed_nets $name
+  }
+}
+foreach name [lsort -unique $changed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+# the global router also takes the wires off every net on a cell that changed flavour
+global_route -end_incremental -congestion_report_file ${stage}_congestion.rpt
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route"
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed_cells $name
+  }
+}
+write_names ${stage}_cells.txt $changed_cells
+write_names ${stage}_nets.txt $changed_nets
+
+restore_parasitics
+set handle [open $stage.txt a]
+foreach line [slack_lines $mode] {
+  puts $handle "global route $line"
+}
+puts $handle "to route $rerouted nets"
+close $handle
+
+check_placement -verbose
+global_connect
+write_db $::env(ECO_OUTPUT)
