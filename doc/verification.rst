@@ -92,7 +92,8 @@ Checks
        flight answered after a core reset, the link sequence (nothing on ``fab_tx`` before the first commit,
        then RESET alone with the next epoch, or epoch 0 after both resets, discard until the RESET_ACK of
        that epoch, host readies low until then, ``fab_rx_ready`` high), and the outcome of a register
-       access cut by either reset
+       access cut by either reset. A core reset that begins less than 40 ns after ``rst_reg_n`` rises
+       counts as both resets with a short overlap
    * - drain
      - at the end of a run every request is answered and every BI answered, with nothing left over
 
@@ -158,9 +159,10 @@ Runs
      - ``rst_reg_n`` alone, the same way, while traffic runs on
      - ``reg_reset_mid_traffic``, ``reg_reset_each_reg_cycle``
    * - ``reset_both``
-     - both resets together, the same way
+     - both resets together, the same way. Then ``rst_reg_n`` alone followed by ``rst_core_n`` alone, with
+       the gap between them swept (see below)
      - ``both_resets_mid_traffic``, ``both_resets_then_core_reset_before_reset_ack``,
-       ``both_resets_each_reg_cycle``
+       ``both_resets_each_reg_cycle``, ``reset_gap_sweep``
 
 Every run starts with both resets, loads the windows, commits them and waits for the link. After every reset
 the host keeps offering its next request, and the register master starts an access in the first ``clk_reg``
@@ -173,6 +175,23 @@ than 3 seconds on the RTL.
 
 Both resets are applied only while no RESET is unanswered, as the Interface chapter requires, so in
 ``reset_both`` the second of the two resets before the RESET_ACK is a core reset alone.
+
+Reset gap
+~~~~~~~~~
+
+``reset_gap_sweep`` applies ``rst_reg_n`` alone for 40 ns and then ``rst_core_n`` alone for 40 ns. The gap
+from the rise of ``rst_reg_n`` to the fall of ``rst_core_n`` is swept from 0 to 45 ns in steps of 2.5 ns, and
+the sweep is repeated with ``rst_reg_n`` falling and rising 0.5, 3.0, 5.5 and 8.0 ns after a ``clk_reg`` edge,
+76 pairs in all. The link is up before every pair, so no RESET is unanswered. After each pair one window is
+loaded and committed, and the next RESET must carry epoch 0 or the next count after a gap under 40 ns, and the
+next count after a gap of 40 ns or more. The link must then come up on the RESET_ACK of that epoch,
+``host_req_ready`` must rise within 100 cycles, and 20 random reads, writes and BIs must complete. From epoch
+3 a restart and the next count are both 0, so a core reset alone first moves such an epoch on. A restart is
+never required, because the Interface chapter allows either outcome below 40 ns.
+
+The case prints, for each phase, the largest gap after which the epoch started again. With the default seed
+the epoch started again after gaps of up to 17.5, 15.0, 12.5 and 10.0 ns at the four phases, and advanced
+from 20.0, 17.5, 15.0 and 12.5 ns on.
 
 Window commit
 ~~~~~~~~~~~~~
@@ -276,6 +295,9 @@ Review findings
      - ``bi_burst``
      - ``release_not_starved``, with ``host_bisnp_ready`` high one cycle in four. Fails if more than 3 other
        snoops go between the read's response and the released snoop
+   * - T1
+     - ``reset_both``
+     - ``reset_gap_sweep``
    * - M1
      - ``reset_core``, ``reset_both``
      - ``core_reset_twice_before_reset_ack``, ``both_resets_then_core_reset_before_reset_ack``: the pool holds
@@ -288,9 +310,9 @@ B1 to B4 concern the floorplan and timing budgets, which a bench cannot show.
 Checks seen to fail
 -------------------
 
-The window commit checks were run on three patched copies of the RTL, kept in ``tests/cases/bench``. Each
-patch was applied with ``patch -p1`` to a copy of the repository, and ``signoff run signoff/fmi.toml
---only design,bench`` was run in that copy. Every patch failed the bench as it must.
+The window commit and reset gap checks were run on four patched copies of the RTL, kept in
+``tests/cases/bench``. Each patch was applied with ``patch -p1`` to a copy of the repository, and ``signoff
+run signoff/fmi.toml --only design,bench`` was run in that copy. Every patch failed the bench as it must.
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +336,11 @@ patch was applied with ``patch -p1`` to a copy of the repository, and ``signoff 
        ``reg_ack`` and up to 4 cycles later, snooped through the old table. A check that took ``reg_ack``
        at the next ``clk_reg`` edge, 9 cycles later, would accept them. ``reset_core`` and ``reset_both``
        fail as well, with decode errors, because the link comes up before the table has loaded
+   * - ``epoch_reg_reset_held.patch``
+     - the link keeps the register port reset in view for 48 ``clk_core`` cycles after its synchronizer
+       releases it
+     - ``reset_both`` fails in ``reset_gap_sweep`` after the gaps of 40, 42.5 and 45 ns, each with a RESET of
+       epoch 0 where the next count was due, and the run stops after five misses. The other nine runs pass
 
 Readings of the specification
 -----------------------------
