@@ -43,11 +43,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# decap comes out with the filler, and goes back wherever its sites stay free
-set decaps {}
+# decap comes out with the filler, and only filler goes back
+set decaps 0
 foreach inst [$block getInsts] {
   if {[lsearch -exact $decap_cells [[$inst getMaster] getName]] >= 0} {
-    lappend decaps [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+    incr decaps
   }
 }
 remove_fillers
@@ -71,13 +71,11 @@ unset_dont_touch [clock_nets]
 
 # Only new and resized cells move, so that the wires of every other net stay valid
 set locked {}
-set unchanged {}
 dict for {name master} $fixed {
   set inst [$block findInst $name]
   if {$inst ne "NULL" && [$inst getMaster] eq $master} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
-    dict set unchanged $name 1
   }
 }
 detailed_placement
@@ -85,37 +83,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Decap goes back only at its old place, since the wires were routed around it there, and only
-# where no new or resized cell now stands. The gaps left take plain filler.
-set moved {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $unchanged [$inst getName]]} {
-    lappend moved [$inst getBBox]
-  }
-}
-set restored 0
-foreach item $decaps {
-  lassign $item name master x y orient
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set box [$inst getBBox]
-  set free 1
-  foreach other_box $moved {
-    if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] &&
-        [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
-      set free 0
-      break
-    }
-  }
-  if {$free} {
-    incr restored
-  } else {
-    odb::dbInst_destroy $inst
-  }
-}
-puts "route_repair: [llength $decaps] decap cells removed, $restored put back"
+# Decap put back at its old places was not seen by the filler placement, which overlapped it
+# (DPL-0033 on a trial), so the gaps take plain filler alone.
+puts "route_repair: $decaps decap cells removed"
 filler_placement $filler_cells
 check_placement -verbose
 
