@@ -7,7 +7,7 @@ OPENROAD_GUI ?= openroad -no_init -no_splash -threads $(THREADS) -gui
 .PHONY: cts global-route detail-route final route views
 cts: $(OUT)/4_cts_report.txt
 global-route: $(OUT)/5_1_grt.png $(OUT)/5_1_grt_m6_columns.txt
-detail-route: $(OUT)/5_3_repair.odb
+detail-route: $(OUT)/5_4_shift.odb
 final: $(OUT)/6_final_func.txt
 route: $(OUT)/6_final.gds $(OUT)/6_final_func.txt
 views: $(OUT)/views/stamp
@@ -69,12 +69,21 @@ $(OUT)/5_3_repair.odb: $(STAMPS)/route_repair
 	FLOW_INPUT=5_2_route.odb FLOW_SPEF=5_2_route.spef FLOW_MODE=func FLOW_OUTPUT=5_3_repair.odb \
 	  $(TIMED) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_repair.log
 
+# hold in shift mode on the repaired database's own extraction
+$(STAMPS)/shift_repair: $(OUT)/5_3_repair.odb flow/extract.tcl flow/route_repair.tcl flow/settings/route.tcl $(BACKEND) FORCE
+	$(stamp)
+
+$(OUT)/5_4_shift.odb: $(STAMPS)/shift_repair
+	FLOW_INPUT=5_3_repair.odb FLOW_SPEF=5_3_repair.spef $(TIMED) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log
+	FLOW_INPUT=5_3_repair.odb FLOW_SPEF=5_3_repair.spef FLOW_MODE=shift FLOW_OUTPUT=5_4_shift.odb \
+	  $(TIMED) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_4_shift.log
+
 # final database, netlist, DEF and parasitics
-$(STAMPS)/final: $(OUT)/5_3_repair.odb flow/final.tcl flow/settings/route.tcl $(BACKEND) FORCE
+$(STAMPS)/final: $(OUT)/5_4_shift.odb flow/final.tcl flow/settings/route.tcl $(BACKEND) FORCE
 	$(stamp)
 
 $(OUT)/6_final.odb: $(STAMPS)/final
-	FLOW_INPUT=5_3_repair.odb $(TIMED) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_1_final.log
+	FLOW_INPUT=5_4_shift.odb $(TIMED) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_1_final.log
 
 $(OUT)/6_final.v $(OUT)/6_final.def $(OUT)/6_final_SS.spef $(OUT)/6_final_FF.spef: $(OUT)/6_final.odb ;
 

@@ -34,10 +34,11 @@ foreach corner $corners {
 
 # routing figures
 set drc_count 0
-if {[file exists $out/5_3_repair_drc.rpt]} {
-  set handle [open $out/5_3_repair_drc.rpt]
+set drc_report $out/[file rootname $::env(FLOW_INPUT)]_drc.rpt
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
   set drc_count [regexp -all -line {^violation type:} [read $handle]]
   close $handle
 }
-puts "final: $drc_count router violations left in 5_3_repair_drc.rpt"
+puts "final: $drc_count router violations left in [file tail $drc_report]"
 check_antennas

@@ -26,14 +26,15 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# The flow times functional mode with scan_en left free, so that every scan path gets
-# its hold repair at both corners. The copy lives in the output folder.
+# The flow times both modes with scan_en left free, so that every scan path gets its hold
+# repair at both corners, and so that the clock gates, whose test enable is scan_en, pass the
+# clock in shift mode too. The copy lives in the output folder.
 proc flow_sdc {source name} {
   global out
   set handle [open $source]
   set text [read $handle]
   close $handle
-  set free [regsub -all -line {^set_case_analysis 0 \[get_ports scan_en\]$} $text {} text]
+  set free [regsub -all -line {^set_case_analysis [01] \[get_ports scan_en\]$} $text {} text]
   if {$free != 1} {
     error "flow_sdc: $source holds no single case analysis on scan_en"
   }

@@ -12,7 +12,7 @@ set stage [file rootname $::env(FLOW_OUTPUT)]
 set ::clock_tree_built 1
 switch $mode {
   func {read_sdc [flow_sdc $sdc ${stage}_func.sdc]}
-  shift {read_sdc $shift_sdc}
+  shift {read_sdc [flow_sdc $shift_sdc ${stage}_shift.sdc]}
   default {error "route_repair: unknown mode $mode"}
 }
 set_dont_use $repair_dont_use

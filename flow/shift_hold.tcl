@@ -5,8 +5,10 @@ set block [ord::get_db_block]
 # Shift mode clocks both domains from one tester source, so the register port's synchronizers
 # and the reset synchronizers get a hold check there that functional mode, where they cross
 # between asynchronous clocks, never makes. Their repair is a session of its own on the shift SDC.
+# With scan_en held at 1 the clock gates' test enable is constant, and OpenSTA then passes no clock
+# edge through them, so every register behind a gate goes untimed. The copy leaves scan_en free.
 set ::clock_tree_built 1
-read_sdc $shift_sdc
+read_sdc [flow_sdc $shift_sdc 4_4_shift.sdc]
 set_wire_rc -clock -layer $clock_wire_layer
 set_wire_rc -signal -layer $signal_wire_layer
 set_dont_use $repair_dont_use
