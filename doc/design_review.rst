@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it, in two rounds. Each
+The plan was reviewed against the requirements by working concrete cases through it, in three rounds. Each
 finding below names the failing case, its severity, the fix taken and the test or run that covers it. The
 state column says whether that test or run has passed on the current design, and a row stays open while
 any part of its cover fails.
@@ -9,7 +9,8 @@ any part of its cover fails.
 Bench cases and timing figures are those of the full sign-off of run 009, on the RTL and testbench of
 commit 390fe2b. A bench case has passed when its run ends with BENCH PASS. Model checks are those of
 ``make model`` at commit f8b4ed8 (see :doc:`protocol_models`), in which every model with all of its rules
-finds no error and every check with one rule removed reports its expected counterexample.
+finds no error and every check with one rule removed reports its expected counterexample. The third round
+names its own runs in its introduction.
 
 First round
 -----------
@@ -179,6 +180,214 @@ Second round
        not delayed keep priority and their 5-cycle bound.
      - pipeline model; bench case ``release_not_starved``
      - passed in run 009 (``release_not_starved``) and in ``pipeline_misses_always_first``
+
+Third round
+-----------
+
+The third round took the changes made after the RTL freeze: the RESET epoch set in both resets (commit
+ee562c4), the rule that slot 1 of a transmit beat carries only a WRITE or a BI_RSP, the clock tree of commit
+a526b18 and the repair stage after routing. It rests on the RTL and scripts of commit f2341e8, on short
+zero-delay simulations of single units and on small OpenROAD sessions, each named where it is used. The
+review itself ran neither the physical flow nor the sign-off command; the state column gives the figures of
+run 010 and its sign-off (``build/signoff-010``), which came after it.
+
+These cases found no failure. A pulse of ``rst_reg_n`` alone while the core runs leaves the epoch as it was,
+because the epoch is set only while the core is in reset. With both resets 40 ns long, a simulation of the two
+reset synchronizers, the register port's synchronizer into ``clk_core`` and ``fmi_link`` restarted the epoch
+after every overlap of 40 ns, at skews from -90 to 90 ns in steps of 0.25 ns and at eight phases of
+``clk_reg``, and missed it only after overlaps of 20.5 ns or less, which the interface leaves open. A core
+reset alone, repeated, keeps the count, so the protection of M1 holds while ``rst_reg_n`` stays high (T1 is
+the exception). No RESET_ACK from before both resets can arrive while the interface rule holds, and if the
+rule is broken a RESET_ACK of epoch 0 ends the new discard early, as ``messages_both_resets_unanswered``
+shows, which the block cannot see. At power-up with every flop unknown, ``scripts/four_state.sh rtl`` passed
+(first RESET with epoch 00, link up), and it failed as it must with ``epoch_not_set.patch``. After scan shift,
+both resets of 40 ns set the epoch whatever the chains left in the synchronizers, because the reset pins
+overwrite every synchronizer stage within about 23 ns. READ and WRITE never wait on a BI_RSP, so both keep one
+line every two cycles in every mix, and ``fmi_packer`` alone, run for 2,000 cycles with a WRITE always ready,
+a READ every two cycles and BI_RSPs always waiting, sent 999 WRITEs and 998 or 999 READs. A host BI_RSP at the
+head of its queue leaves within two beats while ``fab_tx_ready`` is high and no earlier write holds it. The
+SRAM read paths gain setup from the early clock, and their hold at FF keeps most of the SRAM's 218 ps read-out
+less 10% (an estimate on the typical-only view). SRAM input hold at FF is still repaired by the hold repair at
+FF, although the offset set at SS shrinks there with the buffer delays, so fewer hold buffers are saved than
+at SS. In shift mode the delay chain at the root of ``clk_reg`` and the core tree scale differently between
+corners, which ``flow/shift_hold.tcl`` repairs at both corners before routing (see T5).
+``flow/route_repair.tcl`` keeps the outline, pins, macros and grid, because it runs no floorplan or grid
+command and moves only the cells that it added or resized. It keeps every clock net out of its repairs, the
+nets of the delay chain at the root of ``clk_reg`` among them, since ``insert_buffer`` gives its new net the
+CLOCK type (seen in an OpenROAD session on a one-flop design). It keeps the scan order, because it buffers
+scan nets but never reconnects them.
+
+The script of ``make model``, run with two threads, passed its 16 checks, and the 37 reference model tests
+passed (``python3 -m pytest -q tests/model``).
+
+Commit 03b4dd4 was reviewed after that, for its seed of the reverse decode fields at global placement and
+its clock buffers for late port registers (T9 to T11), in OpenROAD sessions that read the placed databases
+and trees of run 010 and of run 011 (the seeded placement, with its tree built without the port buffers)
+and the seeded placement trial, and in one that applied the new port step to run 010's tree. These cases
+found no failure: the reverse decoder's first stage, +71.7 ps on run 011's tree against -87.6 ps on run
+010's (SS, placement parasitics, before repair), the window commit path (44.6 ps against 11.8), the forward
+decoder's two stages (-1.4 and 55.3 ps against 13.2 and 56.5), the reverse decoder's second stage (11.1 ps
+against 17.4), hold at FF into the seeded registers (worst -22.9 ps against -23.0, on 223 endpoints against
+78, which the hold repair takes), the register port's writes into the staged copy (504 ps at placement),
+the twelve scan chains of 1,130 flops (18,903 um of scan wire against 19,484), the M7 obstructions, which
+neither change touches, a port register on a leaf driven by a clock gate or one late at SS and early at FF
+(run 010 has neither among its 2,076), and the port step at TT and FF, after which every port register lay
+within 55.6 ps of a mean that moved by 0.5 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 25 18 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - T1
+     - ``rst_reg_n`` alone and then ``rst_core_n`` alone, without overlap, act as both resets. The core sees
+       the register port reset through its synchronizer for up to about 23 ns after ``rst_reg_n`` rises, so
+       a core reset that begins in that time sets the epoch to 3. After power-up, with the first RESET
+       (epoch 0) unanswered, such a pair makes the next RESET carry epoch 0 again, and the first RESET_ACK
+       ends the second discard early, as in M1. The interface says that either reset alone keeps the
+       epoch. A simulation of the synchronizers and ``fmi_link`` restarted it with ``rst_core_n`` falling up
+       to 18.5 ns after ``rst_reg_n`` rose.
+     - major
+     - The interface counts a core reset that begins less than 40 ns after ``rst_reg_n`` rises as both
+       resets, which may start the epoch again and are allowed only while no RESET is unanswered. The
+       bench takes such a gap as an overlap in its check of the epoch, and a ``reset_both`` case sweeps the
+       gap from 0 to 45 ns. A synchronizer of the ``rst_reg_n`` pin straight into ``clk_core`` would shorten
+       the gap to about three ``clk_core`` cycles but not remove it.
+     - bench case ``reset_gap_sweep`` in ``reset_both``, which ``epoch_reg_reset_held.patch`` fails
+     - passed in ``signoff run signoff/fmi.toml --only design,bench`` on the RTL of commit 03b4dd4
+   * - T2
+     - The SRAM clock offsets were chosen against input setup slack from run 009, where the SRAMs arrived up
+       to 120 ps after the registers. Moving such an SRAM to 60 ps before the register mean takes 180 ps
+       from its input paths, not 60, so a long input path with 133 ps of slack ends near -47 ps at SS. The
+       write payload's 95 ps ends near -45 ps if it arrived as late.
+     - major
+     - ``flow/cts.tcl`` limits each SRAM's offset by its input setup slack timed at SS on the new tree,
+       keeping the routed setup margin, and prints that slack with the offset.
+     - setup at SS on every SRAM input pin in the next routed run (an estimate on the typical-only view)
+     - passed in run 010 sign-off: setup at SS +33.3 ps, every SRAM input inside it (an estimate on the typical-only view)
+   * - T3
+     - Port budgets count from the mean clock arrival, and the sign-off holds every port register within
+       55.6 ps (5% of the period) of it. Run 009's tree had no step for port registers and left
+       ``u_host_if.rsp_host_tag_q[7]`` 70.8 ps early. The step of commit a526b18 moved late registers onto
+       the net above their leaf, which loaded the upper tree, and its trials left 244 to 321 registers more
+       than 30 ps off and the worst 75.4 to 114.0 ps late (the trial tree cited in
+       ``flow/settings/cts.tcl``). The step is therefore off (``port_rounds`` 0), and nothing bounds the port
+       registers.
+     - major
+     - Port registers get leaves of their own, at most 10 within 30 um, each driven by a new buffer fed from
+       the tree level whose arrival brings it to the mean, as ``flow/cts.tcl`` already feeds each SRAM. The
+       stage prints the worst port register against 55.6 ps.
+     - sign-off clock check ``port_skew/func/SS/clk_core`` in the next routed run
+     - open. Three ways to move the port registers were tried and withdrawn (runs/010); 31 port registers are over the limit in run 010, worst +70.1 ps
+   * - T4
+     - The interface says that in every two beats one READ and one WRITE leave two slots for BI_RSPs. The
+       packer sends at most one host BI_RSP a beat, and none in a beat with a READ and a WRITE, so while a
+       READ and a WRITE are ready in the same beats (both queued behind a stall of ``fab_tx_ready``) host
+       BI_RSPs leave at one in two cycles. ``fmi_packer`` alone sent 999 host BI_RSPs in 2,000 cycles with
+       READs offered in the WRITEs' phase, and 1,998 with READs in the other phase. A BI_RSP that the block
+       answers itself yields to host BI_RSPs, and it went once in 2,000 cycles while they waited in every
+       cycle.
+     - minor
+     - The Fabric channels section states the BI_RSP rate as it is. At least one host BI_RSP leaves every two
+       beats while ``fab_tx_ready`` is high, and a block BI_RSP leaves in a beat with no host BI_RSP waiting,
+       which the pool's credits and rule 4 bring. No figure of the specification rests on this rate, so the
+       RTL stays.
+     - the interface text. No bench figure measures the BI_RSP rate
+     - closed by the Fabric channels text of commit 03b4dd4
+   * - T5
+     - Hold in shift mode is repaired only by ``flow/shift_hold.tcl``, after the tree, on placement
+       parasitics with 12 ps of margin. The global route and routed repair stages time functional mode
+       alone, so the extracted wires and their own changes are not timed in shift before sign-off. In run 009
+       the same 12 ps on placement parasitics ended at -1.2 ps of functional hold at FF after extraction, and
+       the shift paths are those that missed by up to 52.0 ps there.
+     - major
+     - ``flow/route_repair.tcl`` also repairs hold in shift mode on the routed parasitics, after its
+       functional repair and before the changed nets are routed again.
+     - sign-off slack ``hold/shift/*`` in the next routed run
+     - open. Run 010 misses shift hold by 48.9 ps at SS on gated register-port paths, which the flow left untimed with ``scan_en`` held at 1. Commit 838ca30 times them with ``scan_en`` free and adds the routed shift repair; not yet run through sign-off
+   * - T6
+     - ``flow/route_repair.tcl`` reads the extracted parasitics once and runs three repairs on them. A net
+       that a repair creates has no parasitics and is timed without wire, and the net that a buffer splits
+       keeps its whole old wire on the driver's side. In an OpenROAD session on a five-cell path read with
+       a SPEF, three hold buffers left their three output nets unannotated and three nets partly annotated,
+       while resizing alone kept every annotation. The stage's +55 ps setup and +5 ps hold on run 009's
+       database are therefore the repair's own view, and the nets routed again are first timed on
+       extracted wires by sign-off.
+     - minor
+     - The stage extracts again after its detailed route and reports setup and hold of both modes on that
+       extraction, and a run's figures for the stage are taken from there.
+     - the stage's report on its own extraction, not yet written
+     - open. The figures of run 010 are the sign-off command's own extraction; the stage still reports on its own view
+   * - T7
+     - ``remove_fillers`` removes every cell of class CORE SPACER, and ASAP7's DECAP cells are of that
+       class, so ``flow/route_repair.tcl`` takes out all the decap that ``flow/detail_route.tcl`` placed and
+       puts back plain filler alone. The final database then holds no decap, where the stage's comment
+       expects to lose only the decap around changed cells. In an OpenROAD session ``remove_fillers`` removed
+       DECAPx1 and DECAPx4 with FILLER and kept the tap and the buffer.
+     - minor
+     - Before ``remove_fillers`` the stage records each decap's master and place, and after placement it
+       puts back every one whose sites are still free, so only the decap under changed cells is lost.
+     - a count of decap cells in the final database against the routed one, not yet written
+     - open. Putting decap back at its old places was overlapped by the filler placement (DPL-0033), so run 010 has no decap
+   * - T8
+     - The stage moves cells beside routed nets and runs ``detailed_route`` once. A pin left with no access
+       point (DRT-1231) stops the router for the whole design, even on a net that the repair did not
+       touch, as the ECO stage found on its own incremental route, so the build would stop there.
+     - minor
+     - The stage retries as the ECO's route step does. The nets of the pins that DRT-1231 names are unrouted
+       and the route runs again, three attempts at most.
+     - the next routed run
+     - retry loop in commit 03b4dd4; run 010's routed repair ended with 0 violations and needed no retry
+   * - T9
+     - The seed rows fill the east band between the write buffer column's keep-out (x 109.7 um) and the
+       core's edge from y 100 to 136 um, beside 161 fabric pins, and the rest of the window table follows
+       them there. In the seeded placement trial that box holds 5,904 cells at 0.66 of its area, against
+       2,252 at 0.27 in run 010 and a placement density of 0.60. The wire demand estimated from net bounding
+       boxes is 44 um per um2 there on average, four times run 010's 11, and its worst 4 um bin (74) is the
+       highest of the core. No seeded placement has been routed, so the overflow in that box is not known.
+     - minor
+     - The global route of the next run is judged first in the box x 108 to 152 um, y 45 to 155 um, with
+       the M7 obstructions in place. If it overflows there, the seed rows are spread and the trial repeated.
+     - global route overflow and congestion map of that box in the next run
+     - withdrawn: the seed was taken out again in commit dab22ab
+   * - T10
+     - The forward decoder's first stage compares each request with the active ranges, which follow the
+       seeded fields east, and the timing-driven placer draws the host request registers after it, away from
+       their pins at the west edge. On run 011's tree the 68 host request registers stand at a mean x of
+       58 um (35 um in run 010), 24 of them east of x 100 um, and 61 arrive more than 55.6 ps after the
+       mean at SS, worst ``u_host_if.req_addr_q[48]`` at +85.9 ps. In all, 85 port registers are beyond
+       55.6 ps at SS (35 in run 010) and 52 at FF (none in run 010), 46 of these the host request registers,
+       worst +67.0 ps. The trial judged the seed by setup slack at placement alone.
+     - major
+     - The host request registers are seeded beside their pins at the west edge below the columns, and the
+       active ranges with the forward decoder's first stage beside them, so that the long wire lies on the
+       copy from the staged ranges, which carries no logic. The trial is taken through the clock tree and
+       judged by the port registers' spread at SS and FF as well as by setup.
+     - sign-off clock check ``port_skew`` at SS, TT and FF in the next routed run
+     - withdrawn with the seed (commit dab22ab); run 011 read 612 port registers more than 30 ps off at global route, against 276 without the seed
+   * - T11
+     - The port step chooses each group's feed level by the group's own arrival, and puts its buffer at the
+       group's centroid, so the wire from the feed net to that buffer stays on the feed net. Applied in an
+       OpenROAD session to run 010's tree (SS, placement parasitics), it gave the 159 port registers more
+       than 35 ps late 24 buffers on four upper nets, 51 to 139 um from those nets' drivers, ten of them on
+       the level-2 net ``clknet_2_0_0_clk_core_regs``. That wire made 510 other registers later by more
+       than 5 ps, by up to 35.4 ps. Eleven port registers of one leaf below it (``u_unpacker.rx_data_q[23]``
+       among them), 32.8 to 34.9 ps late before and not moved, ended 63.7 to 68.3 ps late against 55.6. The
+       stage's own report gave 281 registers more than 30 ps off after the buffers against 244 before, worst
+       +68.3 ps. This is the loading of the upper nets that the buffers were meant to avoid.
+     - major
+     - Groups fed from one net share a branch. One buffer beside the feed net's driver drives the wire to
+       their buffers, so the feed net gains a single input pin and no long wire, and the level is chosen with
+       that buffer in the path. After the groups are placed, every port register is measured again, and any
+       that the step has made more than 35 ps late goes through it once more.
+     - sign-off clock check ``port_skew`` at SS, TT and FF in the next routed run, and the stage's count
+       after its buffers
+     - withdrawn in commit 4e58486; on the seeded placement the step moved the worst port register from +85.9 to +97.6 ps
 
 Protocol models
 ---------------

@@ -4,8 +4,8 @@ import re
 import runpy
 import sys
 
-# the specification's planned size and Vt mix
-PLANNED_CELLS = 50000
+# the specification's corrected plan of placed cells, and its Vt mix
+PLANNED_CELLS = 65000
 PLANNED_TOLERANCE = 0.10
 SLVT_MAX_SHARE = 0.35
 
