@@ -168,4 +168,4 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/summary.mk
 include eco/kit.mk
--include eco/eco.mk
+include eco/eco.mk

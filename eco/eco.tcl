@@ -6,13 +6,13 @@ set stage [file rootname $::env(ECO_OUTPUT)]
 
 # One pass a mode, with SS and FF loaded. The port budgets then count from the register nearest
 # the mean at both corners, which reads hold at SS some 14 ps worse than sign-off, one corner a
-# session, does, so the pass repairs a little more than it must. The functional pass reads the
-# flow's copy of the SDC with scan_en free, so that scan paths get their hold repair, and the
-# shift pass the committed shift SDC, whose clocks are related, for the synchronizers' hold.
+# session, does, so the pass repairs a little more than it must. Both passes read a copy of the
+# mode's SDC with scan_en free: scan paths then get their hold repair, and in shift mode the clock
+# gates, whose test enable is scan_en, pass the clock.
 set ::clock_tree_built 1
 switch $mode {
   func {read_sdc [eco_sdc $sdc [file tail $stage]_func.sdc]}
-  shift {read_sdc $shift_sdc}
+  shift {read_sdc [eco_sdc $shift_sdc [file tail $stage]_shift.sdc]}
   default {error "eco: unknown mode $mode"}
 }
 # nets that an earlier pass changed no longer match the extraction and are estimated below

@@ -1,0 +1,15 @@
+source [file dirname [file normalize [info script]]]/load.tcl
+source $flow_dir/clock_report.tcl
+
+# a committed SDC as sign-off reads it, ahead of the parasitics as in the flow's reports
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+read_corners $::env(ECO_SPEF)
+clock_report $::env(ECO_REPORT) $corners
+
+set handle [open $::env(ECO_REPORT) a]
+foreach line [slack_lines $::env(ECO_MODE)] {
+  puts $handle $line
+}
+puts $handle "electrical $::env(ECO_MODE) slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
+close $handle
