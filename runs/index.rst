@@ -123,3 +123,25 @@ through the macros rests on the fakeram typical-only view and is an estimate.
      - 8 (V7.M7.EN.1)
      - 9,775
      - 67,937
+   * - 010
+     - 680a39c (flow of a526b18, RTL of ee562c4)
+     - 40
+     - GDS, views and full sign-off
+     - +33.3
+     - 0.00
+     - +3.4 ps func FF, -48.9 ps shift SS
+     - 0
+     - 0
+     - 9,499
+     - 65,318
+   * - 011
+     - ECO of run 010 at ed76856
+     - 40
+     - ECO database, partial sign-off
+     - +1.0
+     - 0.00
+     - +5.1 ps func FF, -66.1 ps shift SS
+     - 0
+     - 0 (router)
+     - not measured
+     - 65,350
