@@ -144,4 +144,4 @@ through the macros rests on the fakeram typical-only view and is an estimate.
      - 0
      - 0 (router)
      - not measured
-     - 65,350
+     - 65,345 (run 010 and 27 hold buffers, not counted by check_cells)
