@@ -20,9 +20,81 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
 }
 
+# Leaf buffers behind clock gates, moved to their sinks. The tree builder places the buffers of
+# a gated net on the points of an H-tree over the net's whole extent, and hangs each group of
+# sinks on one of them: in run 010's tree, 187 gated leaf buffers sat more than 15 um from their
+# sinks' centroid, up to 83 um in the window table, whose leaf wires then reached 150 ps of clock
+# slew at TT after routing. A leaf buffer whose sinks' centroid lies farther than the given
+# distance moves there, with the tree's dummy loads on its net; the repair stage legalizes them.
+# On run 010's tree this took the clock pins over 60 ps at SS (placement parasitics) from 407 to 1.
+proc move_gated_leaves {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set worst 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {[[$buffer getMaster] getType] ne "CORE" || [$buffer findITerm A] eq "NULL"} continue
+    # a leaf drives sinks only, and sits behind a clock gate
+    set gated 0
+    set upper [[$buffer findITerm A] getNet]
+    while {$upper ne "NULL"} {
+      set upper_driver [$upper getFirstOutput]
+      if {$upper_driver eq "NULL"} break
+      set upper_inst [$upper_driver getInst]
+      if {[string match ICG* [[$upper_inst getMaster] getName]]} {
+        set gated 1
+        break
+      }
+      set input [$upper_inst findITerm A]
+      if {$input eq "NULL"} break
+      set upper [$input getNet]
+    }
+    if {!$gated} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    set dummies {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match clkload* [$inst getName]]} {
+        lappend dummies $inst
+        continue
+      }
+      if {[$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL"} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {!$leaf || $count == 0} continue
+    set x [expr {int($sum_x / $count)}]
+    set y [expr {int($sum_y / $count)}]
+    set location [$buffer getLocation]
+    set distance [expr {(abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])) / double($dbu)}]
+    if {$distance <= $limit} continue
+    set worst [expr {max($worst, $distance)}]
+    foreach inst [concat [list $buffer] $dummies] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    incr moved
+  }
+  puts [format "cts: %d gated leaf buffers moved to their sinks, farthest %.1f um away" $moved $worst]
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $leaf_sinks -sink_clustering_max_diameter $leaf_diameter \
   -balance_levels -repair_clock_nets -apply_ndr none
+move_gated_leaves $gated_leaf_distance
 
 # SRAM clock pins, each on a buffer of its own beside the pin. A leaf buffer would arrive late with
 # the 25 fF pin on it, so the buffer is fed from the tree level whose arrival brings the SRAM to its

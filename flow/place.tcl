@@ -19,6 +19,14 @@ foreach port {scan_en test_mode} {
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# Synthesis keeps one tie cell a polarity, whose net then spans the die (one TIELOx1 drove 17
+# output port buffers up to 114 um away and broke the slew limit in run 010), and repair_design
+# leaves tie nets alone: each load gets a tie cell of its own beside it.
+foreach {cell pin} $tie_cells {
+  set lib_cell [lindex [get_lib_cells */$cell] 0]
+  repair_tie_fanout -separation $tie_separation [get_full_name [get_property $lib_cell library]]/$cell/$pin
+}
+
 repair_design
 detailed_placement
 optimize_mirroring
