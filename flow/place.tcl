@@ -22,6 +22,8 @@ foreach port {scan_en test_mode} {
 # Synthesis keeps one tie cell a polarity, whose net then spans the die (one TIELOx1 drove 17
 # output port buffers up to 114 um away and broke the slew limit in run 010), and repair_design
 # leaves tie nets alone: each load gets a tie cell of its own beside it.
+set tie_cells {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H}
+set tie_separation 0.5
 foreach {cell pin} $tie_cells {
   set lib_cell [lindex [get_lib_cells */$cell] 0]
   repair_tie_fanout -separation $tie_separation [get_full_name [get_property $lib_cell library]]/$cell/$pin

@@ -7,9 +7,6 @@ set clock_wire_layer M5
 set signal_wire_layer M3
 set place_density 0.60
 set port_buffer BUFx4f_ASAP7_75t_L
-# a tie cell for each load, half a micron from it
-set tie_cells {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H}
-set tie_separation 0.5
 
 # the read tags and snoop engine, placed as one group
 set group_pattern {^u_(read_tags|snoop)[./]}
