@@ -1,9 +1,15 @@
 source [file dirname [file normalize [info script]]]/load.tcl
 source $flow_dir/clock_report.tcl
 
-# a committed SDC as sign-off reads it, ahead of the parasitics as in the flow's reports
+# a committed SDC as sign-off reads it, ahead of the parasitics as in the flow's reports; in shift
+# mode with scan_en free, since OpenSTA passes no clock edge through a clock gate whose test enable
+# is held at 1 and would leave the gated registers untimed, which sign-off times
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
+if {$::env(ECO_MODE) eq "shift"} {
+  read_sdc [eco_sdc $::env(ECO_SDC) report_[file tail [file rootname $::env(ECO_REPORT)]].sdc]
+} else {
+  read_sdc $::env(ECO_SDC)
+}
 read_corners $::env(ECO_SPEF)
 clock_report $::env(ECO_REPORT) $corners
 

@@ -87,11 +87,11 @@ $(OUT)/6_final.odb: $(STAMPS)/final
 
 $(OUT)/6_final.v $(OUT)/6_final.def $(OUT)/6_final_SS.spef $(OUT)/6_final_FF.spef: $(OUT)/6_final.odb ;
 
-# timing on the extracted parasitics with the committed SDC of each mode
+# timing on the extracted parasitics with the committed SDC of each mode, shift with scan_en free
 $(OUT)/6_final_func.txt: $(OUT)/6_final.odb flow/report.tcl $(BACKEND)
 	FLOW_INPUT=6_final.odb FLOW_PARASITICS=extracted FLOW_SDC=constraints/fmi_func.sdc FLOW_REPORT=$@ \
 	  $(TIMED) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/6_2_report_func.log
-	FLOW_INPUT=6_final.odb FLOW_PARASITICS=extracted FLOW_SDC=constraints/fmi_shift.sdc FLOW_REPORT=$(OUT)/6_final_shift.txt \
+	FLOW_INPUT=6_final.odb FLOW_PARASITICS=extracted FLOW_SDC=constraints/fmi_shift.sdc FLOW_FREE_SCAN_EN=1 FLOW_REPORT=$(OUT)/6_final_shift.txt \
 	  $(TIMED) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/6_3_report_shift.log
 
 # GDS: the DEF with the kit's cell layouts

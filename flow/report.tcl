@@ -2,9 +2,14 @@ source [file dirname [file normalize [info script]]]/load_corners.tcl
 source $flow_dir/settings/cts.tcl
 source $flow_dir/clock_report.tcl
 
-# the flow's copy with scan_en free, or a committed SDC as sign-off reads it
+# the flow's copy with scan_en free, or a committed SDC as sign-off reads it. The shift SDC holds
+# scan_en at 1, and OpenSTA passes no clock edge through a clock gate whose test enable is held at
+# 1, which leaves the gated registers untimed (run 010's shift report showed +31.7 ps of hold where
+# sign-off, which times them, read -48.9): its report frees scan_en as the flow does.
 set ::clock_tree_built 1
-if {[info exists ::env(FLOW_SDC)]} {
+if {[info exists ::env(FLOW_SDC)] && [info exists ::env(FLOW_FREE_SCAN_EN)]} {
+  read_sdc [flow_sdc $::env(FLOW_SDC) report_[file rootname [file tail $::env(FLOW_SDC)]].sdc]
+} elseif {[info exists ::env(FLOW_SDC)]} {
   read_sdc $::env(FLOW_SDC)
 } else {
   read_sdc [flow_sdc $sdc report_func.sdc]
