@@ -20,81 +20,82 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
 }
 
-# Leaf buffers behind clock gates, moved to their sinks. The tree builder places the buffers of
-# a gated net on the points of an H-tree over the net's whole extent, and hangs each group of
-# sinks on one of them: in run 010's tree, 187 gated leaf buffers sat more than 15 um from their
-# sinks' centroid, up to 83 um in the window table, whose leaf wires then reached 150 ps of clock
-# slew at TT after routing. A leaf buffer whose sinks' centroid lies farther than the given
-# distance moves there, with the tree's dummy loads on its net; the repair stage legalizes them.
-# On run 010's tree this took the clock pins over 60 ps at SS (placement parasitics) from 407 to 1.
-proc move_gated_leaves {limit} {
+# Clock buffers moved to their loads. The tree builder places its buffers on the points of an
+# H-tree over each net's whole extent, and hangs each group of sinks on one of them. In run 010's
+# tree, 187 leaf buffers behind the clock gates sat more than 15 um from their sinks' centroid, up
+# to 83 um in the window table, whose leaf wires then reached 150 ps of clock slew at TT after
+# routing; and one level-5 buffer of the register tree at the west edge, 100 um north of its six
+# leaves, needed a repeater and made the unpacker's port registers the latest (+70.1 ps at SS).
+# Each buffer whose loads' centroid lies farther than the given distance moves there, the lowest
+# level first, so that each level sees its loads where they end up, with the tree's dummy loads on
+# its net; the repair stage legalizes them. On run 010's tree (placement parasitics, SS) this
+# moved 281 buffers, took the clock pins over 60 ps from 407 to 0 and the latest port register
+# from +75.4 to +62.4 ps after the mean.
+proc buffer_height {inst} {
+  set height 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match clkload* [$load getName]]} continue
+    if {[[$load getMaster] getType] eq "CORE" && [$load findITerm A] ne "NULL" && [$load findITerm Y] ne "NULL"} {
+      set height [expr {max($height, 1 + [buffer_height $load])}]
+    }
+  }
+  return $height
+}
+
+proc move_clock_buffers {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set moved 0
-  set worst 0
+  set order {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
-    set buffer [$driver getInst]
-    if {[[$buffer getMaster] getType] ne "CORE" || [$buffer findITerm A] eq "NULL"} continue
-    # a leaf drives sinks only, and sits behind a clock gate
-    set gated 0
-    set upper [[$buffer findITerm A] getNet]
-    while {$upper ne "NULL"} {
-      set upper_driver [$upper getFirstOutput]
-      if {$upper_driver eq "NULL"} break
-      set upper_inst [$upper_driver getInst]
-      if {[string match ICG* [[$upper_inst getMaster] getName]]} {
-        set gated 1
-        break
-      }
-      set input [$upper_inst findITerm A]
-      if {$input eq "NULL"} break
-      set upper [$input getNet]
-    }
-    if {!$gated} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst findITerm A] eq "NULL"} continue
+    lappend order [list [buffer_height $inst] $inst]
+  }
+  set moved 0
+  set farthest 0
+  foreach item [lsort -integer -index 0 $order] {
+    set inst [lindex $item 1]
     set sum_x 0
     set sum_y 0
     set count 0
     set dummies {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match clkload* [$inst getName]]} {
-        lappend dummies $inst
+      set load [$iterm getInst]
+      if {[string match clkload* [$load getName]]} {
+        lappend dummies $load
         continue
-      }
-      if {[$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL"} {
-        set leaf 0
-        break
       }
       lassign [$iterm getAvgXY] found x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
       incr count
     }
-    if {!$leaf || $count == 0} continue
+    if {$count == 0} continue
     set x [expr {int($sum_x / $count)}]
     set y [expr {int($sum_y / $count)}]
-    set location [$buffer getLocation]
-    set distance [expr {(abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])) / double($dbu)}]
+    lassign [$inst getLocation] buffer_x buffer_y
+    set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
     if {$distance <= $limit} continue
-    set worst [expr {max($worst, $distance)}]
-    foreach inst [concat [list $buffer] $dummies] {
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
+    set farthest [expr {max($farthest, $distance)}]
+    foreach moving [concat [list $inst] $dummies] {
+      $moving setLocation $x $y
+      $moving setPlacementStatus PLACED
     }
     incr moved
   }
-  puts [format "cts: %d gated leaf buffers moved to their sinks, farthest %.1f um away" $moved $worst]
+  puts [format "cts: %d clock buffers moved to their loads, farthest %.1f um away" $moved $farthest]
 }
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $leaf_sinks -sink_clustering_max_diameter $leaf_diameter \
   -balance_levels -repair_clock_nets -apply_ndr none
-move_gated_leaves $gated_leaf_distance
+move_clock_buffers $clock_buffer_distance
 
 # SRAM clock pins, each on a buffer of its own beside the pin. A leaf buffer would arrive late with
 # the 25 fF pin on it, so the buffer is fed from the tree level whose arrival brings the SRAM to its

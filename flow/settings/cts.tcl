@@ -11,8 +11,8 @@ set clock_net_pattern {clknet_leaf_*_%s_regs}
 # clustering at 13 sinks a leaf, reached 128 ps of clock slew at TT after routing.
 set leaf_sinks 10
 set leaf_diameter 30
-# a gated leaf buffer farther than this from its sinks' centroid moves there
-set gated_leaf_distance 15
+# a clock buffer farther than this from its loads' centroid moves there
+set clock_buffer_distance 15
 
 # Each SRAM clock pin gets a BUFx12 just outside the macro's 2.16 um keep-out, and arrives ahead
 # of the register mean at SS. Each SRAM input needs about 50 ps of hold, which an early clock
