@@ -92,9 +92,44 @@ proc move_clock_buffers {limit} {
   puts [format "cts: %d clock buffers moved to their loads, farthest %.1f um away" $moved $farthest]
 }
 
+# Repeaters that the tree builder's net repair put on long clock nets (wire*). The long nets were
+# those of buffers far from their loads, which move_clock_buffers then closes up, so a repeater
+# would only add a stage: in run 010's tree, wire8490 split a level-5 net of the register tree at
+# the west edge and made its leaves the latest port registers. Removing it and moving the buffers
+# took the latest port register from +62.4 to under +50 ps after the mean (run 010's tree,
+# placement parasitics, SS), the earliest staying at -53.3.
+proc remove_clock_repeaters {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match wire* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    set input_net [$input getNet]
+    set output_net [$output getNet]
+    if {$input_net eq "NULL" || $output_net eq "NULL" || [$output_net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr removed
+  }
+  puts "cts: $removed clock repeaters removed"
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $leaf_sinks -sink_clustering_max_diameter $leaf_diameter \
   -balance_levels -repair_clock_nets -apply_ndr none
+remove_clock_repeaters
 move_clock_buffers $clock_buffer_distance
 
 # SRAM clock pins, each on a buffer of its own beside the pin. A leaf buffer would arrive late with
