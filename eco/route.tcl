@@ -20,7 +20,8 @@ for {set attempt 1} {1} {incr attempt} {
   } message]
   set log [utl::teeStringEnd]
   if {!$failed} break
-  set pins [regexp -all -inline -line {No access point for (\S+)/([^/\s]+)} $log]
+  set pins [concat [regexp -all -inline -line {No access point for (\S+)/([^/\s]+)} $log] \
+    [regexp -all -inline -line {Pin (\S+)/([^/\s]+) does not have access point} $log]]
   if {$attempt == $eco_route_attempts || [llength $pins] == 0} {
     error "route: detailed route failed in attempt $attempt: $message"
   }
