@@ -283,7 +283,7 @@ within 55.6 ps of a mean that moved by 0.5 ps.
        the tree level whose arrival brings it to the mean, as ``flow/cts.tcl`` already feeds each SRAM. The
        stage prints the worst port register against 55.6 ps.
      - sign-off clock check ``port_skew/func/SS/clk_core`` in the next routed run
-     - open. Three ways to move the port registers were tried and withdrawn (runs/010); 31 port registers are over the limit in run 010, worst +70.1 ps
+     - open. Three ways to move the port registers were tried and withdrawn (runs/010); a fourth, every clock buffer moved to its loads with the tree's repeater removed (runs/012-013), met the limit at global route (+47.4 ps) but not after routing: 46 port registers over in run 013's sign-off, worst +63.6 ps (run 010: 31, +70.1 ps)
    * - T4
      - The interface says that in every two beats one READ and one WRITE leave two slots for BI_RSPs. The
        packer sends at most one host BI_RSP a beat, and none in a beat with a READ and a WRITE, so while a
@@ -309,7 +309,7 @@ within 55.6 ps of a mean that moved by 0.5 ps.
      - ``flow/route_repair.tcl`` also repairs hold in shift mode on the routed parasitics, after its
        functional repair and before the changed nets are routed again.
      - sign-off slack ``hold/shift/*`` in the next routed run
-     - open. Run 010 misses shift hold by 48.9 ps at SS on gated register-port paths, which the flow left untimed with ``scan_en`` held at 1. Commit 838ca30 times them with ``scan_en`` free and adds the routed shift repair; not yet run through sign-off
+     - passed in run 013 sign-off: shift hold +13.1 ps at SS, +9.5 at TT, +5.1 at FF (commit 838ca30's routed shift stage with ``scan_en`` free; run 010 missed by 48.9 ps)
    * - T6
      - ``flow/route_repair.tcl`` reads the extracted parasitics once and runs three repairs on them. A net
        that a repair creates has no parasitics and is timed without wire, and the net that a buffer splits
@@ -322,7 +322,7 @@ within 55.6 ps of a mean that moved by 0.5 ps.
      - The stage extracts again after its detailed route and reports setup and hold of both modes on that
        extraction, and a run's figures for the stage are taken from there.
      - the stage's report on its own extraction, not yet written
-     - open. The figures of run 010 are the sign-off command's own extraction; the stage still reports on its own view
+     - open, and seen failing: in run 013 the stage's own view read +55.4 ps of setup after repair, and its database on its own extraction -41.5 ps, which sign-off confirmed; the resized cells were legalized up to 15.7 um away around locked neighbours. The stage still reports on its own view
    * - T7
      - ``remove_fillers`` removes every cell of class CORE SPACER, and ASAP7's DECAP cells are of that
        class, so ``flow/route_repair.tcl`` takes out all the decap that ``flow/detail_route.tcl`` placed and

@@ -54,7 +54,7 @@ ahead of the registers around them (20 ps for the write payload SRAM) and are le
 ``clk_reg`` tree is delayed at its root to ``clk_core``'s mean insertion delay at SS, so that the two
 domains line up in shift.
 
-.. list-table:: Clock insertion delay and skew of the final database, run 010 (``make clock-summary``)
+.. list-table:: Clock insertion delay and skew of the final database, run 013 (``make clock-summary``, the flow's extraction)
    :header-rows: 1
 
    * - clock
@@ -64,27 +64,29 @@ domains line up in shift.
      - SRAM clock pins, mean (ps)
    * - ``clk_core``
      - SS
-     - 400.4 / 456.9 / 529.3
-     - 128.9
-     - 387.0
+     - 399.7 / 454.0 / 553.3
+     - 153.6
+     - 407.7
    * - ``clk_core``
      - FF
-     - 241.8 / 280.2 / 337.7
-     - 96.0
-     - 232.0
+     - 245.1 / 277.0 / 335.6
+     - 90.4
+     - 254.8
    * - ``clk_reg``
      - SS
-     - 433.0 / 436.8 / 441.1
-     - 8.1
+     - 455.4 / 460.7 / 466.1
+     - 10.7
      - none
    * - ``clk_reg``
      - FF
-     - 258.2 / 261.8 / 264.5
-     - 6.3
+     - 271.8 / 276.2 / 280.2
+     - 8.3
      - none
 
-The port budgets count from the register nearest the mean arrival. In run 010, 31 of the 2,077 port
-registers stand more than 55.6 ps from it at SS (worst +70.1 ps), which sign-off still lists as open.
+The port budgets count from the register nearest the mean arrival. In run 013, 46 of the 2,077 port
+registers stand more than 55.6 ps from it at SS (worst +63.6 ps; run 010: 31, worst +70.1 ps), which sign-off
+still lists as open. The skew at SS in run 013 lies behind the clock gates; the ungated registers spread over
+90.5 ps.
 
 Port timing
 -----------

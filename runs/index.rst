@@ -1,10 +1,10 @@
 Runs
 ====
 
-``runs/signoff.csv`` holds the main figures of run 009 as ``signoff run signoff/fmi.toml -D flow=build/flow2
---record`` wrote them, and later runs are held within 2% of it.
+``runs/signoff.csv`` holds the main figures of run 013 as ``signoff run signoff/fmi.toml -D flow=build/flow13
+--record`` wrote them (run 009's before), and later runs are held within 2% of it.
 
-Every run is on 6 threads. Up to run 007 the figures are at the slow corner (SS) with ideal clocks and
+Every run is on 6 threads, except run 012 (8) and run 010's routed repair (10). Up to run 007 the figures are at the slow corner (SS) with ideal clocks and
 placement parasitics, from ``make place``. Run 008 stopped in global route, and its cell count is after the clock tree,
 taps included. Run 009's WNS, TNS and hold are the ``signoff`` command's on its
 own extraction, and its cell area and count are of the final database without taps, fill and decap. Slack
@@ -145,3 +145,25 @@ through the macros rests on the fakeram typical-only view and is an estimate.
      - 0 (router)
      - not measured
      - 65,345 (run 010 and 27 hold buffers, not counted by check_cells)
+   * - 012
+     - 6a48ce5 (gated leaf buffers moved), route retry of 4e726fd
+     - 40
+     - routed repair; stopped (router held 1,119 violations after a DRT-1231 retry)
+     - +25.4 at global route
+     - 0.00
+     - +12.0 ps at global route
+     - 0
+     - 1,119 (router, stopped)
+     - not measured
+     - not measured
+   * - 013
+     - 4e726fd (flow of e624885, RTL of ee562c4)
+     - 40
+     - GDS, views, ECO and full sign-off of the frozen database
+     - -41.5
+     - -0.57
+     - +5.3 ps func FF, +5.1 ps shift FF
+     - 0
+     - 0
+     - 9,654
+     - 66,827

@@ -6,19 +6,26 @@ range decoder to a fabric target and device address, and carries the lines over 
 pair to the memory pool. Back-invalidates from the pool become host snoops, held behind any read of the
 same line still on its way to the host. The block is built flat on ASAP7 at 900 MHz with seven SRAMs.
 
-![final layout: macros, units and the M8 and M9 grid](runs/010-summary.png)
+![final layout: macros, units and the M8 and M9 grid](runs/013-summary.png)
 
 ## What is signed off
 
 Nothing is signed off yet: the `signoff` command has not given SIGNOFF PASS on either configuration.
 
-* The frozen design (`signoff/fmi.toml`) was built to GDS and the hand-off views in run 010, and the full
-  `signoff run` on it ends SIGNOFF FAIL: 24 checks pass (among them DRC, LVS, equivalence, gate simulation, IR drop, routing, structure, bench, coverage and mutants), and the failed ones are three pending rows left from run 009 that nothing fails under any more (now removed), the record of run 009's figures, which moved on purpose, and the misses below. Setup and hold in functional mode now pass at every corner; what
-  remains is listed in `signoff/pending` with its figure and cause: hold in shift mode (-48.9 ps, register
-  port paths that the flow left untimed behind the clock gates, fixed in the flow at commit 838ca30 but not
-  yet rebuilt), three slew misses on one tie net, port skew (31 port registers over 55.6 ps, worst +70.1 ps) and clock slew behind the window table's clock gates (263 pins over 60 ps at TT).
-* The ECO database (`signoff/fmi_eco.toml`), the frozen database taken through the kit update by
-  `make eco` (run 011): banned cells 0, macros and grid identical to the frozen database, and setup and hold in functional mode met at SS and FF on the raised capacitance (+1.0 ps setup at SS). A partial `signoff run` (timing, frozen, grid, IR, size) shows the same open classes as the frozen design, shift hold -66.1 ps at SS among them; the rest of the checks were not run on it.
+* The frozen design (`signoff/fmi.toml`) was built to GDS and the hand-off views in run 013 (commit
+  4e726fd), and the full `signoff run` on it ends SIGNOFF FAIL with 25 checks passed, among them DRC, LVS,
+  equivalence, gate simulation, IR drop, routing, structure, bench, coverage and mutants. Run 013 closed
+  hold in shift mode (+13.1 ps at SS, +5.1 at FF), the tie-net slew and most of the clock slew, but setup in
+  functional mode at SS fell to -41.5 ps on the reverse decoder's paths (+33.3 ps in run 010): the moved
+  clock buffers left the capture registers ahead of the launch register, and the routed repair's result did
+  not hold once its resized cells were legalized and routed. That miss and the rest stand in
+  `signoff/pending` with figure and cause: port skew (46 port registers over 55.6 ps, worst +63.6 ps, after
+  four attempts), clock slew (7 pins over 60 ps at TT, worst 79.0 ps) and one clock gate's enable at
+  322.1 ps against 320.
+* The ECO database (`signoff/fmi_eco.toml`), run 013's frozen database taken through the kit update by
+  `make eco`: banned cells 0, and in the ECO's own view setup +12.2 ps at SS and hold +5.0 ps at FF on the
+  raised capacitance at its global route. It had not been through `signoff run` when this was written; run
+  011's partial sign-off is the last one on an ECO database.
 * Release 1.0 is not made, because neither configuration passes.
 
 The RTL is frozen from commit 3266aa0 on. One change was made after the freeze (commit ee562c4, the RESET
@@ -27,35 +34,38 @@ gives.
 
 ## Targets and results
 
-Figures of run 010 are from the database built at commit 680a39c (flow of a526b18, RTL of ee562c4) and the
-sign-off command's own extraction (`build/signoff-010`). Slack through the SRAMs and the IR drop rest on the
-fakeram's typical-only view and are estimates.
+Figures of run 013 are from the database built at commit 4e726fd (flow of e624885, RTL of ee562c4) and the
+sign-off command's own extraction (`build/signoff-013`, `signoff run signoff/fmi.toml -D flow=build/flow13
+--record`). Slack through the SRAMs and the IR drop rest on the fakeram's typical-only view and are estimates.
 
 | target | specification | measured | commit and run |
 |---|---|---|---|
-| setup in `func`, SS | 0 ps with 5% OCV and 33 ps uncertainty | +33.3 ps (TT +179.8, FF +244.1) | 680a39c, run 010 sign-off |
-| hold in `func`, SS and FF | 0 ps with 8 ps uncertainty | +6.8 ps at SS, +7.2 at TT, +3.4 at FF | 680a39c, run 010 sign-off |
-| hold in `shift` | 0 ps | -48.9 ps at SS, -47.2 at TT, -45.9 at FF, 52 to 58 endpoints | 680a39c, run 010 sign-off |
-| setup after placement | within 5% of the period (-55 ps) | -51.8 ps | 680a39c, run 010 |
-| slew and capacitance | Liberty's and the SDC's limits | 3 pins over 320 ps on one tie net, worst 548 ps | 680a39c, run 010 sign-off |
-| clock slew, port skew | 60 ps at TT; port registers within 55.6 ps of the mean | clock slew 155.1 ps at TT, 263 pins over; port skew 70.1 ps, 31 of 2,077 port registers over | 680a39c, run 010 sign-off |
-| clock insertion and skew, `clk_core` registers | reported | SS mean 456.9 ps, skew 128.9 ps; FF mean 280.2 ps, skew 96.0 ps | 680a39c, run 010, `make clock-summary` |
-| hold buffers | reported by class | 4,756: 747 on SRAM inputs, 1,247 on scan paths, 2,762 functional | 680a39c, run 010, `make clock-summary` |
-| placed cells | about 50,000 estimated; corrected plan 65,000 within 10% | 65,318 (taps, fill and decap not counted) | 680a39c, run 010, `make check-cells` |
-| SLVT share | at most 35% of cells | 0.49% (320 cells) | 680a39c, run 010 |
+| setup in `func`, SS | 0 ps with 5% OCV and 33 ps uncertainty | -41.5 ps, 26 endpoints (TT +167.0, FF +229.7); run 010 +33.3 | 4e726fd, run 013 sign-off |
+| hold in `func`, SS and FF | 0 ps with 8 ps uncertainty | +13.1 ps at SS, +9.5 at TT, +5.3 at FF | 4e726fd, run 013 sign-off |
+| hold in `shift` | 0 ps | +13.1 ps at SS, +9.5 at TT, +5.1 at FF | 4e726fd, run 013 sign-off |
+| setup after placement | within 5% of the period (-55 ps) | -51.8 ps | 4e726fd, run 013 |
+| slew and capacitance | Liberty's and the SDC's limits | 1 pin over, a clock gate's enable at 322.1 ps against 320 | 4e726fd, run 013 sign-off |
+| clock slew | 60 ps at TT | 7 pins over, worst 79.0 ps (run 010: 263 pins, 155.1 ps) | 4e726fd, run 013 sign-off |
+| port skew | port registers within 55.6 ps of the mean | 46 of 2,077 over at SS, worst +63.6 ps; TT and FF pass | 4e726fd, run 013 sign-off |
+| clock insertion and skew, `clk_core` registers | reported | SS 399.7 / 454.0 / 553.3 ps, skew 153.6 ps; FF 245.1 / 277.0 / 335.6 ps, skew 90.4 ps | 4e726fd, run 013, `make clock-summary` |
+| clock insertion and skew, `clk_reg` registers | reported | SS mean 460.7 ps, skew 10.7 ps; FF mean 276.2 ps, skew 8.3 ps | 4e726fd, run 013, `make clock-summary` |
+| hold buffers | reported by class | 6,248: 1,644 on SRAM inputs, 1,200 on scan paths, 3,404 functional | 4e726fd, run 013, `make clock-summary` |
+| placed cells | about 50,000 estimated; corrected plan 65,000 within 10% | 66,827 (+2.8%; taps, fill and decap not counted) | 4e726fd, run 013, `make check-cells` |
+| SLVT share | at most 35% of cells | 0.67% (445 cells) | 4e726fd, run 013, `make check-cells` |
 | read tags | 40 to 64 | 40 | 955172f, run 003 |
 | outline | height 1.25 x width, 52% starting utilization, fixed at RTL freeze | die 152.496 x 190.620 um | 3266aa0, run 007 |
-| static IR drop | within 2.5% per rail | VDD 2.28%, VSS 2.06% (estimate) | 680a39c, run 010 sign-off |
-| DRC | no class beyond a stock block's | 0 judged violations (the V7.M7.EN.1 of run 009 are gone) | 680a39c, run 010 sign-off |
-| LVS, equivalence, gate simulation | pass | pass (LVS 7 of 7, equivalence 6 of 6, gate simulation 20 of 20) | 680a39c, run 010 sign-off |
-| structure | every constant output and unread input listed | 7 of 7 items pass | 680a39c, run 010 sign-off |
-| four-state reset | no control output unknown after reset | pass on the final netlist (12 control outputs known from cycle 36) | 680a39c, run 010, `make four-state-final` |
-| read rate, write rate | one line every 2 cycles | 2.000 and 2.000 cycles a line | 390fe2b, run 009 (bench run workload) |
-| back-invalidate miss to host | at most 5 cycles | 4 cycles | 390fe2b, run 009 (bench run workload) |
-| bench | every run passes | 14 of 14 runs | 680a39c, run 010 sign-off |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 100% and 80% of mutants; 615 of 615 lines, 338 of 339 branches | 680a39c, run 010 sign-off |
-| kit update: banned cells, frozen grid | none; macros and grid identical | 0 banned instances; `check_frozen_grid.py` and sign-off's frozen check pass | ECO run 011 |
-| kit update: timing | every target with the raised capacitance | func setup +1.0 ps at SS, hold +12.9 ps SS and +5.1 ps FF; shift hold -66.1 ps at SS; port skew and slew as frozen | ECO run 011 |
+| static IR drop | within 2.5% per rail | VDD 2.28%, VSS 2.06% (estimate) | 4e726fd, run 013 sign-off |
+| DRC | no class beyond a stock block's | 0 judged violations | 4e726fd, run 013 sign-off |
+| LVS, equivalence, gate simulation | pass | pass (LVS 7 of 7, equivalence 6 of 6, gate simulation 20 of 20) | 4e726fd, run 013 sign-off |
+| structure | every constant output and unread input listed | 7 of 7 items pass | 4e726fd, run 013 sign-off |
+| four-state reset | no control output unknown after reset | pass on run 010's final netlist (12 control outputs known from cycle 36); not rerun on run 013 | 680a39c, run 010, `make four-state-final` |
+| read rate, write rate | one line every 2 cycles | 2.000 and 2.000 cycles a line | 4e726fd, run 013 sign-off (bench) |
+| back-invalidate miss to host | at most 5 cycles | 4 cycles | 4e726fd, run 013 sign-off (bench) |
+| bench | every run passes | 14 of 14 runs | 4e726fd, run 013 sign-off |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 100% and 80% of mutants; 615 of 615 lines, 338 of 339 branches | 4e726fd, run 013 sign-off |
+| kit update: banned cells | none | 0 banned instances, 0 swapped | ECO of run 013 (its own report) |
+| kit update: timing | every target with the raised capacitance | func setup -98.9 ps at SS before repair, +12.2 ps after it at the ECO's global route (ECO's view); not yet through sign-off. Run 011 sign-off: setup +1.0 ps SS, shift hold -66.1 ps | ECO of run 013; run 011 |
+| kit update: frozen macros and grid | identical | `check_frozen_grid.py` and sign-off's frozen check passed on run 011 | ECO run 011 |
 
 ## Layout of the repository
 
