@@ -131,6 +131,9 @@ nothing fails any more, since ``--record`` rewrote ``runs/signoff.csv``: cell ar
 58.5 mW, wire 607 mm). Open: clocks (port skew, clock slew) and electrical (the enable pin at 322.1 ps). The
 pending list was brought to this run afterwards; the run was not repeated with it.
 
+``make four-state-final OUT=build/flow13`` passes on the final netlist: 12 control outputs 0 or 1 in
+``clk_core`` cycles 36 to 708.
+
 ECO of run 013
 --------------
 

@@ -58,7 +58,7 @@ sign-off command's own extraction (`build/signoff-013`, `signoff run signoff/fmi
 | DRC | no class beyond a stock block's | 0 judged violations | 4e726fd, run 013 sign-off |
 | LVS, equivalence, gate simulation | pass | pass (LVS 7 of 7, equivalence 6 of 6, gate simulation 20 of 20) | 4e726fd, run 013 sign-off |
 | structure | every constant output and unread input listed | 7 of 7 items pass | 4e726fd, run 013 sign-off |
-| four-state reset | no control output unknown after reset | pass on run 010's final netlist (12 control outputs known from cycle 36); not rerun on run 013 | 680a39c, run 010, `make four-state-final` |
+| four-state reset | no control output unknown after reset | pass on the final netlist (12 control outputs known from cycle 36 to 708) | 4e726fd, run 013, `make four-state-final` |
 | read rate, write rate | one line every 2 cycles | 2.000 and 2.000 cycles a line | 4e726fd, run 013 sign-off (bench) |
 | back-invalidate miss to host | at most 5 cycles | 4 cycles | 4e726fd, run 013 sign-off (bench) |
 | bench | every run passes | 14 of 14 runs | 4e726fd, run 013 sign-off |
