@@ -119,9 +119,10 @@ Shift hold, the tie net and most of the clock slew are closed. Setup in ``func``
 register at SS (387.4 against 483.3 ps), and the routed repair's result did not hold. Its own view, the
 routing's extraction with estimates for the nets it changed, read +55.4 ps after repair, but the cells it
 resized were legalized around locked neighbours (up to 15.7 um away) and their nets routed again, and
-``5_3_repair.odb`` on its own extraction already reads -41.5 ps, before the shift stage. The ECO stage,
-which repairs on an extraction of the database it edits, closed the same paths on the raised capacitance
-(below), so a pass of that kind on the frozen database is the next step. It was not run in this session.
+``5_3_repair.odb`` on its own extraction already reads -41.5 ps, before the shift stage. The ECO stage
+shows the same loss (below): +12.2 ps in its view at global route, -49.3 ps on the extraction of its routed
+database. Design review T6 named this class; the next step is a repair whose cells keep their wires short
+after legalization, checked on the routed extraction before the stage ends. It was not run in this session.
 
 The run ended SIGNOFF FAIL with 25 checks passed: lock, size, structure, placement, design, crossings,
 equivalence, LVS, grid, parasitics, corners, coverage, power, bench, macros, routing, gate simulation, DRC,
@@ -148,3 +149,15 @@ view (its extraction of the frozen wires on the raised capacitance):
    global route: func SS setup +12.2 ps, hold +9.1; shift SS hold +9.1, FF hold +5.0
 
 The kit update cost 57.4 ps of setup at SS on this database (-41.5 to -98.9 ps).
+
+After its incremental detailed route, the ECO's final report on its own extraction (SS and FF) reads:
+
+.. code-block:: text
+
+   slack func SS setup worst -49.3 tns -483.6, hold worst 9.1
+   slack func FF setup worst 233.6, hold worst 5.0
+   electrical func slew 2 capacitance 0
+   corner SS: worst port register +68.3 ps; corner FF: +49.0 ps
+
+So the ECO's repair did not hold through routing either: setup at SS ends 7.8 ps below the frozen
+database's -41.5 ps, where its view before routing read +12.2 ps.

@@ -23,8 +23,8 @@ Nothing is signed off yet: the `signoff` command has not given SIGNOFF PASS on e
   four attempts), clock slew (7 pins over 60 ps at TT, worst 79.0 ps) and one clock gate's enable at
   322.1 ps against 320.
 * The ECO database (`signoff/fmi_eco.toml`), run 013's frozen database taken through the kit update by
-  `make eco`: banned cells 0, and in the ECO's own view setup +12.2 ps at SS and hold +5.0 ps at FF on the
-  raised capacitance at its global route. It had not been through `signoff run` when this was written; run
+  `make eco`: banned cells 0; its repair read setup +12.2 ps at SS on the raised capacitance at its global
+  route, but its routed database reads -49.3 ps on its own extraction (hold +5.0 ps at FF). It had not been through `signoff run` when this was written; run
   011's partial sign-off is the last one on an ECO database.
 * Release 1.0 is not made, because neither configuration passes.
 
@@ -64,7 +64,7 @@ sign-off command's own extraction (`build/signoff-013`, `signoff run signoff/fmi
 | bench | every run passes | 14 of 14 runs | 4e726fd, run 013 sign-off |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 100% and 80% of mutants; 615 of 615 lines, 338 of 339 branches | 4e726fd, run 013 sign-off |
 | kit update: banned cells | none | 0 banned instances, 0 swapped | ECO of run 013 (its own report) |
-| kit update: timing | every target with the raised capacitance | func setup -98.9 ps at SS before repair, +12.2 ps after it at the ECO's global route (ECO's view); not yet through sign-off. Run 011 sign-off: setup +1.0 ps SS, shift hold -66.1 ps | ECO of run 013; run 011 |
+| kit update: timing | every target with the raised capacitance | func setup -98.9 ps at SS before repair, +12.2 ps at the ECO's global route, -49.3 ps on its routed extraction (ECO's own reports); not yet through sign-off. Run 011 sign-off: setup +1.0 ps SS, shift hold -66.1 ps | ECO of run 013; run 011 |
 | kit update: frozen macros and grid | identical | `check_frozen_grid.py` and sign-off's frozen check passed on run 011 | ECO run 011 |
 
 ## Layout of the repository
