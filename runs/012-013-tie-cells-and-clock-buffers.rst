@@ -161,3 +161,8 @@ After its incremental detailed route, the ECO's final report on its own extracti
 
 So the ECO's repair did not hold through routing either: setup at SS ends 7.8 ps below the frozen
 database's -41.5 ps, where its view before routing read +12.2 ps.
+
+The project's own ECO checks on it, run by hand with the Makefile's command lines:
+``check_banned_cells.py`` passes (no instance of the 123 banned masters among 444,568 instances) and
+``check_frozen_grid.py`` passes (7 macros, 63,890 VDD and 64,117 VSS special shapes identical to the frozen
+database).

@@ -63,9 +63,9 @@ sign-off command's own extraction (`build/signoff-013`, `signoff run signoff/fmi
 | back-invalidate miss to host | at most 5 cycles | 4 cycles | 4e726fd, run 013 sign-off (bench) |
 | bench | every run passes | 14 of 14 runs | 4e726fd, run 013 sign-off |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 100% and 80% of mutants; 615 of 615 lines, 338 of 339 branches | 4e726fd, run 013 sign-off |
-| kit update: banned cells | none | 0 banned instances, 0 swapped | ECO of run 013 (its own report) |
+| kit update: banned cells | none | 0 banned instances (`check_banned_cells.py` PASS on 444,568 instances), 0 swapped | ECO of run 013 |
 | kit update: timing | every target with the raised capacitance | func setup -98.9 ps at SS before repair, +12.2 ps at the ECO's global route, -49.3 ps on its routed extraction (ECO's own reports); not yet through sign-off. Run 011 sign-off: setup +1.0 ps SS, shift hold -66.1 ps | ECO of run 013; run 011 |
-| kit update: frozen macros and grid | identical | `check_frozen_grid.py` and sign-off's frozen check passed on run 011 | ECO run 011 |
+| kit update: frozen macros and grid | identical | `check_frozen_grid.py` PASS: 7 macros, 63,890 VDD and 64,117 VSS special shapes identical | ECO of run 013 |
 
 ## Layout of the repository
 
