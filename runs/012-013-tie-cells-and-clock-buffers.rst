@@ -166,3 +166,21 @@ The project's own ECO checks on it, run by hand with the Makefile's command line
 ``check_banned_cells.py`` passes (no instance of the 123 banned masters among 444,568 instances) and
 ``check_frozen_grid.py`` passes (7 macros, 63,890 VDD and 64,117 VSS special shapes identical to the frozen
 database).
+
+``signoff run signoff/fmi_eco.toml -D flow=build/flow13 --out build/signoff-013-eco --record -j 12``, the
+first full sign-off of an ECO database, ended SIGNOFF FAIL with 25 checks passed (among them frozen, grid, IR,
+DRC, LVS, equivalence, gate simulation, bench, coverage, mutants and RTL); ``--record`` added its figures to
+``runs/signoff.csv``.
+
+============================ ====================================
+figure (kit update in force) run 013's ECO database
+============================ ====================================
+setup, func, SS / TT / FF    -49.3 / +159.0 / +222.8 ps (25 endpoints at SS)
+hold, func and shift         +9.1 / +7.1 / +5.3 ps
+slew over the limit          2 pins, worst 359.4 ps (the clock gate's enable)
+clock slew at TT             9 pins over 60 ps, worst 86.8 ps
+port skew                    77 registers over at SS, worst +68.3 ps; 3 at TT, +56.1 ps
+============================ ====================================
+
+Failed besides setup: the design check and slack, on the pending rows of run 011 (``fmi_eco:design``, shift
+hold), under which nothing fails any more; both rows are removed.

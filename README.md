@@ -23,9 +23,11 @@ Nothing is signed off yet: the `signoff` command has not given SIGNOFF PASS on e
   four attempts), clock slew (7 pins over 60 ps at TT, worst 79.0 ps) and one clock gate's enable at
   322.1 ps against 320.
 * The ECO database (`signoff/fmi_eco.toml`), run 013's frozen database taken through the kit update by
-  `make eco`: banned cells 0; its repair read setup +12.2 ps at SS on the raised capacitance at its global
-  route, but its routed database reads -49.3 ps on its own extraction (hold +5.0 ps at FF). It had not been through `signoff run` when this was written; run
-  011's partial sign-off is the last one on an ECO database.
+  `make eco`, had its first full `signoff run` (`build/signoff-013-eco`): SIGNOFF FAIL with 25 checks
+  passed, the frozen table, grid, IR, DRC, LVS, equivalence and gate simulation among them. Banned cells 0,
+  macros and grid identical. Setup at SS is -49.3 ps (its repair read +12.2 ps before routing), shift hold
+  passes (+9.1 ps SS, +5.3 FF), and port skew (77 registers at SS, 3 at TT), clock slew (9 pins) and two
+  slew pins stand open, each in `signoff/pending`.
 * Release 1.0 is not made, because neither configuration passes.
 
 The RTL is frozen from commit 3266aa0 on. One change was made after the freeze (commit ee562c4, the RESET
@@ -64,7 +66,7 @@ sign-off command's own extraction (`build/signoff-013`, `signoff run signoff/fmi
 | bench | every run passes | 14 of 14 runs | 4e726fd, run 013 sign-off |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 100% and 80% of mutants; 615 of 615 lines, 338 of 339 branches | 4e726fd, run 013 sign-off |
 | kit update: banned cells | none | 0 banned instances (`check_banned_cells.py` PASS on 444,568 instances), 0 swapped | ECO of run 013 |
-| kit update: timing | every target with the raised capacitance | func setup -98.9 ps at SS before repair, +12.2 ps at the ECO's global route, -49.3 ps on its routed extraction (ECO's own reports); not yet through sign-off. Run 011 sign-off: setup +1.0 ps SS, shift hold -66.1 ps | ECO of run 013; run 011 |
+| kit update: timing | every target with the raised capacitance | setup func -49.3 ps SS (25 endpoints), +159.0 TT, +222.8 FF; hold func and shift +9.1 SS, +7.1 TT, +5.3 FF; port skew 77 registers SS, 3 TT, worst +68.3 ps; clock slew 9 pins, 86.8 ps; slew 2 pins, 359.4 ps; IR, DRC, LVS, equivalence, gate simulation pass | ECO of run 013, sign-off `build/signoff-013-eco` |
 | kit update: frozen macros and grid | identical | `check_frozen_grid.py` PASS: 7 macros, 63,890 VDD and 64,117 VSS special shapes identical | ECO of run 013 |
 
 ## Layout of the repository
