@@ -167,3 +167,14 @@ through the macros rests on the fakeram typical-only view and is an estimate.
      - 0
      - 9,654
      - 66,827
+   * - 013 ECO
+     - ECO of run 013 at 4e726fd
+     - 40
+     - ECO database and full sign-off
+     - -49.3
+     - -0.48
+     - +5.3 ps func and shift FF
+     - 0
+     - 0
+     - 9,657
+     - not measured
