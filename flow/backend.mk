@@ -61,20 +61,25 @@ $(OUT)/5_2_route.odb: $(STAMPS)/route
 	FLOW_INPUT=5_1_grt.odb $(TIMED) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
 # repair on the routed database's extracted parasitics, with the changed nets routed again
-$(STAMPS)/route_repair: $(OUT)/5_2_route.odb flow/extract.tcl flow/route_repair.tcl flow/settings/route.tcl $(BACKEND) FORCE
+$(STAMPS)/route_repair: $(OUT)/5_2_route.odb flow/extract.tcl flow/route_repair.tcl flow/report.tcl flow/settings/route.tcl $(BACKEND) FORCE
 	$(stamp)
 
 $(OUT)/5_3_repair.odb: $(STAMPS)/route_repair
 	FLOW_INPUT=5_2_route.odb FLOW_SPEF=5_2_route.spef $(TIMED) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_3_extract.log
 	FLOW_INPUT=5_2_route.odb FLOW_SPEF=5_2_route.spef FLOW_MODE=func FLOW_OUTPUT=5_3_repair.odb \
 	  $(TIMED) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_repair.log
+	FLOW_INPUT=5_3_repair.odb FLOW_SPEF=5_3_repair.spef $(TIMED) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_3_extract_after.log
+	FLOW_INPUT=5_3_repair.odb FLOW_PARASITICS=routed FLOW_SPEF=5_3_repair.spef FLOW_REPORT=$(OUT)/5_3_repair_func.txt \
+	  $(TIMED) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/5_3_report_func.log
+
+$(OUT)/5_3_repair.spef $(OUT)/5_3_repair_func.txt: $(OUT)/5_3_repair.odb ;
 
 # hold in shift mode on the repaired database's own extraction
-$(STAMPS)/shift_repair: $(OUT)/5_3_repair.odb flow/extract.tcl flow/route_repair.tcl flow/settings/route.tcl $(BACKEND) FORCE
+$(STAMPS)/shift_repair: $(OUT)/5_3_repair.odb $(OUT)/5_3_repair.spef flow/extract.tcl flow/route_repair.tcl flow/settings/route.tcl $(BACKEND) FORCE
 	$(stamp)
 
+# the repair stage above extracted its own output, so that its figures after routing are reported
 $(OUT)/5_4_shift.odb: $(STAMPS)/shift_repair
-	FLOW_INPUT=5_3_repair.odb FLOW_SPEF=5_3_repair.spef $(TIMED) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log
 	FLOW_INPUT=5_3_repair.odb FLOW_SPEF=5_3_repair.spef FLOW_MODE=shift FLOW_OUTPUT=5_4_shift.odb \
 	  $(TIMED) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_4_shift.log
 

@@ -27,6 +27,14 @@ switch $::env(FLOW_PARASITICS) {
       read_spef -corner $corner $out/6_final_$corner.spef
     }
   }
+  routed {
+    foreach corner $corners {
+      read_spef -corner $corner $out/$::env(FLOW_SPEF)
+    }
+  }
+  default {
+    error "report: unknown parasitics $::env(FLOW_PARASITICS)"
+  }
 }
 clock_report $::env(FLOW_REPORT) $corners
 

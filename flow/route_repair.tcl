@@ -57,15 +57,87 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 
+# each net's pin names, which its extracted parasitics are written against
+proc net_pin_names {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set names [$net getName] [lsort $pins]
+  }
+  return $names
+}
+set extracted_pins [net_pin_names $block]
+
+# A net keeps its extracted parasitics while its pins are those that the extraction saw, even
+# where a cell on it was resized or moved by legalization. A net whose pins the repair changed
+# takes an estimate from placement on the flow's wire layers until it is routed: without one it
+# times as if the new pins had no wire, and run 013's repair read +55.4 ps at SS after it hung a
+# clone on a 106 um net, which the extraction after routing read at -41.5 ps. A net that only
+# has a resized or moved cell keeps its extraction rather than an estimate, since the estimate
+# reads long wires short: the kit-update ECO of run 013, which estimated every such net, read
+# +12.2 ps at global route and -49.3 ps after routing.
+set_wire_rc -clock -layer $clock_wire_layer
+set_wire_rc -signal -layer $signal_wire_layer
+proc restore_parasitics {} {
+  global block extracted_pins corners out
+  est::set_parasitics_src placement
+  foreach corner $corners {
+    read_spef -corner $corner $out/$::env(FLOW_SPEF)
+  }
+  set estimated 0
+  dict for {name pins} [net_pin_names $block] {
+    if {[dict exists $extracted_pins $name] && [dict get $extracted_pins $name] eq $pins} continue
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} {
+      error "route_repair: changed net $name not found by the timer"
+    }
+    est::estimate_parasitic_net $net
+    incr estimated
+  }
+  return $estimated
+}
+proc worst {side} {
+  global corners
+  set worst 1.0
+  foreach corner $corners {
+    set worst [expr {min($worst, [sta::worst_slack_scene $corner $side])}]
+  }
+  return [expr {$worst * 1e12}]
+}
+set handle [open $out/${stage}_rounds.txt w]
+proc log_round {label} {
+  global handle
+  set line [format "%s: setup worst %.1f ps, hold worst %.1f ps" $label [worst max] [worst min]]
+  puts $handle $line
+  puts "route_repair: $line"
+}
+log_round "before repair"
+
 set_dont_touch [clock_nets]
 if {$mode eq "func"} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  puts "route_repair: [restore_parasitics] changed nets estimated after the slew repair"
 }
+# Setup is repaired in rounds, each judged on the extraction read again with the changed nets
+# estimated. No gate is cloned: a clone hangs on its source's net, which on a long net adds wire
+# that the repair does not see until the net is estimated.
 set_dont_touch [get_cells -filter "ref_name =~ ICG*"]
-if {$mode eq "func"} {
-  repair_timing -setup -setup_margin $route_setup_margin -verbose
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+  if {$mode eq "func" && [worst max] < $route_setup_margin} {
+    repair_timing -setup -setup_margin $route_setup_margin -skip_gate_cloning -verbose
+    restore_parasitics
+  }
+  if {[worst min] < $route_hold_margin} {
+    repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+    restore_parasitics
+  }
+  log_round "round $round"
+  if {($mode ne "func" || [worst max] >= $route_setup_margin) && [worst min] >= $route_hold_margin} break
 }
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 unset_dont_touch [get_cells -filter "ref_name =~ ICG*"]
 unset_dont_touch [clock_nets]
 
@@ -88,6 +160,9 @@ foreach inst $locked {
 puts "route_repair: $decaps decap cells removed"
 filler_placement $filler_cells
 check_placement -verbose
+puts "route_repair: [restore_parasitics] changed nets estimated after legalization"
+log_round "after legalization"
+close $handle
 
 # wires of every net whose pins changed or moved are routed again
 set after [net_shapes $block]
