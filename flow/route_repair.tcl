@@ -122,9 +122,10 @@ if {$mode eq "func"} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   puts "route_repair: [restore_parasitics] changed nets estimated after the slew repair"
 }
-# Setup is repaired in rounds, each judged on the extraction read again with the changed nets
+# Setup is repaired in up to three rounds, each judged on the extraction read again with the changed nets
 # estimated. No gate is cloned: a clone hangs on its source's net, which on a long net adds wire
 # that the repair does not see until the net is estimated.
+set route_repair_rounds 3
 set_dont_touch [get_cells -filter "ref_name =~ ICG*"]
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   if {$mode eq "func" && [worst max] < $route_setup_margin} {

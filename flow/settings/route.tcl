@@ -25,6 +25,3 @@ foreach flavour {L SL} {
 
 # detailed route attempts of the repair stage, each after a pin without access point
 set route_attempts 3
-
-# rounds of setup and hold repair on the routed database, each judged on the extraction read again
-set route_repair_rounds 3
