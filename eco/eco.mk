@@ -51,7 +51,7 @@ $(STAMPS)/eco_shift: $(ECO)/2_1_func.odb eco/eco.tcl $(ECO_SETTINGS) $(SDC) $(EC
 
 $(ECO)/2_repair.odb: $(STAMPS)/eco_shift
 	$(ECO_ENV) ECO_MODE=shift ECO_INPUT=$(ECO)/2_1_func.odb ECO_SPEF=$(ECO)/1_swap ECO_OUTPUT=$@ ECO_REPORT=$(ECO)/2_repair.txt \
-	  ECO_CHANGED_CELLS=$(ECO)/2_1_func_cells.txt ECO_CHANGED_NETS=$(ECO)/2_1_func_nets.txt \
+	  ECO_CHANGED_CELLS=$(ECO)/2_1_func_cells.txt ECO_CHANGED_NETS=$(ECO)/2_1_func_nets.txt ECO_ESTIMATED_NETS=$(ECO)/2_1_func_estimated.txt \
 	  $(TIMED) $(OPENROAD) eco/eco.tcl 2>&1 | tee $(LOGS)/eco_2_2_shift.log
 
 # fill and detailed route

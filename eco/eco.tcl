@@ -41,30 +41,45 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 
-# Nets keep their extracted parasitics and take an estimate from placement, on the flow's
-# wire layers with the raised capacitance, where their pins changed. A repair drops the
-# parasitics of every net that it touches, and judges its own moves on what is left, so
-# after each repair the extraction is read again and only the changed nets are estimated.
-# The global router takes routed nets from their wires, from which no estimate can be
-# built (RSZ-0074), so it gives no estimates here.
+# Nets keep their extracted parasitics while their pins are those that the extraction saw, even
+# where a cell on them was resized or moved by legalization, and take an estimate from
+# placement, on the flow's wire layers with the raised capacitance, where their pins changed.
+# A repair drops the parasitics of every net that it touches, and judges its own moves on what
+# is left, so after each repair the extraction is read again. Run 013's ECO estimated every net
+# on a resized cell as well: the estimate reads long wires short, and it read +12.2 ps at
+# global route and -49.3 ps on the extraction after routing. The global router takes routed
+# nets from their wires, from which no estimate can be built (RSZ-0074), so it gives no
+# estimates here. An earlier stage of this ECO passes on the nets whose pins it changed.
+set estimated_nets {}
+if {[info exists ::env(ECO_ESTIMATED_NETS)]} {
+  if {![file isfile $::env(ECO_ESTIMATED_NETS)]} {
+    error "eco: $::env(ECO_ESTIMATED_NETS) is missing"
+  }
+  set estimated_nets [read_names $::env(ECO_ESTIMATED_NETS)]
+}
+set start_pins [net_pin_names $block]
 set_wire_rc -clock -layer $clock_wire_layer
 set_wire_rc -signal -layer $signal_wire_layer
 proc restore_parasitics {} {
-  global block before changed_nets
+  global block start_pins estimated_nets
   est::set_parasitics_src placement
   read_corners $::env(ECO_SPEF)
-  set estimated $changed_nets
-  dict for {name pins} [net_pins $block] {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+  set estimated $estimated_nets
+  dict for {name pins} [net_pin_names $block] {
+    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $pins} {
       lappend estimated $name
     }
   }
+  set count 0
   foreach name [lsort -unique $estimated] {
+    # a net that a later repair removed is gone
     set net [sta::find_net $name]
     if {$net ne "NULL" && $net ne ""} {
       est::estimate_parasitic_net $net
+      incr count
     }
   }
+  return $count
 }
 
 proc worst {side} {
@@ -82,8 +97,8 @@ foreach line [slack_lines $mode] {
   puts $handle "before $line"
 }
 
-# Slew first, then rounds of setup and hold. Setup is repaired by sizing and flavour
-# alone, which keep each net's wire.
+# Slew first, then rounds of setup and hold. Setup is repaired by sizing, flavour and
+# buffering, never by a clone, which hangs on its source's net and lengthens it.
 if {$mode eq "func" && $corners eq $eco_slew_corner} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   restore_parasitics
@@ -91,7 +106,7 @@ if {$mode eq "func" && $corners eq $eco_slew_corner} {
 set_dont_touch [get_cells -filter "ref_name =~ ICG*"]
 for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   if {$mode eq "func" && [worst max] < $eco_setup_margin * 1e-12} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal -verbose
     restore_parasitics
   }
   if {[worst min] < $eco_hold_margin * 1e-12} {
@@ -153,6 +168,13 @@ foreach inst [$block getInsts] {
 }
 write_names ${stage}_cells.txt $changed_cells
 write_names ${stage}_nets.txt $changed_nets
+set estimated $estimated_nets
+dict for {name pins} [net_pin_names $block] {
+  if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $pins} {
+    lappend estimated $name
+  }
+}
+write_names ${stage}_estimated.txt $estimated
 
 restore_parasitics
 set handle [open $stage.txt a]

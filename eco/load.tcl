@@ -167,3 +167,17 @@ proc write_names {path names} {
   }
   close $handle
 }
+
+# each net's pin names, which its extracted parasitics are written against
+proc net_pin_names {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set names [$net getName] [lsort $pins]
+  }
+  return $names
+}
