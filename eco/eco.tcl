@@ -97,8 +97,10 @@ foreach line [slack_lines $mode] {
   puts $handle "before $line"
 }
 
-# Slew first, then rounds of setup and hold. Setup is repaired by sizing, flavour and
-# buffering, never by a clone, which hangs on its source's net and lengthens it.
+# Slew first, then rounds of setup and hold. Setup is repaired by sizing and flavour
+# alone, which keep each net's pins. With buffering allowed as well (a trial on run 013's
+# database) the repair inserted 2 buffers, gained nothing over the rounds without them, and
+# the incremental global route then stopped on congestion (GRT-0116).
 if {$mode eq "func" && $corners eq $eco_slew_corner} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   restore_parasitics
@@ -106,7 +108,7 @@ if {$mode eq "func" && $corners eq $eco_slew_corner} {
 set_dont_touch [get_cells -filter "ref_name =~ ICG*"]
 for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   if {$mode eq "func" && [worst max] < $eco_setup_margin * 1e-12} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
     restore_parasitics
   }
   if {[worst min] < $eco_hold_margin * 1e-12} {
