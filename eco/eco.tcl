@@ -60,6 +60,10 @@ if {[info exists ::env(ECO_ESTIMATED_NETS)]} {
 set start_pins [net_pin_names $block]
 set_wire_rc -clock -layer $clock_wire_layer
 set_wire_rc -signal -layer $signal_wire_layer
+# A single net's estimate comes out without wire until the whole design has been estimated once
+# (in a session on run 013's ECO database a 106 um net read 0.00 fF of wire, and 22.7 fF after
+# one estimate of every net), so every net is estimated once here and the extraction read over it.
+estimate_parasitics -placement
 proc restore_parasitics {} {
   global block start_pins estimated_nets
   est::set_parasitics_src placement
@@ -98,9 +102,12 @@ foreach line [slack_lines $mode] {
 }
 
 # Slew first, then rounds of setup and hold. Setup is repaired by sizing and flavour
-# alone, which keep each net's pins. With buffering allowed as well (a trial on run 013's
-# database) the repair inserted 2 buffers, gained nothing over the rounds without them, and
-# the incremental global route then stopped on congestion (GRT-0116).
+# alone, which keep each net's pins. Pins are not swapped either: a swapped pin is no node of
+# its net's extraction, and timed on run 013's ECO database it read no wire delay and the
+# driver's slew on a 106 um net that the routed extraction read at 100 ps and 303 ps. With
+# buffering allowed as well (a trial on run 013's database) the repair inserted 2 buffers,
+# gained nothing over the rounds without them, and the incremental global route then stopped
+# on congestion (GRT-0116).
 if {$mode eq "func" && $corners eq $eco_slew_corner} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   restore_parasitics
@@ -108,7 +115,7 @@ if {$mode eq "func" && $corners eq $eco_slew_corner} {
 set_dont_touch [get_cells -filter "ref_name =~ ICG*"]
 for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   if {$mode eq "func" && [worst max] < $eco_setup_margin * 1e-12} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
     restore_parasitics
   }
   if {[worst min] < $eco_hold_margin * 1e-12} {
