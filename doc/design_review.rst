@@ -321,8 +321,8 @@ within 55.6 ps of a mean that moved by 0.5 ps.
      - minor
      - The stage extracts again after its detailed route and reports setup and hold of both modes on that
        extraction, and a run's figures for the stage are taken from there.
-     - the stage's report on its own extraction, not yet written
-     - open, and seen failing: in run 013 the stage's own view read +55.4 ps of setup after repair, and its database on its own extraction -41.5 ps, which sign-off confirmed; the resized cells were legalized up to 15.7 um away around locked neighbours. The stage still reports on its own view
+     - ``5_3_repair_func.txt``, the stage's functional report on its own extraction after routing (commit 0d5549a)
+     - seen failing in run 013: the stage's view read +55.4 ps of setup after repair and its routed database -41.5 ps, from a clone and a swapped pin on a 106 um net that the view timed without wire (``runs/014-routed-repair-view.rst``). Commit 0d5549a reads the extraction again after each repair round, estimates the nets whose pins changed, and reports on the routed extraction: run 014 read +54.4 ps in the view and +43.3 ps on its own extraction. Still open in part: the stage's per-net estimates carry no wire unless the whole design was estimated first, and it still swaps pins (fixed in the ECO stage only, commit 1e14497)
    * - T7
      - ``remove_fillers`` removes every cell of class CORE SPACER, and ASAP7's DECAP cells are of that
        class, so ``flow/route_repair.tcl`` takes out all the decap that ``flow/detail_route.tcl`` placed and

@@ -1,10 +1,10 @@
 Runs
 ====
 
-``runs/signoff.csv`` holds the main figures of run 013 as ``signoff run signoff/fmi.toml -D flow=build/flow13
+``runs/signoff.csv`` holds the main figures of run 014 as ``signoff run signoff/fmi.toml -D flow=build/flow14
 --record`` wrote them (run 009's before), and later runs are held within 2% of it.
 
-Every run is on 6 threads, except run 012 (8) and run 010's routed repair (10). Up to run 007 the figures are at the slow corner (SS) with ideal clocks and
+Every run is on 6 threads, except run 012 (8), run 010's routed repair (10) and run 014's routed stages (8; its ECO on 6). Up to run 007 the figures are at the slow corner (SS) with ideal clocks and
 placement parasitics, from ``make place``. Run 008 stopped in global route, and its cell count is after the clock tree,
 taps included. Run 009's WNS, TNS and hold are the ``signoff`` command's on its
 own extraction, and its cell area and count are of the final database without taps, fill and decap. Slack
@@ -178,3 +178,14 @@ through the macros rests on the fakeram typical-only view and is an estimate.
      - 0
      - 9,657
      - not measured
+   * - 014
+     - 1e12f6e (routed repair of 0d5549a on run 013's detailed route)
+     - 40
+     - GDS, views and full sign-off of the frozen database
+     - +31.2
+     - 0.00
+     - +5.3 ps func FF, +5.3 ps shift FF
+     - 0
+     - 0
+     - 9,655
+     - 66,829
