@@ -54,7 +54,7 @@ ahead of the registers around them (20 ps for the write payload SRAM) and are le
 ``clk_reg`` tree is delayed at its root to ``clk_core``'s mean insertion delay at SS, so that the two
 domains line up in shift.
 
-.. list-table:: Clock insertion delay and skew of the final database, run 013 (``make clock-summary``, the flow's extraction)
+.. list-table:: Clock insertion delay and skew of the final database, run 014 (``make clock-summary``, the flow's extraction)
    :header-rows: 1
 
    * - clock
@@ -64,29 +64,29 @@ domains line up in shift.
      - SRAM clock pins, mean (ps)
    * - ``clk_core``
      - SS
-     - 399.7 / 454.0 / 553.3
-     - 153.6
+     - 399.3 / 453.9 / 553.3
+     - 154.0
      - 407.7
    * - ``clk_core``
      - FF
-     - 245.1 / 277.0 / 335.6
-     - 90.4
+     - 244.9 / 276.9 / 335.6
+     - 90.6
      - 254.8
    * - ``clk_reg``
      - SS
-     - 455.4 / 460.7 / 466.1
-     - 10.7
+     - 455.5 / 460.8 / 466.3
+     - 10.8
      - none
    * - ``clk_reg``
      - FF
-     - 271.8 / 276.2 / 280.2
-     - 8.3
+     - 271.9 / 276.3 / 280.3
+     - 8.4
      - none
 
-The port budgets count from the register nearest the mean arrival. In run 013, 46 of the 2,077 port
-registers stand more than 55.6 ps from it at SS (worst +63.6 ps; run 010: 31, worst +70.1 ps), which sign-off
-still lists as open. The skew at SS in run 013 lies behind the clock gates; the ungated registers spread over
-90.5 ps.
+The port budgets count from the register nearest the mean arrival. In run 014 (sign-off), 46 of the 2,077
+port registers stand more than 55.6 ps from it at SS (worst +64.2 ps; run 013: 46, +63.6; run 010: 31, worst
++70.1 ps), which sign-off still lists as open; at TT (+52.9 ps) and FF (+46.1 ps) all are inside. The skew at
+SS in run 014 lies behind the clock gates; the ungated registers spread over 91.0 ps.
 
 Port timing
 -----------

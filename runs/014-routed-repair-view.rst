@@ -107,3 +107,66 @@ setup +31.2 ps, hold +5.3 ps.
 
 ``make four-state-final OUT=build/flow14`` passes on the final netlist: 12 control outputs 0 or 1 in
 ``clk_core`` cycles 36 to 708.
+
+ECO of run 014
+--------------
+
+``make eco OUT=build/flow14`` (commit 1e14497, 6 threads) on run 014's final database. Its report
+(``eco/6_eco_report.txt``, written by ``eco/summary.py``), on the extraction with the raised capacitance:
+
+.. code-block:: text
+
+   banned cells swapped: none, the frozen database holds no banned cell
+   cells added: 18 (HB4xp67 hold buffers: 17 in the func pass, 1 in the shift pass); removed 0;
+   resized 19, of which 18 change only the threshold flavour; cells 66,847, SLVT 456 (0.68%)
+
+   mode   corner check     before    global route    after (routed ECO database)
+   func   SS     setup       0.5         11.8           11.8
+   func   SS     hold        8.9          9.1            9.0
+   func   FF     setup     239.3        239.3          239.3
+   func   FF     hold        3.4          5.1            5.1
+   shift  SS     hold        8.9          9.1            9.0
+   shift  FF     hold        3.4          5.1            5.1
+   slew and capacitance violations: 0 before, 0 after, both modes
+
+   94 nets routed again, 0 router violations; 1 frozen cell moved (0.05 um); macros, taps and ports unchanged
+
+The kit update cost this database 42.9 ps of setup at SS in the flow's view (+43.4 ps frozen, +0.5 ps with
+the update), and the ECO's repair held through routing: +11.8 ps in its view at global route and +11.8 ps on
+the routed ECO database's own extraction (run 013's ECO: +12.2 and -49.3 ps).
+
+The project's own ECO checks on it (``make check-banned check-frozen-grid four-state-eco OUT=build/flow14``):
+``check_banned_cells.py`` PASS (444,584 instances of 152 masters, none of the 123 banned),
+``check_frozen_grid.py`` PASS (7 macros; 63,890 VDD and 64,117 VSS special shapes identical to the frozen
+database), and the four-state simulation of the ECO netlist PASS (12 control outputs 0 or 1 in ``clk_core``
+cycles 36 to 708).
+
+``runs/014-eco-summary.png`` is the ECO database drawn by ``flow/summary_image.tcl``
+(``FLOW_INPUT=eco/6_eco.odb FLOW_IMAGE=... openroad -gui -exit flow/summary_image.tcl`` with
+``FLOW_OUT=build/flow14``).
+
+``signoff run signoff/fmi_eco.toml -D flow=build/flow14 --out build/signoff-014-eco --record -j 8``:
+
+============================ ==================================== ====================================
+figure (kit update in force) run 013's ECO database               run 014's ECO database
+============================ ==================================== ====================================
+setup, func, SS / TT / FF    -49.3 / +159.0 / +222.8 ps           +11.8 / +165.4 / +228.5 ps
+hold, func and shift         +9.1 / +7.1 / +5.3 ps                +9.0 / +7.1 / +5.1 ps
+slew over the limit          2 pins, worst 359.4 ps               0 pins (worst 296.9 ps)
+clock slew at TT             9 pins over 60 ps, worst 86.8 ps     9 pins over 60 ps, worst 86.5 ps
+port skew                    77 registers at SS (+68.3 ps),       77 registers at SS (+68.9 ps),
+                             3 at TT (+56.1 ps)                   5 at TT (+56.6 ps)
+IR drop VDD / VSS            2.28% / 2.06% (estimate)             2.28% / 2.06% (estimate)
+============================ ==================================== ====================================
+
+The worst setup path at SS with the update is again ``u_unpacker.rx_bi_line_q[31]`` to the reverse decoder
+(``group_window[1][3]``), at +11.8 ps, the figure that the ECO's own report gave. The run ended SIGNOFF FAIL
+with 26 checks passed (lock, size, structure, design, grid, frozen, equivalence, placement, crossings,
+parasitics, corners, LVS, bench, coverage, power, macros, routing, gate simulation, IR, DRC, mutants,
+exceptions, constrained, SDC, RTL, goals). Failed: slack and electrical, each only on its pending row from
+run 013's ECO, under which nothing fails any more (both removed). Open: clocks, the frozen tree's port skew
+and clock slew with 12% more wire capacitance. ``--record`` added its figures to ``runs/signoff.csv``
+(cell area 9,656.5 um2, power 59.1 mW).
+
+Both configurations now fail only on the clock tree, which runs 013 and 014 did not change. Release 1.0 is
+not made.

@@ -189,3 +189,14 @@ through the macros rests on the fakeram typical-only view and is an estimate.
      - 0
      - 9,655
      - 66,829
+   * - 014 ECO
+     - ECO of run 014 at 1e14497
+     - 40
+     - ECO database and full sign-off
+     - +11.8
+     - 0.00
+     - +5.1 ps func and shift FF
+     - 0
+     - 0
+     - 9,657
+     - 66,847 (ECO report, taps, fill and decap not counted)

@@ -6,28 +6,32 @@ range decoder to a fabric target and device address, and carries the lines over 
 pair to the memory pool. Back-invalidates from the pool become host snoops, held behind any read of the
 same line still on its way to the host. The block is built flat on ASAP7 at 900 MHz with seven SRAMs.
 
-![final layout: macros, units and the M8 and M9 grid](runs/013-summary.png)
+![final layout: macros, units and the M8 and M9 grid](runs/014-summary.png)
 
 ## What is signed off
 
-Nothing is signed off yet: the `signoff` command has not given SIGNOFF PASS on either configuration.
+Nothing is signed off yet: the `signoff` command has not given SIGNOFF PASS on either configuration. Both
+now fail only on the clock tree.
 
-* The frozen design (`signoff/fmi.toml`) was built to GDS and the hand-off views in run 013 (commit
-  4e726fd), and the full `signoff run` on it ends SIGNOFF FAIL with 25 checks passed, among them DRC, LVS,
-  equivalence, gate simulation, IR drop, routing, structure, bench, coverage and mutants. Run 013 closed
-  hold in shift mode (+13.1 ps at SS, +5.1 at FF), the tie-net slew and most of the clock slew, but setup in
-  functional mode at SS fell to -41.5 ps on the reverse decoder's paths (+33.3 ps in run 010): the moved
-  clock buffers left the capture registers ahead of the launch register, and the routed repair's result did
-  not hold once its resized cells were legalized and routed. That miss and the rest stand in
-  `signoff/pending` with figure and cause: port skew (46 port registers over 55.6 ps, worst +63.6 ps, after
-  four attempts), clock slew (7 pins over 60 ps at TT, worst 79.0 ps) and one clock gate's enable at
-  322.1 ps against 320.
-* The ECO database (`signoff/fmi_eco.toml`), run 013's frozen database taken through the kit update by
-  `make eco`, had its first full `signoff run` (`build/signoff-013-eco`): SIGNOFF FAIL with 25 checks
-  passed, the frozen table, grid, IR, DRC, LVS, equivalence and gate simulation among them. Banned cells 0,
-  macros and grid identical. Setup at SS is -49.3 ps (its repair read +12.2 ps before routing), shift hold
-  passes (+9.1 ps SS, +5.3 FF), and port skew (77 registers at SS, 3 at TT), clock slew (9 pins) and two
-  slew pins stand open, each in `signoff/pending`.
+* The frozen design (`signoff/fmi.toml`) was built to GDS and the hand-off views in run 014 (commit
+  1e12f6e), and the full `signoff run` on it (`build/signoff-014`) passes 25 checks, among them slack in both
+  modes at SS, TT and FF, slew and capacitance, DRC, LVS, equivalence, gate simulation, IR drop, routing,
+  structure, bench, coverage and mutants. It ended SIGNOFF FAIL only on two pending rows under which nothing
+  failed any more (setup and slew, since removed; a rerun of those checks with `--only slack,electrical,clocks`
+  in `build/signoff-014-check` passes both). Run 014 repaired the routed database on a view that keeps the
+  extraction and estimates the nets that the repair changes: setup at SS is +31.2 ps (run 013 -41.5 ps).
+  Open, in `signoff/pending` with figure and cause: port skew (46 of 2,077 port registers over 55.6 ps at
+  SS, worst +64.2 ps, after four attempts) and clock slew (7 pins over 60 ps at TT, worst 78.7 ps, on two
+  gated leaf nets of the window table).
+* The ECO database (`signoff/fmi_eco.toml`), run 014's frozen database taken through the kit update by
+  `make eco`: no banned cell to swap, 18 hold buffers added and 19 cells resized, macros and grid identical
+  (`check_frozen_grid.py` PASS), 0 banned instances (`check_banned_cells.py` PASS). In its own report on the
+  routed extraction setup at SS is +11.8 ps and hold +9.0 ps at SS, +5.1 ps at FF (run 013's ECO: -49.3 ps).
+  Its full `signoff run` (`build/signoff-014-eco`) passes 26 checks, among them slack in both modes at
+  every corner, slew, the frozen table, grid, IR, DRC, LVS, equivalence and gate simulation, and ended
+  SIGNOFF FAIL only on two pending rows under which nothing failed any more (setup and slew, since removed;
+  the rerun of those checks is in `build/signoff-014-eco-check`). Open: the frozen tree's port skew (77
+  registers at SS, 5 at TT) and clock slew (9 pins, 86.5 ps) with the raised capacitance.
 * Release 1.0 is not made, because neither configuration passes.
 
 The RTL is frozen from commit 3266aa0 on. One change was made after the freeze (commit ee562c4, the RESET
@@ -36,38 +40,40 @@ gives.
 
 ## Targets and results
 
-Figures of run 013 are from the database built at commit 4e726fd (flow of e624885, RTL of ee562c4) and the
-sign-off command's own extraction (`build/signoff-013`, `signoff run signoff/fmi.toml -D flow=build/flow13
---record`). Slack through the SRAMs and the IR drop rest on the fakeram's typical-only view and are estimates.
+Figures of run 014 are from the database built at commit 1e12f6e (routed repair of 0d5549a on run 013's
+detailed route, flow of e624885 before it, RTL of ee562c4) and the sign-off command's own extraction
+(`build/signoff-014`, `signoff run signoff/fmi.toml -D flow=build/flow14 --record`). Slack through the SRAMs
+and the IR drop rest on the fakeram's typical-only view and are estimates.
 
 | target | specification | measured | commit and run |
 |---|---|---|---|
-| setup in `func`, SS | 0 ps with 5% OCV and 33 ps uncertainty | -41.5 ps, 26 endpoints (TT +167.0, FF +229.7); run 010 +33.3 | 4e726fd, run 013 sign-off |
-| hold in `func`, SS and FF | 0 ps with 8 ps uncertainty | +13.1 ps at SS, +9.5 at TT, +5.3 at FF | 4e726fd, run 013 sign-off |
-| hold in `shift` | 0 ps | +13.1 ps at SS, +9.5 at TT, +5.1 at FF | 4e726fd, run 013 sign-off |
+| setup in `func`, SS | 0 ps with 5% OCV and 33 ps uncertainty | +31.2 ps (TT +171.4, FF +235.2); run 013 -41.5 | 1e12f6e, run 014 sign-off |
+| hold in `func`, SS and FF | 0 ps with 8 ps uncertainty | +13.1 ps at SS, +9.9 at TT, +5.3 at FF | 1e12f6e, run 014 sign-off |
+| hold in `shift` | 0 ps | +13.1 ps at SS, +9.9 at TT, +5.3 at FF | 1e12f6e, run 014 sign-off |
 | setup after placement | within 5% of the period (-55 ps) | -51.8 ps | 4e726fd, run 013 |
-| slew and capacitance | Liberty's and the SDC's limits | 1 pin over, a clock gate's enable at 322.1 ps against 320 | 4e726fd, run 013 sign-off |
-| clock slew | 60 ps at TT | 7 pins over, worst 79.0 ps (run 010: 263 pins, 155.1 ps) | 4e726fd, run 013 sign-off |
-| port skew | port registers within 55.6 ps of the mean | 46 of 2,077 over at SS, worst +63.6 ps; TT and FF pass | 4e726fd, run 013 sign-off |
-| clock insertion and skew, `clk_core` registers | reported | SS 399.7 / 454.0 / 553.3 ps, skew 153.6 ps; FF 245.1 / 277.0 / 335.6 ps, skew 90.4 ps | 4e726fd, run 013, `make clock-summary` |
-| clock insertion and skew, `clk_reg` registers | reported | SS mean 460.7 ps, skew 10.7 ps; FF mean 276.2 ps, skew 8.3 ps | 4e726fd, run 013, `make clock-summary` |
-| hold buffers | reported by class | 6,248: 1,644 on SRAM inputs, 1,200 on scan paths, 3,404 functional | 4e726fd, run 013, `make clock-summary` |
-| placed cells | about 50,000 estimated; corrected plan 65,000 within 10% | 66,827 (+2.8%; taps, fill and decap not counted) | 4e726fd, run 013, `make check-cells` |
-| SLVT share | at most 35% of cells | 0.67% (445 cells) | 4e726fd, run 013, `make check-cells` |
+| slew and capacitance | Liberty's and the SDC's limits | 0 pins over (worst slew 268.3 ps against 320, worst capacitance 14.6 fF against 23.0) | 1e12f6e, run 014 sign-off |
+| clock slew | 60 ps at TT | 7 pins over, worst 78.7 ps (run 010: 263 pins, 155.1 ps) | 1e12f6e, run 014 sign-off |
+| port skew | port registers within 55.6 ps of the mean | 46 of 2,077 over at SS, worst +64.2 ps; TT (+52.9) and FF (+46.1) pass | 1e12f6e, run 014 sign-off |
+| clock insertion and skew, `clk_core` registers | reported | SS 399.3 / 453.9 / 553.3 ps, skew 154.0 ps; FF 244.9 / 276.9 / 335.6 ps, skew 90.6 ps | 1e12f6e, run 014, `make clock-summary` |
+| clock insertion and skew, `clk_reg` registers | reported | SS mean 460.8 ps, skew 10.8 ps; FF mean 276.3 ps, skew 8.4 ps | 1e12f6e, run 014, `make clock-summary` |
+| hold buffers | reported by class | 6,249: 1,644 on SRAM inputs, 1,200 on scan paths, 3,405 functional | 1e12f6e, run 014, `make clock-summary` |
+| placed cells | about 50,000 estimated; corrected plan 65,000 within 10% | 66,829 (+2.8%; taps, fill and decap not counted) | 1e12f6e, run 014, `make check-cells` |
+| SLVT share | at most 35% of cells | 0.66% (439 cells) | 1e12f6e, run 014, `make check-cells` |
 | read tags | 40 to 64 | 40 | 955172f, run 003 |
 | outline | height 1.25 x width, 52% starting utilization, fixed at RTL freeze | die 152.496 x 190.620 um | 3266aa0, run 007 |
-| static IR drop | within 2.5% per rail | VDD 2.28%, VSS 2.06% (estimate) | 4e726fd, run 013 sign-off |
-| DRC | no class beyond a stock block's | 0 judged violations | 4e726fd, run 013 sign-off |
-| LVS, equivalence, gate simulation | pass | pass (LVS 7 of 7, equivalence 6 of 6, gate simulation 20 of 20) | 4e726fd, run 013 sign-off |
-| structure | every constant output and unread input listed | 7 of 7 items pass | 4e726fd, run 013 sign-off |
-| four-state reset | no control output unknown after reset | pass on the final netlist (12 control outputs known from cycle 36 to 708) | 4e726fd, run 013, `make four-state-final` |
-| read rate, write rate | one line every 2 cycles | 2.000 and 2.000 cycles a line | 4e726fd, run 013 sign-off (bench) |
-| back-invalidate miss to host | at most 5 cycles | 4 cycles | 4e726fd, run 013 sign-off (bench) |
-| bench | every run passes | 14 of 14 runs | 4e726fd, run 013 sign-off |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 100% and 80% of mutants; 615 of 615 lines, 338 of 339 branches | 4e726fd, run 013 sign-off |
-| kit update: banned cells | none | 0 banned instances (`check_banned_cells.py` PASS on 444,568 instances), 0 swapped | ECO of run 013 |
-| kit update: timing | every target with the raised capacitance | setup func -49.3 ps SS (25 endpoints), +159.0 TT, +222.8 FF; hold func and shift +9.1 SS, +7.1 TT, +5.3 FF; port skew 77 registers SS, 3 TT, worst +68.3 ps; clock slew 9 pins, 86.8 ps; slew 2 pins, 359.4 ps; IR, DRC, LVS, equivalence, gate simulation pass | ECO of run 013, sign-off `build/signoff-013-eco` |
-| kit update: frozen macros and grid | identical | `check_frozen_grid.py` PASS: 7 macros, 63,890 VDD and 64,117 VSS special shapes identical | ECO of run 013 |
+| static IR drop | within 2.5% per rail | VDD 2.28%, VSS 2.06% (estimate) | 1e12f6e, run 014 sign-off |
+| DRC | no class beyond a stock block's | 0 judged violations | 1e12f6e, run 014 sign-off |
+| LVS, equivalence, gate simulation | pass | pass (LVS 7 of 7, equivalence 6 of 6, gate simulation 20 of 20) | 1e12f6e, run 014 sign-off |
+| structure | every constant output and unread input listed | 7 of 7 items pass | 1e12f6e, run 014 sign-off |
+| four-state reset | no control output unknown after reset | pass on the final netlist (12 control outputs known from cycle 36 to 708) | 1e12f6e, run 014, `make four-state-final` |
+| read rate, write rate | one line every 2 cycles | 2.000 and 2.000 cycles a line | 1e12f6e, run 014 sign-off (bench) |
+| back-invalidate miss to host | at most 5 cycles | 4 cycles | 1e12f6e, run 014 sign-off (bench) |
+| bench | every run passes | 14 of 14 items, all 10 runs passing | 1e12f6e, run 014 sign-off |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 100% (30 of 30) and 80% (16 of 20) of mutants; 615 of 615 lines, 338 of 339 branches | 1e12f6e, run 014 sign-off |
+| kit update: banned cells | none | 0 banned instances (`check_banned_cells.py` PASS on 444,584 instances), 0 swapped | 1e14497, ECO of run 014 |
+| kit update: timing | every target with the raised capacitance | setup func +11.8 ps SS, +165.4 TT, +228.5 FF; hold func and shift +9.0 SS, +7.1 TT, +5.1 FF; slew and capacitance 0 pins over; port skew 77 registers over at SS (+68.9 ps), 5 at TT (+56.6 ps); clock slew 9 pins, 86.5 ps; IR VDD 2.28%, VSS 2.06% (estimate); DRC, LVS, equivalence, gate simulation, frozen table pass | 1e14497, ECO of run 014, sign-off `build/signoff-014-eco` |
+| kit update: frozen macros and grid | identical | `check_frozen_grid.py` PASS: 7 macros, 63,890 VDD and 64,117 VSS special shapes identical | 1e14497, ECO of run 014 |
+| kit update: margin in the frozen design | the update's cost, so that the ECO needs no new structure | cost 42.9 ps of setup at SS on run 014 (flow's view, +43.4 to +0.5 ps); the ECO closed the rest with 18 hold buffers and 19 resized cells (18 flavour only) | 1e14497, ECO of run 014 |
 
 ## Layout of the repository
 
