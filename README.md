@@ -30,7 +30,7 @@ now fail only on the clock tree.
   Its full `signoff run` (`build/signoff-014-eco`) passes 26 checks, among them slack in both modes at
   every corner, slew, the frozen table, grid, IR, DRC, LVS, equivalence and gate simulation, and ended
   SIGNOFF FAIL only on two pending rows under which nothing failed any more (setup and slew, since removed;
-  the rerun of those checks is in `build/signoff-014-eco-check`). Open: the frozen tree's port skew (77
+  a rerun of those checks with `--only slack,electrical,clocks` in `build/signoff-014-eco-check` passes both). Open: the frozen tree's port skew (77
   registers at SS, 5 at TT) and clock slew (9 pins, 86.5 ps) with the raised capacitance.
 * Release 1.0 is not made, because neither configuration passes.
 
