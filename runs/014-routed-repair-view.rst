@@ -41,9 +41,12 @@ What changed
   (``GRT-0116``); it is not in the flow.
 
 A trial of the ECO view change alone on run 013's final database (before the estimate fix and the pin-swap
-ban) gave the same rounds as run 013's ECO (+12.2 ps at its global route) and -49.0 ps after routing; in
-that trial's view the 106 um net above read 0.00 fF of wire (no estimate, see above) where its routed
-extraction read 100.0 ps of wire delay and 302.7 ps of slew at the swapped XOR pin.
+ban) gave the same rounds as run 013's ECO (+12.2 ps at its global route) and -49.0 ps after routing. An STA
+session that rebuilt that view on the trial's repaired database (its extraction read again, the nets with
+changed pins estimated one by one) read the 106 um net above with 0.00 fF of wire and the swapped XOR pin at
+the driver's slew, where the trial's routed extraction read 100.0 ps of wire delay and 302.7 ps of slew
+there. Whether the ECO's own session, where repairs had run before the estimates, saw the same was not
+checked.
 
 Run 014
 -------
