@@ -61,7 +61,7 @@ $(OUT)/5_2_route.odb: $(STAMPS)/route
 	FLOW_INPUT=5_1_grt.odb $(TIMED) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
 # repair on the routed database's extracted parasitics, with the changed nets routed again
-$(STAMPS)/route_repair: $(OUT)/5_2_route.odb flow/extract.tcl flow/route_repair.tcl flow/report.tcl flow/settings/route.tcl $(BACKEND) FORCE
+$(STAMPS)/route_repair: $(OUT)/5_2_route.odb flow/extract.tcl flow/route_repair.tcl flow/clock_fix.tcl flow/report.tcl flow/settings/route.tcl $(BACKEND) FORCE
 	$(stamp)
 
 $(OUT)/5_3_repair.odb: $(STAMPS)/route_repair

@@ -82,6 +82,10 @@ set extracted_pins [net_pin_names $block]
 # +12.2 ps at global route and -49.3 ps after routing.
 set_wire_rc -clock -layer $clock_wire_layer
 set_wire_rc -signal -layer $signal_wire_layer
+# A single net's estimate comes out without wire until the whole design has been estimated once
+# (in a session on run 013's ECO database a 106 um net read 0.00 fF of wire, and 22.7 fF after
+# one estimate of every net), so every net is estimated once here and the extraction read over it.
+estimate_parasitics -placement
 proc restore_parasitics {} {
   global block extracted_pins corners out
   est::set_parasitics_src placement
@@ -100,6 +104,8 @@ proc restore_parasitics {} {
   }
   return $estimated
 }
+# the estimate of every net above is replaced by the extraction again
+restore_parasitics
 proc worst {side} {
   global corners
   set worst 1.0
@@ -117,19 +123,41 @@ proc log_round {label} {
 }
 log_round "before repair"
 
+# Clock fixes, functional pass only: a buffer for register clock pins at the far end of a long
+# leaf wire, and SLVT clock buffers over the latest port registers (flow/clock_fix.tcl). The
+# limits sit inside the sign-off's: 60 ps of clock slew at the typical corner, which read about
+# 6.5 ps lower than the slow corner on run 014, and 55.6 ps of port skew, which the kit update's
+# wire capacitance raised by 4.7 ps on run 014.
+set clock_fix_slew 55
+set clock_fix_buffer BUFx4_ASAP7_75t_L
+set clock_fix_radius 15
+set clock_fix_port_target 40
+set clock_fix_port_floor 30
+set clock_fix_rounds 3
+if {$mode eq "func"} {
+  source $flow_dir/clock_fix.tcl
+  set clock_log [open $out/${stage}_clock_fix.txt w]
+  clock_fix_split $clock_fix_slew $clock_fix_buffer $clock_fix_radius $clock_log
+  puts "route_repair: [restore_parasitics] changed nets estimated after the clock split"
+  clock_fix_port_skew clk_core [lindex $corners 0] $clock_fix_port_target $clock_fix_port_floor $clock_fix_rounds $clock_log
+  close $clock_log
+  clock_report $out/${stage}_clock_fixed.txt $corners
+  log_round "after clock fixes"
+}
+
 set_dont_touch [clock_nets]
 if {$mode eq "func"} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   puts "route_repair: [restore_parasitics] changed nets estimated after the slew repair"
 }
 # Setup is repaired in up to three rounds, each judged on the extraction read again with the changed nets
-# estimated. No gate is cloned: a clone hangs on its source's net, which on a long net adds wire
-# that the repair does not see until the net is estimated.
+# estimated. No gate is cloned and no pin swapped: a clone hangs on its source's net, and a swap
+# changes the pins of two nets, each of which then times on an estimate until it is routed.
 set route_repair_rounds 3
 set_dont_touch [get_cells -filter "ref_name =~ ICG*"]
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   if {$mode eq "func" && [worst max] < $route_setup_margin} {
-    repair_timing -setup -setup_margin $route_setup_margin -skip_gate_cloning -verbose
+    repair_timing -setup -setup_margin $route_setup_margin -skip_gate_cloning -skip_pin_swap -verbose
     restore_parasitics
   }
   if {[worst min] < $route_hold_margin} {
