@@ -168,7 +168,8 @@ of one side alone would make two toggles disagree and create or lose an access. 
 level, ``reg_ack`` rises only on a high acknowledge from a core that is out of reset, and a new request
 starts only when the returned acknowledge is low.
 
-Flops and clock buffers are LVT. SLVT is used for combinational repair only, at most 35% of cells. Clock
+Flops and clock buffers are LVT, except the clock buffers that the routed repair's clock fixes take to SLVT
+(below). SLVT is otherwise used for combinational repair only, at most 35% of cells. Clock
 gating uses the kit's ICG cell through ``fmi_clock_gate``, with its test enable on ``scan_en``.
 
 The clock tree is built with LVT buffers (BUFx4 to BUFx12), its wires estimated on M5, and leaves of at most
@@ -184,6 +185,18 @@ and the inputs 133 ps or more, except the write payload's 95 ps. The hold buffer
 is delayed at its root by BUFx12 stages to ``clk_core``'s mean insertion delay at SS, and the paths between
 them, the lockup latch among them, hold against the skew alone. The repairs after the tree leave every clock
 net alone, because an earlier repair split a tree net with a buffer and made its leaves 75 ps late.
+
+Two clock fixes run on the routed database's extraction before the routed repair's rounds, and again in the
+kit-update ECO on the raised capacitance (``flow/clock_fix.tcl``), each changing only what its figures name.
+A register clock pin with more than 55 ps of slew at SS, farther than 15 um from its leaf driver, gets a
+BUFx4 of its own at the centre of its group of such pins, fed from the same net: the window table's gated
+leaves reach registers up to 50 um from their BUFx12, whose output slew was 22 ps while the far pins read
+78.7 ps at TT (run 014). Port registers must arrive within 5% of the period of the mean register arrival,
+and the latest sit on whole subtrees at the die's west and south edges (run 014: +64.2 ps at SS). A clock
+buffer whose every port register below it arrives more than 30 ps after the mean at SS takes its SLVT
+flavour, which has the same footprint and pins, so no wire changes and registers on other subtrees keep
+their arrival; rounds go on until the latest port register is within 40 ps of the mean. The hold and
+setup rounds that follow repair what the earlier arrival moved.
 
 Resets
 ------

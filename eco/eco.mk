@@ -38,7 +38,7 @@ $(ECO)/1_swap_%.txt: $(ECO)/1_swap_SS.spef eco/report.tcl flow/clock_report.tcl 
 
 # repair in functional mode at both corners, then shift-mode hold, each up to the
 # incremental global route
-$(STAMPS)/eco_func: $(ECO)/1_swap_SS.spef eco/eco.tcl $(ECO_SETTINGS) $(SDC) $(ECO_COMMON) FORCE
+$(STAMPS)/eco_func: $(ECO)/1_swap_SS.spef eco/eco.tcl flow/clock_fix.tcl flow/clock_report.tcl $(ECO_SETTINGS) $(SDC) $(ECO_COMMON) FORCE
 	$(call stamp,$(ECO)/1_swap.odb $(ECO)/1_swap_FF.spef $(ECO_KIT_FILES))
 
 $(ECO)/2_1_func.odb: $(STAMPS)/eco_func

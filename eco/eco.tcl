@@ -101,6 +101,27 @@ foreach line [slack_lines $mode] {
   puts $handle "before $line"
 }
 
+# The frozen tree's clock fixes (flow/clock_fix.tcl) again on the raised capacitance, at the
+# ECO's limits: a buffer for register clock pins at the far end of a long leaf wire, and SLVT
+# clock buffers over the latest port registers. The kit update raised run 014's clock slew from
+# 78.7 to 86.5 ps and its latest port register from +64.2 to +68.9 ps at sign-off.
+if {$mode eq "func"} {
+  if {[lsearch -exact $corners $eco_clock_corner] < 0} {
+    error "eco: the clock fixes need corner $eco_clock_corner, loaded are $corners"
+  }
+  source $flow_dir/clock_report.tcl
+  source $flow_dir/clock_fix.tcl
+  set clock_log [open ${stage}_clock_fix.txt w]
+  clock_fix_split $eco_clock_slew $eco_clock_buffer $eco_clock_radius $clock_log
+  restore_parasitics
+  clock_fix_port_skew clk_core $eco_clock_corner $eco_clock_port_target $eco_clock_port_floor $eco_clock_rounds $clock_log
+  close $clock_log
+  restore_parasitics
+  foreach line [slack_lines $mode] {
+    puts $handle "after clock fixes $line"
+  }
+}
+
 # Slew first, then rounds of setup and hold. Setup is repaired by sizing and flavour
 # alone, which keep each net's pins. Pins are not swapped either: a swapped pin is no node of
 # its net's extraction, and timed on run 013's ECO database it read no wire delay and the
