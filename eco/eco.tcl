@@ -116,6 +116,10 @@ if {$mode eq "func"} {
   restore_parasitics
   clock_fix_port_skew clk_core $eco_clock_corner $eco_clock_port_target $eco_clock_port_floor $eco_clock_rounds $clock_log
   close $clock_log
+  # A cell swapped outside the repair leaves its nets marked for a new estimate, which the next
+  # repair refuses (EST-0104, inconsistent parasitics state); every net is estimated once more and
+  # the extraction read over it, as at the start.
+  estimate_parasitics -placement
   restore_parasitics
   foreach line [slack_lines $mode] {
     puts $handle "after clock fixes $line"

@@ -141,6 +141,11 @@ if {$mode eq "func"} {
   puts "route_repair: [restore_parasitics] changed nets estimated after the clock split"
   clock_fix_port_skew clk_core [lindex $corners 0] $clock_fix_port_target $clock_fix_port_floor $clock_fix_rounds $clock_log
   close $clock_log
+  # A cell swapped outside the repair leaves its nets marked for a new estimate, which the next
+  # repair refuses (EST-0104, inconsistent parasitics state); every net is estimated once more and
+  # the extraction read over it, as at the start.
+  estimate_parasitics -placement
+  puts "route_repair: [restore_parasitics] changed nets estimated after the clock fixes"
   clock_report $out/${stage}_clock_fixed.txt $corners
   log_round "after clock fixes"
 }
