@@ -75,11 +75,19 @@ proc clock_fix_split {limit master_name radius log} {
       }
       set cx [expr {$sx / [llength $members]}]
       set cy [expr {$sy / [llength $members]}]
-      set buffer_name clkfix_${added}_buf
+      # names not yet taken: the ECO runs this again on a database that has the frozen stage's buffers
+      set index $added
+      while {[$block findInst clkfix_${index}_buf] ne "NULL" || [$block findNet clknet_clkfix_$index] ne "NULL"} {
+        incr index
+      }
+      set buffer_name clkfix_${index}_buf
       set buffer [odb::dbInst_create $block $master $buffer_name]
+      if {$buffer eq "NULL"} {
+        error "clock_fix_split: $buffer_name could not be made"
+      }
       $buffer setLocation $cx $cy
       $buffer setPlacementStatus PLACED
-      set new_net [odb::dbNet_create $block clknet_clkfix_$added]
+      set new_net [odb::dbNet_create $block clknet_clkfix_$index]
       $new_net setSigType CLOCK
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $new_net
