@@ -2,19 +2,19 @@ name,figure,value
 fmi,bench_read_cycles_per_line,2
 fmi,bench_snoop_miss_latency_cycles,4
 fmi,bench_write_cycles_per_line,2
-fmi,cell_area_um2,9654.6
+fmi,cell_area_um2,9654.95
 fmi,core_area_um2,28332.3
 fmi,die_area_um2,29068.8
 fmi,excepted_endpoints,248
 fmi,exceptions,10
-fmi,hold_slack_ns,0.005274
+fmi,hold_slack_ns,0.005134
 fmi,max_delays_ns,1.111
 fmi,period_ns,1.111
-fmi,power_mw,58.5203
-fmi,setup_slack_ns,0.031216
+fmi,power_mw,58.6216
+fmi,setup_slack_ns,0.032953
 fmi,synth_cells,56386
 fmi,timed_endpoints,59070
-fmi,wire_length_um,607147
+fmi,wire_length_um,607120
 fmi_eco,bench_read_cycles_per_line,2
 fmi_eco,bench_snoop_miss_latency_cycles,4
 fmi_eco,bench_write_cycles_per_line,2
