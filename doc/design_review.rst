@@ -283,7 +283,7 @@ within 55.6 ps of a mean that moved by 0.5 ps.
        the tree level whose arrival brings it to the mean, as ``flow/cts.tcl`` already feeds each SRAM. The
        stage prints the worst port register against 55.6 ps.
      - sign-off clock check ``port_skew/func/SS/clk_core`` in the next routed run
-     - open. Three ways to move the port registers were tried and withdrawn (runs/010); a fourth, every clock buffer moved to its loads with the tree's repeater removed (runs/012-013), met the limit at global route (+47.4 ps) but not after routing: 46 port registers over in run 013's sign-off, worst +63.6 ps (run 010: 31, +70.1 ps)
+     - passed in run 015 sign-off (commit 664df42): 0 of 2,077 port registers over at SS, worst +35.3 ps (TT +35.3, FF +36.8), by a fifth way: SLVT clock buffers over the subtrees whose port registers are all late, on the routed database (``runs/015-clock-fixes.rst``). Three earlier ways were tried and withdrawn (runs/010); a fourth, every clock buffer moved to its loads with the tree's repeater removed (runs/012-013), met the limit at global route (+47.4 ps) but not after routing (run 014: 46 over, +64.2 ps)
    * - T4
      - The interface says that in every two beats one READ and one WRITE leave two slots for BI_RSPs. The
        packer sends at most one host BI_RSP a beat, and none in a beat with a READ and a WRITE, so while a
@@ -322,7 +322,7 @@ within 55.6 ps of a mean that moved by 0.5 ps.
      - The stage extracts again after its detailed route and reports setup and hold of both modes on that
        extraction, and a run's figures for the stage are taken from there.
      - ``5_3_repair_func.txt``, the stage's functional report on its own extraction after routing (commit 0d5549a)
-     - seen failing in run 013: the stage's view read +55.4 ps of setup after repair and its routed database -41.5 ps, from a clone and a swapped pin on a 106 um net that the view timed without wire (``runs/014-routed-repair-view.rst``). Commit 0d5549a reads the extraction again after each repair round, estimates the nets whose pins changed, and reports on the routed extraction: run 014 read +54.4 ps in the view and +43.3 ps on its own extraction. Still open in part: the stage's per-net estimates carry no wire unless the whole design was estimated first, and it still swaps pins (fixed in the ECO stage only, commit 1e14497)
+     - seen failing in run 013: the stage's view read +55.4 ps of setup after repair and its routed database -41.5 ps, from a clone and a swapped pin on a 106 um net that the view timed without wire (``runs/014-routed-repair-view.rst``). Commit 0d5549a reads the extraction again after each repair round, estimates the nets whose pins changed, and reports on the routed extraction: run 014 read +54.4 ps in the view and +43.3 ps on its own extraction. Commit 4c74f15 estimates every net once before the extraction is read over it, so that the per-net estimates carry wire, and takes pin swaps out of the stage's setup repair (run 014: 34 swaps), as the ECO stage does since commit 1e14497: run 015 read +45.1 ps in the view and +33.0 ps on its own extraction, and +33.0 ps in sign-off
    * - T7
      - ``remove_fillers`` removes every cell of class CORE SPACER, and ASAP7's DECAP cells are of that
        class, so ``flow/route_repair.tcl`` takes out all the decap that ``flow/detail_route.tcl`` placed and

@@ -48,13 +48,13 @@ begins less than 40 ns after ``rst_reg_n`` rises, may be applied only while no R
 which holds whenever ``STATUS`` bit 1 shows the link up (see :doc:`interface`, Both resets). After a core
 reset, software reloads the windows and commits them before the block sends its RESET.
 
-Clock insertion delay and skew are measured on the final database by sign-off's own extraction, at the
-register clock pins and midway between early and late arrival. The SRAMs are clocked on purpose about 60 ps
+Clock insertion delay and skew are measured on the final database with the flow's extraction
+(``make clock-summary``), at the register clock pins. The SRAMs are clocked on purpose about 60 ps
 ahead of the registers around them (20 ps for the write payload SRAM) and are left out of the skew. The
 ``clk_reg`` tree is delayed at its root to ``clk_core``'s mean insertion delay at SS, so that the two
 domains line up in shift.
 
-.. list-table:: Clock insertion delay and skew of the final database, run 014 (``make clock-summary``, the flow's extraction)
+.. list-table:: Clock insertion delay and skew of the final database, run 015 (``make clock-summary``, the flow's extraction)
    :header-rows: 1
 
    * - clock
@@ -64,14 +64,14 @@ domains line up in shift.
      - SRAM clock pins, mean (ps)
    * - ``clk_core``
      - SS
-     - 399.3 / 453.9 / 553.3
-     - 154.0
-     - 407.7
+     - 399.4 / 452.6 / 553.1
+     - 153.7
+     - 402.8
    * - ``clk_core``
      - FF
-     - 244.9 / 276.9 / 335.6
-     - 90.6
-     - 254.8
+     - 245.0 / 276.5 / 335.5
+     - 90.5
+     - 253.1
    * - ``clk_reg``
      - SS
      - 455.5 / 460.8 / 466.3
@@ -83,10 +83,11 @@ domains line up in shift.
      - 8.4
      - none
 
-The port budgets count from the register nearest the mean arrival. In run 014 (sign-off), 46 of the 2,077
-port registers stand more than 55.6 ps from it at SS (worst +64.2 ps; run 013: 46, +63.6; run 010: 31, worst
-+70.1 ps), which sign-off still lists as open; at TT (+52.9 ps) and FF (+46.1 ps) all are inside. The skew at
-SS in run 014 lies behind the clock gates; the ungated registers spread over 91.0 ps.
+The port budgets count from the register nearest the mean arrival. In run 015 (sign-off) every one of the
+2,077 port registers is within 55.6 ps of it: worst +35.3 ps at SS and TT, +36.8 ps at FF (run 014: 46 over
+at SS, worst +64.2 ps). The routed repair brought the latest in by taking 67 clock buffers over them to SLVT
+(``runs/015-clock-fixes.rst``). The skew at SS in run 015 lies behind the clock gates; the ungated registers
+spread over 59.5 ps (run 014: 91.0 ps). Clock-pin slew at TT is at most 45.7 ps (limit 60 ps).
 
 Port timing
 -----------

@@ -1,10 +1,10 @@
 Runs
 ====
 
-``runs/signoff.csv`` holds the main figures of run 014 as ``signoff run signoff/fmi.toml -D flow=build/flow14
---record`` wrote them (run 009's before), and later runs are held within 2% of it.
+``runs/signoff.csv`` holds the main figures of run 015 as ``signoff run signoff/fmi.toml -D flow=build/flow15
+--record`` wrote them (run 014's before), and later runs are held within 2% of it.
 
-Every run is on 6 threads, except run 012 (8), run 010's routed repair (10) and run 014's routed stages (8; its ECO on 6). Up to run 007 the figures are at the slow corner (SS) with ideal clocks and
+Every run is on 6 threads, except run 012 (8), run 010's routed repair (10), run 014's routed stages (8; its ECO on 6) and run 015's routed stages (8; its ECO on 8). Up to run 007 the figures are at the slow corner (SS) with ideal clocks and
 placement parasitics, from ``make place``. Run 008 stopped in global route, and its cell count is after the clock tree,
 taps included. Run 009's WNS, TNS and hold are the ``signoff`` command's on its
 own extraction, and its cell area and count are of the final database without taps, fill and decap. Slack
@@ -200,3 +200,14 @@ through the macros rests on the fakeram typical-only view and is an estimate.
      - 0
      - 9,657
      - 66,847 (ECO report, taps, fill and decap not counted)
+   * - 015
+     - 664df42 (clock fixes of 4c74f15 in the routed repair, on run 014's detailed route)
+     - 40
+     - GDS, views and full sign-off of the frozen database
+     - +33.0
+     - 0.00
+     - +5.6 ps func FF, +5.1 ps shift FF
+     - 0
+     - 0
+     - 9,655
+     - 66,826

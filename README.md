@@ -6,33 +6,25 @@ range decoder to a fabric target and device address, and carries the lines over 
 pair to the memory pool. Back-invalidates from the pool become host snoops, held behind any read of the
 same line still on its way to the host. The block is built flat on ASAP7 at 900 MHz with seven SRAMs.
 
-![final layout: macros, units and the M8 and M9 grid](runs/014-summary.png)
+![final layout: macros, units and the M8 and M9 grid](runs/015-summary.png)
 
 ## What is signed off
 
-Nothing is signed off yet: the `signoff` command has not given SIGNOFF PASS on either configuration. Both
-now fail only on the clock tree.
-
-* The frozen design (`signoff/fmi.toml`) was built to GDS and the hand-off views in run 014 (commit
-  1e12f6e), and the full `signoff run` on it (`build/signoff-014`) passes 25 checks, among them slack in both
-  modes at SS, TT and FF, slew and capacitance, DRC, LVS, equivalence, gate simulation, IR drop, routing,
-  structure, bench, coverage and mutants. It ended SIGNOFF FAIL only on two pending rows under which nothing
-  failed any more (setup and slew, since removed; a rerun of those checks with `--only slack,electrical,clocks`
-  in `build/signoff-014-check` passes both). Run 014 repaired the routed database on a view that keeps the
-  extraction and estimates the nets that the repair changes: setup at SS is +31.2 ps (run 013 -41.5 ps).
-  Open, in `signoff/pending` with figure and cause: port skew (46 of 2,077 port registers over 55.6 ps at
-  SS, worst +64.2 ps, after four attempts) and clock slew (7 pins over 60 ps at TT, worst 78.7 ps, on two
-  gated leaf nets of the window table).
-* The ECO database (`signoff/fmi_eco.toml`), run 014's frozen database taken through the kit update by
-  `make eco`: no banned cell to swap, 18 hold buffers added and 19 cells resized, macros and grid identical
-  (`check_frozen_grid.py` PASS), 0 banned instances (`check_banned_cells.py` PASS). In its own report on the
-  routed extraction setup at SS is +11.8 ps and hold +9.0 ps at SS, +5.1 ps at FF (run 013's ECO: -49.3 ps).
-  Its full `signoff run` (`build/signoff-014-eco`) passes 26 checks, among them slack in both modes at
-  every corner, slew, the frozen table, grid, IR, DRC, LVS, equivalence and gate simulation, and ended
-  SIGNOFF FAIL only on two pending rows under which nothing failed any more (setup and slew, since removed;
-  a rerun of those checks with `--only slack,electrical,clocks` in `build/signoff-014-eco-check` passes both). Open: the frozen tree's port skew (77
-  registers at SS, 5 at TT) and clock slew (9 pins, 86.5 ps) with the raised capacitance.
-* Release 1.0 is not made, because neither configuration passes.
+* The frozen design (`signoff/fmi.toml`) is signed off: `signoff run signoff/fmi.toml -D flow=build/flow15
+  --release` gave SIGNOFF PASS on run 015 (database of commit 664df42; `build/release-015`), 29 checks passed,
+  none open, none pending; not applicable: frozen (the configuration freezes nothing), antenna (the kit has no
+  antenna rules), rebuilt, levels and faults (none listed). Run 015's routed repair added the clock fixes of
+  commit 4c74f15 (a buffer for far register clock pins of long leaf wires, SLVT clock buffers over the latest
+  port registers), which closed the two misses that run 014 left on the clock tree: port skew (46 port
+  registers over 55.6 ps at SS, worst +64.2 ps, to 0, worst +35.3 ps) and clock slew at TT (7 pins over
+  60 ps, worst 78.7 ps, to 0, worst 45.7 ps). The recorded run (`build/signoff-015`, `--record`) passed the
+  same checks and failed only on those two pending rows, which were then removed.
+* The ECO database (`signoff/fmi_eco.toml`), run 015's frozen database taken through the kit update by
+  `make eco`: not signed off yet. The ECO of run 015 (commit 1d9f0da) is being built; its sign-off has
+  not run. A trial of the same ECO on run 014's frozen database (`build/signoff-014c-eco`, not recorded)
+  passed 29 checks, clocks among them, and failed only on the ECO's pending clock row, under which nothing
+  failed any more; that row is removed.
+* Release 1.0 is not made: the ECO database has no sign-off yet.
 
 The RTL is frozen from commit 3266aa0 on. One change was made after the freeze (commit ee562c4, the RESET
 epoch set in both resets), for the failing four-state simulation, as the specification's RTL freeze table
@@ -40,40 +32,41 @@ gives.
 
 ## Targets and results
 
-Figures of run 014 are from the database built at commit 1e12f6e (routed repair of 0d5549a on run 013's
-detailed route, flow of e624885 before it, RTL of ee562c4) and the sign-off command's own extraction
-(`build/signoff-014`, `signoff run signoff/fmi.toml -D flow=build/flow14 --record`). Slack through the SRAMs
-and the IR drop rest on the fakeram's typical-only view and are estimates.
+Figures of run 015 are from the database built at commit 664df42 (routed repair with the clock fixes of
+4c74f15 on run 014's detailed route, which is run 013's, flow of e624885 before it, RTL of ee562c4) and the
+sign-off command's own extraction (`build/signoff-015`, `signoff run signoff/fmi.toml -D flow=build/flow15
+--record`; the release run `build/release-015` passed on the same database). Slack through the SRAMs and the
+IR drop rest on the fakeram's typical-only view and are estimates.
 
 | target | specification | measured | commit and run |
 |---|---|---|---|
-| setup in `func`, SS | 0 ps with 5% OCV and 33 ps uncertainty | +31.2 ps (TT +171.4, FF +235.2); run 013 -41.5 | 1e12f6e, run 014 sign-off |
-| hold in `func`, SS and FF | 0 ps with 8 ps uncertainty | +13.1 ps at SS, +9.9 at TT, +5.3 at FF | 1e12f6e, run 014 sign-off |
-| hold in `shift` | 0 ps | +13.1 ps at SS, +9.9 at TT, +5.3 at FF | 1e12f6e, run 014 sign-off |
+| setup in `func`, SS | 0 ps with 5% OCV and 33 ps uncertainty | +33.0 ps (TT +172.5, FF +235.8); run 014 +31.2, run 013 -41.5 | 664df42, run 015 sign-off |
+| hold in `func`, SS and FF | 0 ps with 8 ps uncertainty | +6.0 ps at SS, +6.4 at TT, +5.6 at FF | 664df42, run 015 sign-off |
+| hold in `shift` | 0 ps | +6.0 ps at SS, +6.4 at TT, +5.1 at FF | 664df42, run 015 sign-off |
 | setup after placement | within 5% of the period (-55 ps) | -51.8 ps | 4e726fd, run 013 |
-| slew and capacitance | Liberty's and the SDC's limits | 0 pins over (worst slew 268.3 ps against 320, worst capacitance 14.6 fF against 23.0) | 1e12f6e, run 014 sign-off |
-| clock slew | 60 ps at TT | 7 pins over, worst 78.7 ps (run 010: 263 pins, 155.1 ps) | 1e12f6e, run 014 sign-off |
-| port skew | port registers within 55.6 ps of the mean | 46 of 2,077 over at SS, worst +64.2 ps; TT (+52.9) and FF (+46.1) pass | 1e12f6e, run 014 sign-off |
-| clock insertion and skew, `clk_core` registers | reported | SS 399.3 / 453.9 / 553.3 ps, skew 154.0 ps; FF 244.9 / 276.9 / 335.6 ps, skew 90.6 ps | 1e12f6e, run 014, `make clock-summary` |
-| clock insertion and skew, `clk_reg` registers | reported | SS mean 460.8 ps, skew 10.8 ps; FF mean 276.3 ps, skew 8.4 ps | 1e12f6e, run 014, `make clock-summary` |
-| hold buffers | reported by class | 6,249: 1,644 on SRAM inputs, 1,200 on scan paths, 3,405 functional | 1e12f6e, run 014, `make clock-summary` |
-| placed cells | about 50,000 estimated; corrected plan 65,000 within 10% | 66,829 (+2.8%; taps, fill and decap not counted) | 1e12f6e, run 014, `make check-cells` |
-| SLVT share | at most 35% of cells | 0.66% (439 cells) | 1e12f6e, run 014, `make check-cells` |
+| slew and capacitance | Liberty's and the SDC's limits | 0 pins over (worst slew 278.4 ps against 320, worst capacitance 15.4 fF against 23.0) | 664df42, run 015 sign-off |
+| clock slew | 60 ps at TT | 0 pins over, worst 45.7 ps (run 014: 7 pins, 78.7 ps; run 010: 263 pins, 155.1 ps) | 664df42, run 015 sign-off |
+| port skew | port registers within 55.6 ps of the mean | 0 of 2,077 over: worst +35.3 ps at SS and TT, +36.8 at FF (run 014: 46 over at SS, +64.2) | 664df42, run 015 sign-off |
+| clock insertion and skew, `clk_core` registers | reported | SS 399.4 / 452.6 / 553.1 ps, skew 153.7 ps (ungated 59.5); FF 245.0 / 276.5 / 335.5 ps, skew 90.5 ps | 664df42, run 015, `make clock-summary` |
+| clock insertion and skew, `clk_reg` registers | reported | SS 455.5 / 460.8 / 466.3 ps, skew 10.8 ps; FF 271.9 / 276.3 / 280.3 ps, skew 8.4 ps | 664df42, run 015, `make clock-summary` |
+| hold buffers | reported by class | 6,240: 1,644 on SRAM inputs, 1,200 on scan paths, 3,396 functional | 664df42, run 015, `make clock-summary` |
+| placed cells | about 50,000 estimated; corrected plan 65,000 within 10% | 66,826 (+2.8%; taps, fill and decap not counted) | 664df42, run 015, `make check-cells` |
+| SLVT share | at most 35% of cells | 0.70% (471 cells) | 664df42, run 015, `make check-cells` |
 | read tags | 40 to 64 | 40 | 955172f, run 003 |
 | outline | height 1.25 x width, 52% starting utilization, fixed at RTL freeze | die 152.496 x 190.620 um | 3266aa0, run 007 |
-| static IR drop | within 2.5% per rail | VDD 2.28%, VSS 2.06% (estimate) | 1e12f6e, run 014 sign-off |
-| DRC | no class beyond a stock block's | 0 judged violations | 1e12f6e, run 014 sign-off |
-| LVS, equivalence, gate simulation | pass | pass (LVS 7 of 7, equivalence 6 of 6, gate simulation 20 of 20) | 1e12f6e, run 014 sign-off |
-| structure | every constant output and unread input listed | 7 of 7 items pass | 1e12f6e, run 014 sign-off |
-| four-state reset | no control output unknown after reset | pass on the final netlist (12 control outputs known from cycle 36 to 708) | 1e12f6e, run 014, `make four-state-final` |
-| read rate, write rate | one line every 2 cycles | 2.000 and 2.000 cycles a line | 1e12f6e, run 014 sign-off (bench) |
-| back-invalidate miss to host | at most 5 cycles | 4 cycles | 1e12f6e, run 014 sign-off (bench) |
-| bench | every run passes | 14 of 14 items, all 10 runs passing | 1e12f6e, run 014 sign-off |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 100% (30 of 30) and 80% (16 of 20) of mutants; 615 of 615 lines, 338 of 339 branches | 1e12f6e, run 014 sign-off |
+| static IR drop | within 2.5% per rail | VDD 2.28%, VSS 2.06% (estimate) | 664df42, run 015 sign-off |
+| DRC | no class beyond a stock block's | 0 judged violations (258 rules) | 664df42, run 015 sign-off |
+| LVS, equivalence, gate simulation | pass | pass (LVS 7 of 7, equivalence 6 of 6, gate simulation 20 of 20) | 664df42, run 015 sign-off |
+| structure | every constant output and unread input listed | 7 of 7 items pass | 664df42, run 015 sign-off |
+| four-state reset | no control output unknown after reset | pass on the final netlist (12 control outputs known from cycle 36 to 708) | 664df42, run 015, `make four-state-final` |
+| read rate, write rate | one line every 2 cycles | 2.000 and 2.000 cycles a line | 664df42, run 015 sign-off (bench) |
+| back-invalidate miss to host | at most 5 cycles | 4 cycles | 664df42, run 015 sign-off (bench) |
+| bench | every run passes | 14 of 14 items, all 10 runs passing | 664df42, run 015 sign-off |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 100% (30 of 30) and 80% (16 of 20) of mutants; 615 of 615 lines, 338 of 339 branches | 664df42, run 015 sign-off |
 | kit update: banned cells | none | 0 banned instances (`check_banned_cells.py` PASS on 444,584 instances), 0 swapped | 1e14497, ECO of run 014 |
 | kit update: timing | every target with the raised capacitance | setup func +11.8 ps SS, +165.4 TT, +228.5 FF; hold func and shift +9.0 SS, +7.1 TT, +5.1 FF; slew and capacitance 0 pins over; port skew 77 registers over at SS (+68.9 ps), 5 at TT (+56.6 ps); clock slew 9 pins, 86.5 ps; IR VDD 2.28%, VSS 2.06% (estimate); DRC, LVS, equivalence, gate simulation, frozen table pass | 1e14497, ECO of run 014, sign-off `build/signoff-014-eco` |
 | kit update: frozen macros and grid | identical | `check_frozen_grid.py` PASS: 7 macros, 63,890 VDD and 64,117 VSS special shapes identical | 1e14497, ECO of run 014 |
-| kit update: margin in the frozen design | the update's cost, so that the ECO needs no new structure | cost 42.9 ps of setup at SS on run 014 (flow's view, +43.4 to +0.5 ps); the ECO closed the rest with 18 hold buffers and 19 resized cells (18 flavour only) | 1e14497, ECO of run 014 |
+| kit update: margin in the frozen design | the update's cost, so that the ECO needs no new structure | not met: cost 38.1 ps of setup at SS on run 015 (flow's view, +33.0 to -5.1 ps), above the frozen design's +33.0 ps; run 014: 42.9 ps | 664df42, ECO of run 015, `eco/2_1_func.txt` |
 
 ## Layout of the repository
 
