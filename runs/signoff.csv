@@ -18,16 +18,16 @@ fmi,wire_length_um,607120
 fmi_eco,bench_read_cycles_per_line,2
 fmi_eco,bench_snoop_miss_latency_cycles,4
 fmi_eco,bench_write_cycles_per_line,2
-fmi_eco,cell_area_um2,9656.48
+fmi_eco,cell_area_um2,9656.96
 fmi_eco,core_area_um2,28332.3
 fmi_eco,die_area_um2,29068.8
 fmi_eco,excepted_endpoints,248
 fmi_eco,exceptions,10
-fmi_eco,hold_slack_ns,0.005119
+fmi_eco,hold_slack_ns,0.005046
 fmi_eco,max_delays_ns,1.111
 fmi_eco,period_ns,1.111
-fmi_eco,power_mw,59.148
-fmi_eco,setup_slack_ns,0.011773
+fmi_eco,power_mw,59.2514
+fmi_eco,setup_slack_ns,0.012815
 fmi_eco,synth_cells,56386
 fmi_eco,timed_endpoints,59070
-fmi_eco,wire_length_um,607214
+fmi_eco,wire_length_um,607119
