@@ -3,8 +3,10 @@ Clock fixes on the routed database
 
 Run 015 rebuilt the database from run 014's detailed route (``5_2_route.odb`` and its stamps copied;
 synthesis to detailed route unchanged, so the database is run 013's up to there) with the routed repair of
-commits 4c74f15 and 664df42, on 8 threads, and took the result through the kit-update ECO of the same
-commit on 7 threads. Figures marked sign-off are the ``signoff`` command's on its own extraction; those
+commits 4c74f15 and 664df42, on 8 threads, and took the result through the kit-update ECO of commit
+1d9f0da on 8 threads (started from a copy of the final database, ``ECO_START``). Commit 1d9f0da changes only
+how a split buffer is named; in the frozen stage it picks the same names as before, so by reading the frozen
+stage's output is unchanged, but ``make`` from that commit runs the routed repair again. Figures marked sign-off are the ``signoff`` command's on its own extraction; those
 through the SRAMs and the IR drop rest on the fakeram's typical-only view and are estimates.
 
 Causes, from STA sessions on run 014's final database
@@ -82,7 +84,10 @@ ps after one round. Final database (``6_final_func.txt``): setup +33.0 ps, hold 
 Sign-off of run 015 (``signoff run signoff/fmi.toml -D flow=build/flow15 --out build/signoff-015 --record
 -j 8``): 27 checks passed, clocks among them with every item passing; the run ended SIGNOFF FAIL only on the
 two pending rows of run 014 (port skew at SS, clock slew), under which nothing failed any more, and both were
-removed with the ECO's clock row.
+removed with the ECO's clock row. The release run on the same database with the pending list empty
+(``signoff run signoff/fmi.toml -D flow=build/flow15 --out build/release-015 --release -j 7``, commit
+bca22c5): SIGNOFF PASS, 29 checks passed, record 18 of 18 within 2% of the recorded figures; not applicable:
+frozen, antenna, rebuilt, levels, faults.
 
 .. code-block:: text
 
@@ -115,7 +120,59 @@ layout picture is ``runs/015-summary.png``.
 ECO
 ---
 
-SIGNOFF_ECO
+``make eco`` (commit 1d9f0da, 8 threads) on run 015's final database, its report ``6_eco_report.txt``:
+
+.. code-block:: text
+
+   banned cells swapped: none, the frozen database holds no banned cell
+   clock fixes (2_1_func_clock_fix.txt): 6 BUFx4 for register clock pins over 55 ps at SS on the raised
+     capacitance (window[8] range, window[2] map three times, window[1] map, window[0] map; 55.5 to
+     59.1 ps); latest port register +37.7 ps at SS, within 40, so no clock buffer swapped
+   cells added 18 (12 HB4xp67 hold buffers, 6 BUFx4 clock buffers), removed 0, resized 22 (18 flavour only)
+   cells 66,844, SLVT 487 (0.73%)
+   func SS setup  -5.1 before,  +12.8 at global route,  +12.8 after routing
+   func SS hold   +1.9 before,   +7.4,                  +7.2
+   func FF hold   +3.2 before,   +5.0,                  +5.0
+   shift FF hold  -4.9 before,   +5.0,                  +5.0
+   slew and capacitance violations 0 before, 0 after
+   88 and 92 nets routed again, 0 router violations; 3 frozen cells moved, up to 0.16 um;
+   macros, taps and ports unchanged
+
+The kit update costs 38.1 ps of setup at SS on run 015 in the flow's view (+33.0 to -5.1 ps; run 014: 42.9
+ps), more than the frozen design's +33.0 ps, so the ECO needed its repair rounds (resizing and flavour) to
+close; the margin target of the closure issue (the frozen slack at least the update's cost) is not met.
+
+Own checks on the ECO database (``make check-banned check-frozen-grid four-state-eco OUT=build/flow15``,
+with ``-o`` on the frozen and ECO databases so that make takes them as built): ``check_banned_cells`` PASS
+(0 instances of 123 banned masters among 444,574 instances), ``check_frozen_grid`` PASS (7 macros, 63,890
+VDD and 64,117 VSS special shapes identical to the frozen database), four-state on the ECO netlist PASS (12
+control outputs 0 or 1 in ``clk_core`` cycles 36 to 708). Picture ``runs/015-eco-summary.png``.
+
+A first call of these checks without ``-o`` ran from commit 1d9f0da, whose ``flow/clock_fix.tcl`` differs
+from the one that built run 015, so make started the routed repair again on ``build/flow15``; it was stopped
+after its clock fixes, before it wrote a database. That interrupted run wrote the same clock-fix log as run
+015's (4 splits onto ``clkfix_0_buf`` to ``clkfix_3_buf``, 67 swaps), which agrees with the reading above
+that the naming change leaves the frozen stage alone. It rewrote ``5_2_route.spef`` from the same database
+and truncated the stage's rounds file, which was written again from the figures above; neither is read by
+sign-off.
+
+ECO sign-off (``signoff run signoff/fmi_eco.toml -D flow=build/flow15 --out build/signoff-015-eco --record
+-j 12``): SIGNOFF PASS, 29 checks passed, none failed; not applicable: antenna, rebuilt, levels, faults and
+record (written by this run).
+
+.. code-block:: text
+
+   setup func   SS +12.8 ps   TT +166.4 ps   FF +229.1 ps   (run 014's ECO: +11.8, +165.4, +228.5)
+   hold  func   SS  +7.2 ps   TT   +6.8 ps   FF   +5.0 ps
+   setup shift  SS +2,484.6   TT +2,639.1    FF +2,722.8
+   hold  shift  SS  +7.2 ps   TT   +6.8 ps   FF   +5.0 ps
+   clocks       port skew clk_core SS +37.5 ps, TT +38.0, FF +39.5 (u_unpacker.rx_data_q[159]), 0 of 2,077 over
+                clock slew at TT 43.0 ps worst, 0 of 13,561 over
+                (run 014's ECO: 77 port registers over at SS, +68.9 ps; 9 pins over, 86.5 ps)
+   electrical   slew 0 pins over (worst 308.1 ps against 320), capacitance 0 (worst 16.5 fF against 23.0)
+   frozen       logic, pins, pin order and outline: 0 changes each
+   IR           VDD 2.28%, VSS 2.06% (estimate)
+   DRC 0, LVS 7/7, equivalence 6/6, gate simulation 20/20, placed cells 66,844, power 59.3 mW at TT
 
 A trial of the same ECO on run 014's final database (``build/flow14c``, commit 664df42, 6 threads) added 10
 BUFx4 clock buffers and 11 hold buffers, swapped 70 clock buffers to SLVT (latest port register from +68.8

@@ -203,7 +203,7 @@ through the macros rests on the fakeram typical-only view and is an estimate.
    * - 015
      - 664df42 (clock fixes of 4c74f15 in the routed repair, on run 014's detailed route)
      - 40
-     - GDS, views and full sign-off of the frozen database
+     - GDS, views and full sign-off of the frozen database (SIGNOFF PASS with --release)
      - +33.0
      - 0.00
      - +5.6 ps func FF, +5.1 ps shift FF
@@ -211,3 +211,14 @@ through the macros rests on the fakeram typical-only view and is an estimate.
      - 0
      - 9,655
      - 66,826
+   * - 015 ECO
+     - ECO of run 015 at 1d9f0da
+     - 40
+     - ECO database and full sign-off (SIGNOFF PASS)
+     - +12.8
+     - 0.00
+     - +5.0 ps func and shift FF
+     - 0
+     - 0
+     - 9,657
+     - 66,844

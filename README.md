@@ -20,11 +20,13 @@ same line still on its way to the host. The block is built flat on ASAP7 at 900 
   60 ps, worst 78.7 ps, to 0, worst 45.7 ps). The recorded run (`build/signoff-015`, `--record`) passed the
   same checks and failed only on those two pending rows, which were then removed.
 * The ECO database (`signoff/fmi_eco.toml`), run 015's frozen database taken through the kit update by
-  `make eco`: not signed off yet. The ECO of run 015 (commit 1d9f0da) is being built; its sign-off has
-  not run. A trial of the same ECO on run 014's frozen database (`build/signoff-014c-eco`, not recorded)
-  passed 29 checks, clocks among them, and failed only on the ECO's pending clock row, under which nothing
-  failed any more; that row is removed.
-* Release 1.0 is not made: the ECO database has no sign-off yet.
+  `make eco`: SIGNOFF PASS on run 015's ECO (commit 1d9f0da; `build/signoff-015-eco`, `--record`), 29 checks
+  passed, none open; not applicable: antenna, rebuilt, levels, faults and record (written by that run). No
+  banned cell to swap; the ECO's clock fixes added 6 BUFx4 clock buffers and its repair 12 hold buffers and
+  22 resized cells; 3 frozen cells moved, up to 0.16 um; macros and grid identical (`check_frozen_grid.py`
+  PASS), 0 banned instances (`check_banned_cells.py` PASS). Its release run (`--release`, `build/release-015-eco`) is running as this is
+  written.
+* Release 1.0 is not made until the ECO's release run passes.
 
 The RTL is frozen from commit 3266aa0 on. One change was made after the freeze (commit ee562c4, the RESET
 epoch set in both resets), for the failing four-state simulation, as the specification's RTL freeze table
@@ -63,9 +65,9 @@ IR drop rest on the fakeram's typical-only view and are estimates.
 | back-invalidate miss to host | at most 5 cycles | 4 cycles | 664df42, run 015 sign-off (bench) |
 | bench | every run passes | 14 of 14 items, all 10 runs passing | 664df42, run 015 sign-off |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 100% (30 of 30) and 80% (16 of 20) of mutants; 615 of 615 lines, 338 of 339 branches | 664df42, run 015 sign-off |
-| kit update: banned cells | none | 0 banned instances (`check_banned_cells.py` PASS on 444,584 instances), 0 swapped | 1e14497, ECO of run 014 |
-| kit update: timing | every target with the raised capacitance | setup func +11.8 ps SS, +165.4 TT, +228.5 FF; hold func and shift +9.0 SS, +7.1 TT, +5.1 FF; slew and capacitance 0 pins over; port skew 77 registers over at SS (+68.9 ps), 5 at TT (+56.6 ps); clock slew 9 pins, 86.5 ps; IR VDD 2.28%, VSS 2.06% (estimate); DRC, LVS, equivalence, gate simulation, frozen table pass | 1e14497, ECO of run 014, sign-off `build/signoff-014-eco` |
-| kit update: frozen macros and grid | identical | `check_frozen_grid.py` PASS: 7 macros, 63,890 VDD and 64,117 VSS special shapes identical | 1e14497, ECO of run 014 |
+| kit update: banned cells | none | 0 banned instances (`check_banned_cells.py` PASS on 444,574 instances), 0 swapped | 1d9f0da, ECO of run 015 |
+| kit update: timing | every target with the raised capacitance | setup func +12.8 ps SS, +166.4 TT, +229.1 FF; hold func and shift +7.2 SS, +6.8 TT, +5.0 FF; slew and capacitance 0 pins over; port skew 0 of 2,077 over (worst +37.5 ps SS, +38.0 TT, +39.5 FF); clock slew 0 pins over (worst 43.0 ps); IR VDD 2.28%, VSS 2.06% (estimate); DRC, LVS, equivalence, gate simulation, frozen table (logic, pins, pin order, outline) pass | 1d9f0da, ECO of run 015, sign-off `build/signoff-015-eco` |
+| kit update: frozen macros and grid | identical | `check_frozen_grid.py` PASS: 7 macros, 63,890 VDD and 64,117 VSS special shapes identical | 1d9f0da, ECO of run 015 |
 | kit update: margin in the frozen design | the update's cost, so that the ECO needs no new structure | not met: cost 38.1 ps of setup at SS on run 015 (flow's view, +33.0 to -5.1 ps), above the frozen design's +33.0 ps; run 014: 42.9 ps | 664df42, ECO of run 015, `eco/2_1_func.txt` |
 
 ## Layout of the repository
