@@ -115,7 +115,10 @@ stays above the routed repair's 5 ps margin. Whether the SLVT swaps moved that p
 ps; FF 271.9 / 276.3 / 280.3 ps, skew 8.4 ps. Hold buffers 6,240: 1,644 on SRAM inputs, 1,200 on scan paths,
 3,396 functional. ``make check-cells``: 66,826 placed cells (+2.8% on the plan of 65,000, PASS), SLVT 471
 (0.70%). ``make four-state-final``: PASS, 12 control outputs 0 or 1 in ``clk_core`` cycles 36 to 708. The
-layout picture is ``runs/015-summary.png``.
+layout picture is ``runs/015-summary.png``. The scripts behind ``make check-routed``, ``check-chains`` and
+``scan-shift``, called directly on the final database (so that make would not rebuild it from a later
+commit): ``check_floorplan`` PASS (macros and pins as placed), ``check_chains`` PASS (1 clock passage, 1
+lockup latch), ``scan_shift`` PASS (12 chains of 1,130 flops, 2,511 shift cycles).
 
 ECO
 ---
@@ -146,7 +149,9 @@ Own checks on the ECO database (``make check-banned check-frozen-grid four-state
 with ``-o`` on the frozen and ECO databases so that make takes them as built): ``check_banned_cells`` PASS
 (0 instances of 123 banned masters among 444,574 instances), ``check_frozen_grid`` PASS (7 macros, 63,890
 VDD and 64,117 VSS special shapes identical to the frozen database), four-state on the ECO netlist PASS (12
-control outputs 0 or 1 in ``clk_core`` cycles 36 to 708). Picture ``runs/015-eco-summary.png``.
+control outputs 0 or 1 in ``clk_core`` cycles 36 to 708); called directly on the ECO database,
+``check_chains`` PASS, ``scan_shift`` PASS (12 chains, 2,511 shift cycles) and ``check_cells`` PASS (66,844
+placed cells, +2.8% on the plan; SLVT 487, 0.73%). Picture ``runs/015-eco-summary.png``.
 
 A first call of these checks without ``-o`` ran from commit 1d9f0da, whose ``flow/clock_fix.tcl`` differs
 from the one that built run 015, so make started the routed repair again on ``build/flow15``; it was stopped
