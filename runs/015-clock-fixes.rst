@@ -187,3 +187,8 @@ to +35.7 ps at SS in the ECO's view) and resized 76 cells (75 flavour only), mov
 passed 29 checks, clocks among them with every item passing (port skew at SS +37.5 ps, clock slew at TT
 42.9 ps worst, 0 pins over); it failed only on the pending row ``fmi_eco:clocks:*``, under which nothing
 failed any more.
+
+The release run on the ECO database with the pending list empty (``signoff run signoff/fmi_eco.toml -D
+flow=build/flow15 --out build/release-015-eco --release -j 14``, commit 3120ad4's sources): SIGNOFF PASS, 30
+checks passed, record 18 of 18; not applicable: antenna, rebuilt, levels, faults. With the frozen release
+run above, both configurations pass the release bars, and release 1.0 is made from run 015.

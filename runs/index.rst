@@ -214,7 +214,7 @@ through the macros rests on the fakeram typical-only view and is an estimate.
    * - 015 ECO
      - ECO of run 015 at 1d9f0da
      - 40
-     - ECO database and full sign-off (SIGNOFF PASS)
+     - ECO database and full sign-off (SIGNOFF PASS, also with --release); release 1.0
      - +12.8
      - 0.00
      - +5.0 ps func and shift FF

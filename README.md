@@ -24,9 +24,15 @@ same line still on its way to the host. The block is built flat on ASAP7 at 900 
   passed, none open; not applicable: antenna, rebuilt, levels, faults and record (written by that run). No
   banned cell to swap; the ECO's clock fixes added 6 BUFx4 clock buffers and its repair 12 hold buffers and
   22 resized cells; 3 frozen cells moved, up to 0.16 um; macros and grid identical (`check_frozen_grid.py`
-  PASS), 0 banned instances (`check_banned_cells.py` PASS). Its release run (`--release`, `build/release-015-eco`) is running as this is
-  written.
-* Release 1.0 is not made until the ECO's release run passes.
+  PASS), 0 banned instances (`check_banned_cells.py` PASS). Its release run (`signoff run signoff/fmi_eco.toml -D flow=build/flow15
+  --release`, `build/release-015-eco`) gave SIGNOFF PASS, 30 checks passed, record 18 of 18.
+* Release 1.0 is the commit that adds this line, the child of commit 670b9a2, tagged `v1.0`: the frozen
+  database of commit 664df42 and the ECO database of commit 1d9f0da, both built as run 015, each with
+  SIGNOFF PASS from `signoff run --release` (`build/release-015`, `build/release-015-eco`). Not signed off
+  by a sign-off check and stated in the table: the frozen design's setup margin for the kit update (38.1 ps
+  cost against +33.0 ps); and the two databases were built from copied stages of earlier runs (synthesis
+  to detailed route), which the content stamps accepted as current, not by `make signoff` from a clean
+  checkout.
 
 The RTL is frozen from commit 3266aa0 on. One change was made after the freeze (commit ee562c4, the RESET
 epoch set in both resets), for the failing four-state simulation, as the specification's RTL freeze table
