@@ -192,6 +192,24 @@ lappend lines [format "%-52s %6d" "  on functional paths only" [dict get $counts
 lappend lines [format "%-52s %6d" "  reaching no register, SRAM or output port" [dict get $counts 0]]
 lappend lines [format "%-52s %6d" "  reaching more than one class, counted once above" $mixed]
 
+# hold buffers whose own setup slack lies within 50 ps of the design's worst
+set worst_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set near {}
+foreach inst [$block getInsts] {
+  if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+  set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+  if {![string is double -strict $slack]} {
+    error "clock_summary: no setup slack at [$inst getName]/Y"
+  }
+  if {$slack < $worst_setup + 50} {
+    lappend near [format "%s %.1f" [$inst getName] $slack]
+  }
+}
+lappend lines [format "%-52s %6d" "  within 50 ps of the worst setup slack ([format %.1f $worst_setup] ps)" [llength $near]]
+foreach entry [lrange [lsort -real -index 1 $near] 0 19] {
+  lappend lines "    $entry"
+}
+
 set handle [open $::env(FLOW_REPORT) w]
 foreach line $lines {
   puts $handle $line

@@ -132,10 +132,31 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 remove_clock_repeaters
 move_clock_buffers $clock_buffer_distance
 
-# SRAM clock pins, each on a buffer of its own beside the pin. A leaf buffer would arrive late with
-# the 25 fF pin on it, so the buffer is fed from the tree level whose arrival brings the SRAM to its
-# target, a set offset from the mean register arrival at the slow corner.
+# Gated branches and leaf buffers balanced against the ungated registers' mean arrival at the slow
+# corner (flow/clock_gates.tcl): a late branch's input climbs the tree and an early one gets delay
+# buffers. The tree builder's own balance left gated branches from 55 ps before to 37 ps after the
+# ungated mean, and the leaves of the free tree over 67 ps (run 016's tree, placement parasitics).
+# Each pass works on a legalized tree, since legalization moves the clock cells that the builder
+# left overlapping, and the last pass's delay buffers are legalized before the tree is locked.
+source $flow_dir/clock_gates.tcl
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+puts "cts: [gate_buffers_beside] gated branches' first buffers moved beside their gates"
+for {set pass 1} {$pass <= $balance_passes} {incr pass} {
+  detailed_placement
+  estimate_parasitics -placement
+  set handle [open $out/4_1_balance_$pass.txt w]
+  set changed [balance_clock_gates $reference_clock 1 $balance_tolerance $balance_delay_cell $balance_delay_step $handle]
+  close $handle
+  puts "cts: balance pass $pass changed $changed branches"
+}
+detailed_placement
+
+# SRAM clock pins, each on a buffer of its own beside the pin. A leaf buffer would arrive late with
+# the 25 fF pin on it, so the buffer is fed from a level of the tree chosen by the SRAM's own slack:
+# it starts one level above its nearest leaf and climbs while hold at its inputs is short of the
+# hold repair's margin and their setup slack stays above a floor. An early SRAM clock gives its
+# inputs hold and takes their setup, and gives its outputs setup.
 estimate_parasitics -placement
 set corner [lindex $corners 0]
 set dbu [$block getDbUnitsPerMicron]
@@ -149,6 +170,27 @@ proc macro_arrival {inst corner} {
     return [dict get $corners $corner]
   }
   error "cts: [$inst getName] has no clock arrival"
+}
+
+# worst setup and hold slack over the SRAM's inputs, and worst setup over its outputs, ps
+proc macro_slack {inst} {
+  set setup 1e6
+  set hold 1e6
+  set output 1e6
+  foreach pin [get_pins [$inst getName]/*] {
+    set name [get_property $pin lib_pin_name]
+    if {$name eq "clk"} continue
+    set late [get_property $pin slack_max]
+    set early [get_property $pin slack_min]
+    if {![string is double -strict $late] || ![string is double -strict $early]} continue
+    if {[get_property $pin direction] eq "input"} {
+      set setup [expr {min($setup, $late)}]
+      set hold [expr {min($hold, $early)}]
+    } else {
+      set output [expr {min($output, $late)}]
+    }
+  }
+  return [list $setup $hold $output]
 }
 
 foreach item $macro_clocks {
@@ -182,39 +224,34 @@ foreach item $macro_clocks {
   [$buffer findITerm Y] connect $macro_net
   $clock_pin connect $macro_net
 
-  set offset $macro_clock_offset
-  if {[dict exists $macro_clock_offsets [$inst getName]]} {
-    set offset [dict get $macro_clock_offsets [$inst getName]]
-  }
-  set macro_target [expr {$register_mean + $offset * 1e-12}]
-
-  # climb from the leaf's parent until the SRAM arrives no later than its target, then keep
-  # whichever of the last two levels comes nearer to it
   set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
   set level 1
-  set previous ""
-  while 1 {
-    [$buffer findITerm A] connect $feed
-    estimate_parasitics -placement
-    set arrival [macro_arrival $inst $corner]
-    if {$arrival <= $macro_target} break
+  [$buffer findITerm A] connect $feed
+  estimate_parasitics -placement
+  lassign [macro_slack $inst] setup hold output
+  set arrival [macro_arrival $inst $corner]
+  while {$hold < $macro_hold_target} {
     set driver [$feed getFirstOutput]
     if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
     set upper [[[$driver getInst] findITerm A] getNet]
-    if {$upper eq "NULL" || [$upper getSigType] ne "CLOCK"} break
-    set previous [list $feed $arrival $level]
+    if {$upper eq "NULL" || [$upper getSigType] ne "CLOCK" || [llength [$upper getBTerms]]} break
     [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper
+    estimate_parasitics -placement
+    set trial [macro_slack $inst]
+    if {[lindex $trial 0] < $macro_setup_floor} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
+      estimate_parasitics -placement
+      break
+    }
     set feed $upper
     incr level
+    lassign $trial setup hold output
+    set arrival [macro_arrival $inst $corner]
   }
-  if {$previous ne "" && abs([lindex $previous 1] - $macro_target) < abs($arrival - $macro_target)} {
-    [$buffer findITerm A] disconnect
-    lassign $previous feed arrival level
-    [$buffer findITerm A] connect $feed
-    estimate_parasitics -placement
-  }
-  puts [format "cts: %s on its own buffer, fed %d levels above its nearest leaf %s, %+.1f ps from the register mean for %+d" \
-    [$inst getName] $level [[[$best getFirstOutput] getInst] getName] [expr {($arrival - $register_mean) * 1e12}] $offset]
+  puts [format "cts: %s fed %d levels above its nearest leaf %s, %+.1f ps from the register mean; inputs setup %+.1f ps, hold %+.1f ps; outputs setup %+.1f ps" \
+    [$inst getName] $level [[[$best getFirstOutput] getInst] getName] [expr {($arrival - $register_mean) * 1e12}] $setup $hold $output]
 }
 global_connect
 
@@ -232,6 +269,7 @@ for {set index 0} {$index < $count} {incr index} {
   insert_buffer -net [[$clock_pin getNet] getName] -buffer_cell $delay_buffer -location $location \
     -buffer_name ${delayed_clock}_delay_$index -net_name ${delayed_clock}_delayed_$index
 }
+detailed_placement
 estimate_parasitics -placement
 set delayed [dict get [lindex [::clock_arrival::measure $delayed_clock] 2] $corner]
 puts [format "cts: %d delay buffers at the root of %s, %.1f ps from the mean of %s" $count $delayed_clock [expr {($target - $delayed) * 1e12}] $reference_clock]
@@ -269,4 +307,6 @@ dict for {pin times} $pins {
 }
 close $handle
 
+# The repairs that follow legalize around the tree and leave it where it was balanced
+puts "cts: [lock_clock_cells] clock cells locked in place"
 write_db $out/4_1_tree.odb

@@ -27,7 +27,6 @@ with open(f"{out}/4_1_tree_arrival.txt") as file:
     for line in file:
         name, time_ps = line.split()
         arrival[name] = float(time_ps)
-leaves_per_run = 8
 
 
 def driver(net):
@@ -76,27 +75,51 @@ def length(flops):
     return sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(points, points[1:]))
 
 
+def ancestors(net):
+    # the clock cells above a leaf net, from the root down
+    path = []
+    seen = set()
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
+        source_pin = driver(net)
+        if source_pin is None:
+            break
+        inst = source_pin.getInst()
+        path.append(inst.getName())
+        clock_input = inst.findITerm("A") or inst.findITerm("CLK")
+        if clock_input is None:
+            break
+        net = clock_input.getNet()
+    return tuple(reversed(path))
+
+
+tree_paths = {}
+
+
+def tree_path(flop):
+    net = flop.findITerm("CLK").getNet()
+    if net.getName() not in tree_paths:
+        tree_paths[net.getName()] = ancestors(net)
+    return tree_paths[net.getName()]
+
+
 def reorder(flops):
-    # Flops that share a leaf of the clock tree stand together, so that few scan paths
-    # cross between leaves, which is where shift paths need hold buffers. Leaves follow
-    # each other in the order in which the stitched chain first reached them.
+    # Flops that share a leaf of the clock tree stand together, and leaves follow each other in the
+    # order of the tree, so that a scan path between leaves leaves the common clock path as low in
+    # the tree as it can. The clock paths below the point where launch and capture part take the
+    # derates of opposite sides, which at the fast corner cost a scan path between far branches of
+    # the tree more hold than the skew between them. Among the leaves of one buffer the later come
+    # first, since a scan path holds when its capture flop is clocked no later than its launch flop.
     groups = collections.OrderedDict()
-    for position, flop in enumerate(flops):
-        leaf = flop.findITerm("CLK").getNet().getName()
-        groups.setdefault(leaf, []).append((position, flop))
-    ordered = sorted(groups.values(), key=lambda members: sum(position for position, _ in members) / len(members))
-
-    # A scan path holds when its capture flop is clocked no later than its launch flop, so
-    # within each run of a few neighbouring leaves the later leaves go first.
-    runs = [ordered[start:start + leaves_per_run] for start in range(0, len(ordered), leaves_per_run)]
-    ordered = [members for run in runs
-               for members in sorted(run, key=lambda members: -max(arrival[flop.getName()] for _, flop in members))]
-
+    for flop in flops:
+        groups.setdefault(flop.findITerm("CLK").getNet().getName(), []).append(flop)
+    ordered = sorted(groups.values(), key=lambda members: (
+        tree_path(members[0])[:-1], -max(arrival[flop.getName()] for flop in members)))
     # inside a leaf, the nearest flop next, from where the chain stands
     result = []
     here = where(flops[0])
     for members in ordered:
-        remaining = [flop for _, flop in members]
+        remaining = list(members)
         while remaining:
             nearest = min(remaining, key=lambda flop: abs(where(flop)[0] - here[0]) + abs(where(flop)[1] - here[1]))
             remaining.remove(nearest)

@@ -14,15 +14,20 @@ set leaf_diameter 30
 # a clock buffer farther than this from its loads' centroid moves there
 set clock_buffer_distance 15
 
-# Each SRAM clock pin gets a BUFx12 just outside the macro's 2.16 um keep-out, and arrives ahead
-# of the register mean at SS. Each SRAM input needs about 50 ps of hold, which an early clock
-# gives, while every SRAM output had 337 ps of setup slack or more (run 009). The SRAMs take 60 ps,
-# which their input setup slack of 133 ps or more covers, except the write payload, whose inputs
-# had 95 ps and which takes 20.
+# Each SRAM clock pin gets a BUFx12 just outside the macro's 2.16 um keep-out. It climbs the tree
+# while hold at the SRAM's inputs is short of the hold repair's margin, as long as their setup slack
+# (placement parasitics, before repair) stays above the floor, which covers the routed repair's
+# setup margin and the rise from estimate to extraction.
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_buffer_gap 3.7
-set macro_clock_offset -60
-set macro_clock_offsets {u_wrpay.u_ram -20}
+set macro_hold_target 12
+set macro_setup_floor 80
+
+# gated branches and leaves of the free tree within this of the ungated mean are left
+set balance_passes 3
+set balance_tolerance 8
+set balance_delay_cell BUFx2_ASAP7_75t_L
+set balance_delay_step 20
 
 # clk_reg's tree delayed to clk_core's mean arrival at the slow corner, in steps of one buffer
 set delayed_clock clk_reg
