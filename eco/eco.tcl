@@ -34,6 +34,18 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# decap comes out with the filler here and goes back before the route where its place is free
+source $flow_dir/decap.tcl
+set decaps [decap_places $block $decap_cells]
+if {$mode eq "func"} {
+  set handle [open ${stage}_decaps.txt w]
+  foreach place $decaps {
+    puts $handle $place
+  }
+  close $handle
+} elseif {[llength $decaps]} {
+  error "eco: [llength $decaps] decap cells left after the functional pass"
+}
 remove_fillers
 set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
 foreach {layer adjustment} $layer_adjustments {

@@ -3,8 +3,18 @@ source $eco_dir/settings.tcl
 set block [ord::get_db_block]
 set stage [file rootname $::env(ECO_OUTPUT)]
 
-# The gaps take plain filler only. Decap in a gap that held filler would land under wires
-# that were routed around the old fill, which gave 44,768 router violations on a trial.
+# Decap goes back where the frozen database held it and the ECO left the place free, and the
+# other gaps take plain filler. Decap in a gap that held filler would land under wires that were
+# routed around the old fill, which gave 44,768 router violations on a trial.
+source $flow_dir/decap.tcl
+set decaps {}
+set handle [open $::env(ECO_DECAPS)]
+while {[gets $handle line] >= 0} {
+  lappend decaps $line
+}
+close $handle
+lassign [restore_decaps $block $decaps] restored taken
+puts "route: [llength $decaps] decap cells of the frozen database, $restored put back, $taken places taken by the ECO"
 filler_placement $filler_cells
 check_placement -verbose
 global_connect

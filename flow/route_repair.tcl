@@ -43,13 +43,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# decap comes out with the filler, and only filler goes back
-set decaps 0
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $decap_cells [[$inst getMaster] getName]] >= 0} {
-    incr decaps
-  }
-}
+# decap comes out with the filler, and goes back where the repair leaves its place free
+source $flow_dir/decap.tcl
+set decaps [decap_places $block $decap_cells]
 remove_fillers
 set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
 foreach {layer adjustment} $layer_adjustments {
@@ -185,13 +181,17 @@ dict for {name master} $fixed {
   }
 }
 detailed_placement
+
+# Decap elsewhere would land under wires that were routed around the filler, so the other gaps
+# take plain filler. The filler placement keeps the cells that the last legalization saw and
+# overlapped the decap put back after it (DPL-0033 on a trial), so a second legalization, which
+# moves nothing, reads them in first.
+lassign [restore_decaps $block $decaps] restored taken
+puts "route_repair: [llength $decaps] decap cells removed, $restored put back, $taken places taken by the repair"
+detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-
-# Decap put back at its old places was not seen by the filler placement, which overlapped it
-# (DPL-0033 on a trial), so the gaps take plain filler alone.
-puts "route_repair: $decaps decap cells removed"
 filler_placement $filler_cells
 check_placement -verbose
 puts "route_repair: [restore_parasitics] changed nets estimated after legalization"
