@@ -1,7 +1,7 @@
 # clock and hold buffer summary of a database after the tree, and the small layout picture
 SUMMARY_DB ?= 6_final
 SUMMARY_REPORTS ?= $(OUT)
-SUMMARY_IMAGE ?= $(OUT)/6_final_summary.png
+SUMMARY_IMAGE ?= $(OUT)/$(SUMMARY_DB)_summary.png
 SUMMARY_PARASITICS = $(if $(filter 6_final,$(SUMMARY_DB)),extracted,placement)
 
 .PHONY: clock-summary summary-image
@@ -18,9 +18,11 @@ clock-summary:
 	  test -s $$report || { echo "clock-summary: $$report was not written"; exit 1; }; \
 	done
 
+# The cell counts by unit go next to the picture, in a text file of the same name.
 summary-image:
-	@test -f $(OUT)/6_final.odb || { echo "summary-image: $(OUT)/6_final.odb is missing"; exit 1; }
+	@test -f $(OUT)/$(SUMMARY_DB).odb || { echo "summary-image: $(OUT)/$(SUMMARY_DB).odb is missing"; exit 1; }
 	@mkdir -p $(dir $(SUMMARY_IMAGE))
-	rm -f $(SUMMARY_IMAGE)
-	FLOW_INPUT=6_final.odb FLOW_IMAGE=$(SUMMARY_IMAGE) $(OPENROAD_GUI) -exit flow/summary_image.tcl
+	rm -f $(SUMMARY_IMAGE) $(basename $(SUMMARY_IMAGE)).txt
+	FLOW_INPUT=$(SUMMARY_DB).odb FLOW_IMAGE=$(SUMMARY_IMAGE) $(OPENROAD_GUI) -exit flow/summary_image.tcl
 	@test -s $(SUMMARY_IMAGE)
+	@test -s $(basename $(SUMMARY_IMAGE)).txt
