@@ -5,19 +5,20 @@ set mode $::env(ECO_MODE)
 set stage [file rootname $::env(ECO_OUTPUT)]
 
 # One pass a mode, with SS and FF loaded. The port budgets then count from the register nearest
-# the mean at both corners, which reads hold at SS some 14 ps worse than sign-off, one corner a
-# session, does, so the pass repairs a little more than it must. Both passes read a copy of the
+# the mean at both corners, where sign-off takes one corner a session. Both passes read a copy of the
 # mode's SDC with scan_en free: scan paths then get their hold repair, and in shift mode the clock
 # gates, whose test enable is scan_en, pass the clock.
 set ::clock_tree_built 1
+# nets that an earlier pass changed no longer match the extraction and are estimated below
+suppress_message STA 1650
+suppress_message STA 1651
+# the extraction ahead of the SDC, whose port budgets choose their reference register from it
+read_corners $::env(ECO_SPEF)
 switch $mode {
   func {read_sdc [eco_sdc $sdc [file tail $stage]_func.sdc]}
   shift {read_sdc [eco_sdc $shift_sdc [file tail $stage]_shift.sdc]}
   default {error "eco: unknown mode $mode"}
 }
-# nets that an earlier pass changed no longer match the extraction and are estimated below
-suppress_message STA 1650
-suppress_message STA 1651
 read_corners $::env(ECO_SPEF)
 set_dont_use [get_lib_cells -quiet $eco_dont_use]
 

@@ -17,7 +17,9 @@ set handle [open $view_sdc w]
 puts -nonewline $handle $text
 close $handle
 
+# parasitics ahead of the SDC, whose port budgets choose their reference register from them
 set ::clock_tree_built 1
+read_spef -corner $corner [file rootname $::env(ECO_INPUT)]_$corner.spef
 read_sdc $view_sdc
 read_spef -corner $corner [file rootname $::env(ECO_INPUT)]_$corner.spef
 write_timing_model -scene $corner -library_name fmi_$corner -cell_name fmi $views/fmi_$corner.lib

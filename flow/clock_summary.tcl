@@ -16,16 +16,21 @@ set ::clock_tree_built 1
 if {[info exists ::env(FLOW_SDC)]} {
   set sdc $::env(FLOW_SDC)
 }
-read_sdc $sdc
 set_wire_rc -clock -layer $clock_wire_layer
 set_wire_rc -signal -layer $signal_wire_layer
 
+# parasitics ahead of the SDC, whose port budgets choose their reference register from them
 switch $::env(FLOW_PARASITICS) {
   placement {
+    read_sdc [flow_sdc_ideal $sdc]
+    estimate_parasitics -placement
+    read_sdc $sdc
     estimate_parasitics -placement
     set parasitics "placement estimate"
   }
   extracted {
+    read_spef $spef
+    read_sdc $sdc
     read_spef $spef
     set parasitics $spef
   }

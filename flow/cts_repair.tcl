@@ -10,6 +10,8 @@ set_wire_rc -signal -layer $signal_wire_layer
 set_dont_use $repair_dont_use
 
 # port budgets follow the tree from here on
+read_sdc [flow_sdc_ideal $flow_sdc]
+estimate_parasitics -placement
 read_sdc $flow_sdc
 estimate_parasitics -placement
 clock_report $out/4_cts_tree.txt $corners
@@ -21,7 +23,7 @@ set_dont_touch [clock_nets]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_dont_touch [get_cells -filter "ref_name =~ ICG*"]
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent -verbose
 unset_dont_touch [get_cells -filter "ref_name =~ ICG*"]
 unset_dont_touch [clock_nets]
 detailed_placement

@@ -25,10 +25,10 @@ set handle [open $out/6_final.lefs w]
 puts $handle [join [concat [list $tech_lef] [cell_lefs {L SL}] [macro_lefs]] \n]
 close $handle
 
-# ASAP7 ships one set of extraction rules, so both corners take the same parasitics
+# ASAP7 ships one set of extraction rules, so every corner takes the same parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner $corners {
+foreach corner {SS TT FF} {
   write_spef $out/6_final_$corner.spef
 }
 

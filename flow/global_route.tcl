@@ -4,7 +4,8 @@ source $flow_dir/settings/route.tcl
 source $flow_dir/clock_report.tcl
 
 set ::clock_tree_built 1
-read_sdc [flow_sdc $sdc 5_1_grt_func.sdc]
+set grt_sdc [flow_sdc $sdc 5_1_grt_func.sdc]
+read_sdc [flow_sdc_ideal $grt_sdc]
 set_dont_use $repair_dont_use
 unset_dont_touch [get_cells -filter "ref_name =~ ICG*"]
 
@@ -16,6 +17,8 @@ foreach {layer adjustment} $layer_adjustments {
 pin_access
 global_route -congestion_iterations $congestion_iterations \
   -congestion_report_file $out/5_1_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+read_sdc $grt_sdc
 estimate_parasitics -global_routing
 clock_report $out/5_1_grt_before_repair.txt $corners
 
@@ -29,7 +32,7 @@ global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_de
 estimate_parasitics -global_routing
 set_dont_touch [get_cells -filter "ref_name =~ ICG*"]
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent -verbose
 unset_dont_touch [get_cells -filter "ref_name =~ ICG*"]
 unset_dont_touch [clock_nets]
 global_route -start_incremental

@@ -29,6 +29,28 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # The flow times both modes with scan_en left free, so that every scan path gets its hold
 # repair at both corners, and so that the clock gates, whose test enable is scan_en, pass the
 # clock in shift mode too. The copy lives in the output folder.
+# The port budgets count from the register nearest the mean clock arrival, which the SDC chooses
+# when it is read, from the timing as it stands. Read before the parasitics, it chose a register
+# 5.6 ps from the mean at SS on run 016's tree, and 18 to 20 ps on release 1.0's final database,
+# where sign-off's own choice sat on the mean. A session that estimates its parasitics first reads
+# this copy, with every budget counted from the clock's edge, so that the estimate knows the clock
+# nets, and then the SDC itself.
+proc flow_sdc_ideal {source} {
+  global out
+  set handle [open $source]
+  set text [read $handle]
+  close $handle
+  set count [regsub -all {\[at_mean_arrival (\S+)\]} $text {[list -clock \1]} text]
+  if {$count == 0} {
+    error "flow_sdc_ideal: $source counts no budget from the mean arrival"
+  }
+  set name $out/[file rootname [file tail $source]]_ideal.sdc
+  set handle [open $name w]
+  puts -nonewline $handle $text
+  close $handle
+  return $name
+}
+
 proc flow_sdc {source name} {
   global out
   set handle [open $source]

@@ -8,34 +8,43 @@ source $flow_dir/clock_report.tcl
 # sign-off, which times them, read -48.9): its report frees scan_en as the flow does.
 set ::clock_tree_built 1
 if {[info exists ::env(FLOW_SDC)] && [info exists ::env(FLOW_FREE_SCAN_EN)]} {
-  read_sdc [flow_sdc $::env(FLOW_SDC) report_[file rootname [file tail $::env(FLOW_SDC)]].sdc]
+  set report_sdc [flow_sdc $::env(FLOW_SDC) report_[file rootname [file tail $::env(FLOW_SDC)]].sdc]
 } elseif {[info exists ::env(FLOW_SDC)]} {
-  read_sdc $::env(FLOW_SDC)
+  set report_sdc $::env(FLOW_SDC)
 } else {
-  read_sdc [flow_sdc $sdc report_func.sdc]
+  set report_sdc [flow_sdc $sdc report_func.sdc]
 }
 set_wire_rc -clock -layer $clock_wire_layer
 set_wire_rc -signal -layer $signal_wire_layer
 
-# parasitics from the stage that wrote the database
-switch $::env(FLOW_PARASITICS) {
-  placement {
-    estimate_parasitics -placement
-  }
-  extracted {
-    foreach corner $corners {
-      read_spef -corner $corner $out/6_final_$corner.spef
+# parasitics from the stage that wrote the database, ahead of the SDC and again after its loads
+proc read_parasitics {} {
+  global corners out
+  switch $::env(FLOW_PARASITICS) {
+    placement {
+      estimate_parasitics -placement
     }
-  }
-  routed {
-    foreach corner $corners {
-      read_spef -corner $corner $out/$::env(FLOW_SPEF)
+    extracted {
+      foreach corner $corners {
+        read_spef -corner $corner $out/6_final_$corner.spef
+      }
     }
-  }
-  default {
-    error "report: unknown parasitics $::env(FLOW_PARASITICS)"
+    routed {
+      foreach corner $corners {
+        read_spef -corner $corner $out/$::env(FLOW_SPEF)
+      }
+    }
+    default {
+      error "report: unknown parasitics $::env(FLOW_PARASITICS)"
+    }
   }
 }
+if {$::env(FLOW_PARASITICS) eq "placement"} {
+  read_sdc [flow_sdc_ideal $report_sdc]
+}
+read_parasitics
+read_sdc $report_sdc
+read_parasitics
 clock_report $::env(FLOW_REPORT) $corners
 
 set handle [open $::env(FLOW_REPORT) a]

@@ -11,11 +11,16 @@ set mode $::env(FLOW_MODE)
 set stage [file rootname $::env(FLOW_OUTPUT)]
 set ::clock_tree_built 1
 switch $mode {
-  func {read_sdc [flow_sdc $sdc ${stage}_func.sdc]}
-  shift {read_sdc [flow_sdc $shift_sdc ${stage}_shift.sdc]}
+  func {set repair_sdc [flow_sdc $sdc ${stage}_func.sdc]}
+  shift {set repair_sdc [flow_sdc $shift_sdc ${stage}_shift.sdc]}
   default {error "route_repair: unknown mode $mode"}
 }
 set_dont_use $repair_dont_use
+# the extraction ahead of the SDC, whose port budgets choose their reference register from it
+foreach corner $corners {
+  read_spef -corner $corner $out/$::env(FLOW_SPEF)
+}
+read_sdc $repair_sdc
 foreach corner $corners {
   read_spef -corner $corner $out/$::env(FLOW_SPEF)
 }

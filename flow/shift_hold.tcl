@@ -8,10 +8,13 @@ set block [ord::get_db_block]
 # With scan_en held at 1 the clock gates' test enable is constant, and OpenSTA then passes no clock
 # edge through them, so every register behind a gate goes untimed. The copy leaves scan_en free.
 set ::clock_tree_built 1
-read_sdc [flow_sdc $shift_sdc 4_4_shift.sdc]
+set shift_copy [flow_sdc $shift_sdc 4_4_shift.sdc]
+read_sdc [flow_sdc_ideal $shift_copy]
 set_wire_rc -clock -layer $clock_wire_layer
 set_wire_rc -signal -layer $signal_wire_layer
 set_dont_use $repair_dont_use
+estimate_parasitics -placement
+read_sdc $shift_copy
 estimate_parasitics -placement
 
 puts [format "shift_hold: worst hold before repair %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]

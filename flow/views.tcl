@@ -17,9 +17,11 @@ set handle [open $view_sdc w]
 puts -nonewline $handle $text
 close $handle
 
+# ASAP7 ships one set of extraction rules, so every corner reads the same parasitics, ahead of
+# the SDC, whose port budgets choose their reference register from them
 set ::clock_tree_built 1
+read_spef -corner $corner $out/6_final_SS.spef
 read_sdc $view_sdc
-# ASAP7 ships one set of extraction rules, so every corner reads the same parasitics
 read_spef -corner $corner $out/6_final_SS.spef
 write_timing_model -scene $corner -library_name fmi_$corner -cell_name fmi $views/fmi_$corner.lib
 
