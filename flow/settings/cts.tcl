@@ -44,8 +44,14 @@ set repair_dont_use {*xp33_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFF*_ASAP7_75t_SL SDF
 # slew and capacitance kept 20% inside the limits, which extraction after routing ate into
 set slew_margin 20
 set cap_margin 20
+# Hold repair before routing keeps the setup margin too, so that it puts no buffer on a path that
+# setup repair must then win back: release 1.0's worst setup path at SS carried two hold buffers
+# (81 and 69 ps) from the tree stage's repair.
 set setup_margin 25
-set hold_margin 12
+# Hold is repaired to 5 ps on the estimates as on the routed extraction. At 12 ps, the tree stage
+# of run 016 put 3,588 hold buffers in and left setup at -101.5 ps at SS; at 5 ps, 2,626 and -22.5 ps.
+# What the extraction finds short the routed repair mends, on its own parasitics.
+set hold_margin 5
 set hold_buffer_percent 25
 
 # Repair on the routed database's extracted parasitics. The setup margin covers the later rule
