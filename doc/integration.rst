@@ -162,9 +162,85 @@ database's to ``eco/views/``, the ECO's on the modified kit views.
      - ``fmi.v``
    * - parasitics
      - ``fmi_SS.spef``, ``fmi_FF.spef`` (and ``fmi_TT.spef`` for the ECO)
-   * - constraints by mode
+   * - constraints by mode and corner, stand-alone
+     - ``fmi_func_SS.sdc``, ``fmi_func_TT.sdc``, ``fmi_func_FF.sdc``, ``fmi_shift_SS.sdc``, ``fmi_shift_TT.sdc``,
+       ``fmi_shift_FF.sdc`` (frozen database only)
+   * - constraints by mode, as committed
      - ``fmi_func.sdc``, ``fmi_shift.sdc``
 
 The SRAMs have a typical view only, so every timing model's arcs through an SRAM, the SRAM paths in each
 SPEF-based timing, and the IR drop (which takes the SRAMs' power from that view) are estimates. The timing
 models are written from the constraints without ``set_driving_cell``.
+
+View constraints
+~~~~~~~~~~~~~~~~
+
+The stand-alone constraints time the block by itself, flat from ``fmi.v`` and a SPEF file with the kit's and
+the SRAMs' Liberty, and need nothing else. Each file holds one mode at one corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - function
+     - scan shift
+     - timing model
+   * - SS
+     - ``fmi_func_SS.sdc``
+     - ``fmi_shift_SS.sdc``
+     - ``fmi_SS.lib``
+   * - TT
+     - ``fmi_func_TT.sdc``
+     - ``fmi_shift_TT.sdc``
+     - ``fmi_TT.lib``
+   * - FF
+     - ``fmi_func_FF.sdc``
+     - ``fmi_shift_FF.sdc``
+     - ``fmi_FF.lib``
+
+ASAP7 has one set of extraction rules, so either SPEF file serves every corner. Each file is the committed SDC
+of its mode with every clock propagated and every port budget written as a plain delay against its clock. The
+budget counts from a reference arrival, which is the mean clock arrival at the block's registers of that clock,
+in that mode and at that corner. It is measured on the final database with its extracted parasitics and the
+file's own drivers and derates, and each register's arrival is taken midway between its early and late
+arrival. SRAM clock pins are not counted. In scan shift OpenSTA passes no clock through a clock gate whose
+test enable is held at 1, so with the shift files the registers behind clock gates are unclocked, and the shift
+reference arrivals count only the registers that no gate feeds. A comment in each file gives its reference
+arrivals in ps.
+
+An input delay is the budget plus the reference arrival, and an output delay is the budget less it. For
+example, at a reference arrival of 430 ps on ``clk_core`` the host budget of 450 ps becomes
+``set_input_delay -clock clk_core -max 880`` and ``set_output_delay -clock clk_core -max 20``, and the budget
+of 0 ps for hold becomes ``-min 430`` on the inputs and ``-min -430`` on the outputs.
+
+The files keep the drivers and loads of the committed SDC (``set_driving_cell``, ``set_load``), because the
+budgets assume them and the driving cell of each clock port is part of the clock path that the reference
+arrival measures. Every delay therefore counts from the clock edge at the input of that driving cell, which
+stands for the chip's last clock buffer before the port. If the chip's clock reaches that point L ps after the
+edge at the chip's clock source, L is source latency to the block. Given as ``set_clock_latency -source L`` on
+the block's clock, it moves the port budgets by as much as the registers, so no delay in the file changes.
+Where the block is timed against the chip's clock source without that command, L is added to every input
+delay and taken from every output delay.
+
+The committed files are handed over as well. They are the constraints that the block was signed off with, and
+they pick their reference when they are read, so they stay right after a change to the clock tree. They need
+``at_mean_arrival`` from the sign-off installation (``/opt/signoff/sdc.tcl``). A committed file counts each
+budget from the clock pin of the one register nearest the mean, and OpenSTA takes that register's late
+arrival in a setup check and its early arrival in a hold check. A stand-alone file counts from the mean in
+both. It is therefore more lenient than the committed file on the inputs and stricter on the outputs, at each
+port by no more than the larger distance of that register's early or late arrival from the mean. Most of
+that distance is half the spread that the 5% derates put between its early and late clock arrival.
+
+``make views`` writes each file in a session of its own and checks it there. A copy of the same text, with
+the register's late and early arrival in place of the mean, must give the committed file's worst port slacks
+(setup and hold, from the inputs and to the outputs) within 1 ps. The mean measured with the written file read
+must equal its reference arrival within 0.1 ps, and the written file's worst port slacks must lie within that
+register's distance from the mean, plus 1 ps, of the committed file's. The figures are kept in
+``7_view_sdc_MODE_CORNER.txt`` in the output folder, and ``make check-view-sdc-cases`` shows that the check
+fails on bad copies (``tests/cases/views``).
+
+The timing models describe the functional mode at the same corners as arcs on the block's pins. They are
+written from the functional constraints with the clocks propagated and without the driving cells, so their
+arcs count from the edge at the clock pin itself. In the chip's timing with the models, the chip's own
+constraints time the block's ports and the view SDCs are not read. The budgets in the view SDCs say what the
+chip must leave the block at its ports.

@@ -61,7 +61,7 @@ $(OUT)/5_2_route.odb: $(STAMPS)/route
 	FLOW_INPUT=5_1_grt.odb $(TIMED) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
 # repair on the routed database's extracted parasitics, with the changed nets routed again
-$(STAMPS)/route_repair: $(OUT)/5_2_route.odb flow/extract.tcl flow/route_repair.tcl flow/clock_fix.tcl flow/report.tcl flow/settings/route.tcl $(BACKEND) FORCE
+$(STAMPS)/route_repair: $(OUT)/5_2_route.odb flow/extract.tcl flow/route_repair.tcl flow/clock_fix.tcl flow/decap.tcl flow/report.tcl flow/settings/route.tcl $(BACKEND) FORCE
 	$(stamp)
 
 $(OUT)/5_3_repair.odb: $(STAMPS)/route_repair
@@ -92,12 +92,26 @@ $(OUT)/6_final.odb: $(STAMPS)/final
 
 $(OUT)/6_final.v $(OUT)/6_final.def $(OUT)/6_final_SS.spef $(OUT)/6_final_FF.spef: $(OUT)/6_final.odb ;
 
-# timing on the extracted parasitics with the committed SDC of each mode, shift with scan_en free
+# Timing on the extracted parasitics with the committed SDC of each mode, shift with scan_en free,
+# one corner a session as sign-off times it, so that the port budgets count from the register
+# nearest the mean at that corner (flow/load_corners.tcl, flow_sdc_ideal).
+REPORT_CORNERS = SS TT FF
 $(OUT)/6_final_func.txt: $(OUT)/6_final.odb flow/report.tcl $(BACKEND)
-	FLOW_INPUT=6_final.odb FLOW_PARASITICS=extracted FLOW_SDC=constraints/fmi_func.sdc FLOW_REPORT=$@ \
-	  $(TIMED) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/6_2_report_func.log
-	FLOW_INPUT=6_final.odb FLOW_PARASITICS=extracted FLOW_SDC=constraints/fmi_shift.sdc FLOW_FREE_SCAN_EN=1 FLOW_REPORT=$(OUT)/6_final_shift.txt \
-	  $(TIMED) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/6_3_report_shift.log
+	@pids=""; \
+	for mode in func shift; do \
+	  for corner in $(REPORT_CORNERS); do \
+	    free=$$([ $$mode = shift ] && echo 1); \
+	    FLOW_INPUT=6_final.odb FLOW_CORNERS=$$corner FLOW_PARASITICS=extracted FLOW_SDC=constraints/fmi_$$mode.sdc \
+	      $${free:+FLOW_FREE_SCAN_EN=1} FLOW_REPORT=$(OUT)/6_final_$${mode}_$$corner.txt \
+	      $(OPENROAD) flow/report.tcl > $(LOGS)/6_2_report_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	[ $$failed = 0 ] || { tail $(LOGS)/6_2_report_*.log; echo "final report: a corner failed"; exit 1; }
+	for mode in shift func; do \
+	  rm -f $(OUT)/6_final_$$mode.txt; \
+	  for corner in $(REPORT_CORNERS); do cat $(OUT)/6_final_$${mode}_$$corner.txt >> $(OUT)/6_final_$$mode.txt; done; \
+	done
 
 # GDS: the DEF with the kit's cell layouts
 $(STAMPS)/gds: $(OUT)/6_final.odb flow/gds.py FORCE
@@ -107,14 +121,21 @@ $(OUT)/6_final.gds: $(STAMPS)/gds
 	$(TIMED) $(KLAYOUT_PYTHON) flow/gds.py 2>&1 | tee $(LOGS)/6_4_gds.log
 	FLOW_INPUT=6_final.odb FLOW_IMAGE=$(OUT)/6_final.png $(OPENROAD_GUI) flow/route_image.tcl > $(LOGS)/6_5_image.log 2>&1
 
-# hand-off views: Liberty one corner a session, abstract, netlist, parasitics, GDS, SDC by mode
-$(STAMPS)/views: $(OUT)/6_final.gds flow/views.tcl flow/settings/floorplan.tcl $(BACKEND) FORCE
+# hand-off views: Liberty one corner a session, abstract, netlist, parasitics, GDS, SDC by mode,
+# and a stand-alone SDC for each mode and corner, each in a session of its own
+VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
+$(STAMPS)/views: $(OUT)/6_final.gds flow/views.tcl flow/view_sdc.tcl flow/settings/floorplan.tcl $(BACKEND) FORCE
 	$(call stamp,$(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final_SS.spef $(OUT)/6_final_FF.spef)
 
 $(OUT)/views/stamp: $(STAMPS)/views
 	@mkdir -p $(OUT)/views
-	for corner in SS TT FF; do \
+	for corner in $(VIEW_CORNERS); do \
 	  FLOW_INPUT=6_final.odb FLOW_CORNERS=$$corner $(TIMED) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$$corner.log || exit 1; \
+	  for mode in $(VIEW_MODES); do \
+	    FLOW_INPUT=6_final.odb FLOW_CORNERS=$$corner FLOW_MODE=$$mode $(TIMED) $(OPENROAD) flow/view_sdc.tcl 2>&1 | \
+	      tee $(LOGS)/7_view_sdc_$${mode}_$$corner.log || exit 1; \
+	  done; \
 	done
 	cp $(OUT)/6_final.gds $(OUT)/views/fmi.gds
 	cp $(OUT)/6_final.v $(OUT)/views/fmi.v
@@ -122,4 +143,10 @@ $(OUT)/views/stamp: $(STAMPS)/views
 	cp $(OUT)/6_final_FF.spef $(OUT)/views/fmi_FF.spef
 	cp constraints/fmi_func.sdc constraints/fmi_shift.sdc $(OUT)/views/
 	@test -s $(OUT)/views/fmi.lef
+	@for corner in $(VIEW_CORNERS); do \
+	  for mode in $(VIEW_MODES); do \
+	    test -s $(OUT)/views/fmi_$${mode}_$$corner.sdc || { echo "views: fmi_$${mode}_$$corner.sdc is missing"; exit 1; }; \
+	  done; \
+	done
+	ls $(OUT)/views/*.sdc
 	@date > $@
