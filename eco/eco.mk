@@ -32,13 +32,18 @@ $(ECO)/1_swap_SS.spef: $(STAMPS)/eco_extract
 
 $(ECO)/1_swap_FF.spef: $(ECO)/1_swap_SS.spef ;
 
+# one corner a session, as sign-off times it, so that the port budgets count from its reference
 $(ECO)/1_swap_%.txt: $(ECO)/1_swap_SS.spef eco/report.tcl flow/clock_report.tcl constraints/fmi_%.sdc $(ECO_COMMON)
-	$(ECO_ENV) ECO_INPUT=$(ECO)/1_swap.odb ECO_SPEF=$(ECO)/1_swap ECO_SDC=constraints/fmi_$*.sdc ECO_MODE=$* ECO_REPORT=$@ \
-	  $(TIMED) $(OPENROAD) eco/report.tcl 2>&1 | tee $(LOGS)/eco_1_report_$*.log
+	rm -f $@
+	for corner in SS FF; do \
+	  $(ECO_ENV) ECO_CORNERS=$$corner ECO_INPUT=$(ECO)/1_swap.odb ECO_SPEF=$(ECO)/1_swap ECO_SDC=constraints/fmi_$*.sdc ECO_MODE=$* \
+	    ECO_REPORT=$(ECO)/1_swap_$*_$$corner.txt $(OPENROAD) eco/report.tcl 2>&1 | tee $(LOGS)/eco_1_report_$*_$$corner.log || exit 1; \
+	  cat $(ECO)/1_swap_$*_$$corner.txt >> $@; \
+	done
 
 # repair in functional mode at both corners, then shift-mode hold, each up to the
 # incremental global route
-$(STAMPS)/eco_func: $(ECO)/1_swap_SS.spef eco/eco.tcl flow/clock_fix.tcl flow/clock_report.tcl $(ECO_SETTINGS) $(SDC) $(ECO_COMMON) FORCE
+$(STAMPS)/eco_func: $(ECO)/1_swap_SS.spef eco/eco.tcl flow/decap.tcl flow/clock_fix.tcl flow/clock_report.tcl $(ECO_SETTINGS) $(SDC) $(ECO_COMMON) FORCE
 	$(call stamp,$(ECO)/1_swap.odb $(ECO)/1_swap_FF.spef $(ECO_KIT_FILES))
 
 $(ECO)/2_1_func.odb: $(STAMPS)/eco_func
@@ -55,11 +60,11 @@ $(ECO)/2_repair.odb: $(STAMPS)/eco_shift
 	  $(TIMED) $(OPENROAD) eco/eco.tcl 2>&1 | tee $(LOGS)/eco_2_2_shift.log
 
 # fill and detailed route
-$(STAMPS)/eco_route: $(ECO)/2_repair.odb eco/route.tcl $(ECO_SETTINGS) $(ECO_COMMON) FORCE
-	$(call stamp,$(ECO_KIT_FILES))
+$(STAMPS)/eco_route: $(ECO)/2_repair.odb eco/route.tcl flow/decap.tcl $(ECO_SETTINGS) $(ECO_COMMON) FORCE
+	$(call stamp,$(ECO)/2_1_func_decaps.txt $(ECO_KIT_FILES))
 
 $(ECO)/3_route.odb: $(STAMPS)/eco_route
-	$(ECO_ENV) ECO_INPUT=$(ECO)/2_repair.odb ECO_OUTPUT=$@ $(TIMED) $(OPENROAD) eco/route.tcl 2>&1 | tee $(LOGS)/eco_3_route.log
+	$(ECO_ENV) ECO_INPUT=$(ECO)/2_repair.odb ECO_DECAPS=$(ECO)/2_1_func_decaps.txt ECO_OUTPUT=$@ $(TIMED) $(OPENROAD) eco/route.tcl 2>&1 | tee $(LOGS)/eco_3_route.log
 
 # database, DEF, netlist and parasitics of every corner
 $(STAMPS)/eco_final: $(ECO)/3_route.odb eco/final.tcl $(ECO_SETTINGS) $(ECO_COMMON) FORCE
@@ -72,8 +77,12 @@ $(ECO)/6_eco.odb: $(STAMPS)/eco_final
 $(ECO)/6_eco.v $(ECO)/6_eco.def $(ECO)/6_eco.lefs $(ECO)/6_eco_SS.spef $(ECO)/6_eco_TT.spef $(ECO)/6_eco_FF.spef: $(ECO)/6_eco.odb ;
 
 $(ECO)/6_eco_%.txt: $(ECO)/6_eco_SS.spef eco/report.tcl flow/clock_report.tcl constraints/fmi_%.sdc $(ECO_COMMON)
-	$(ECO_ENV) ECO_INPUT=$(ECO)/6_eco.odb ECO_SPEF=$(ECO)/6_eco ECO_SDC=constraints/fmi_$*.sdc ECO_MODE=$* ECO_REPORT=$@ \
-	  $(TIMED) $(OPENROAD) eco/report.tcl 2>&1 | tee $(LOGS)/eco_6_report_$*.log
+	rm -f $@
+	for corner in SS FF; do \
+	  $(ECO_ENV) ECO_CORNERS=$$corner ECO_INPUT=$(ECO)/6_eco.odb ECO_SPEF=$(ECO)/6_eco ECO_SDC=constraints/fmi_$*.sdc ECO_MODE=$* \
+	    ECO_REPORT=$(ECO)/6_eco_$*_$$corner.txt $(OPENROAD) eco/report.tcl 2>&1 | tee $(LOGS)/eco_6_report_$*_$$corner.log || exit 1; \
+	  cat $(ECO)/6_eco_$*_$$corner.txt >> $@; \
+	done
 
 # flow/gds.py reads fixed names in its output folder, so it runs in a folder of links
 # to the ECO's DEF and LEF list

@@ -1,9 +1,9 @@
 # the project's own sign-off scripts, for what the signoff command does not measure
 FOUR_STATE = scripts/four_state.sh tests/four_state/fmi_four_state_tb.sv $(wildcard rtl/macro_models/*.sv rtl/cell_models/*.sv)
-OWN_CHECKS = check-cells check-routed four-state four-state-final check-chains scan-shift check-cases scan-shift-cases check-own-cases check-bench-cases
+OWN_CHECKS = check-cells check-routed four-state four-state-final check-chains scan-shift check-cases scan-shift-cases check-own-cases check-bench-cases check-view-sdc-cases check-decap-cases
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: check-cells check-routed four-state four-state-final four-state-eco check-own-cases check-bench-cases signoff
+.PHONY: check-cells check-routed four-state four-state-final four-state-eco check-own-cases check-bench-cases check-view-sdc-cases signoff
 
 # placed cells and the Vt mix of the final database, or of another one such as eco/6_eco
 CELLS_DB ?= 6_final
@@ -103,24 +103,90 @@ check-bench-cases:
 	  echo "check-bench-cases: $$case failed as it must: $$expected"; \
 	done
 
-# The command's verdict SIGNOFF OPEN exits 0 and counts as run. Both configurations are judged, the
-# frozen database and the ECO database with the kit update, and every own check runs whatever the
-# command or an earlier check gives; the target fails if any of them failed.
-ECO_CHECKS = check-kit-cases check-eco-cases check-banned check-frozen-grid four-state-eco
-signoff: route views eco
+# Each bad case edits the stand-alone SDC's text or its clock arrivals in memory, and the session
+# that writes the SDC must stop on it with the expected line. The cases run in the functional mode
+# at SS on the final database, and write to view_cases/ in place of views/.
+VIEW_SDC_CASES = $(wildcard tests/cases/views/*.tcl)
+check-view-sdc-cases: $(OUT)/6_final.odb $(OUT)/6_final_SS.spef
 	@mkdir -p $(LOGS)
-	signoff run signoff/fmi.toml --out $(SIGNOFF_OUT) -D flow=$(OUT) 2>&1 | tee $(LOGS)/signoff.log; echo $$? > $(LOGS)/signoff.status
-	signoff run signoff/fmi_eco.toml --out $(SIGNOFF_OUT)-eco -D flow=$(OUT) 2>&1 | tee $(LOGS)/signoff_eco.log; echo $$? > $(LOGS)/signoff_eco.status
+	@[ -n "$(VIEW_SDC_CASES)" ] || { echo "check-view-sdc-cases: no case in tests/cases/views"; exit 1; }
+	@for case in $(VIEW_SDC_CASES); do \
+	  expected=$$(sed -n 's/^# expected: //p' $$case); \
+	  if [ -z "$$expected" ]; then echo "check-view-sdc-cases: $$case states no expected message"; exit 1; fi; \
+	  if FLOW_INPUT=6_final.odb FLOW_CORNERS=SS FLOW_MODE=func FLOW_VIEW_CASE=$$case \
+	    $(OPENROAD) flow/view_sdc.tcl > $(LOGS)/view_sdc_case.log 2>&1; then \
+	    tail -20 $(LOGS)/view_sdc_case.log; echo "check-view-sdc-cases: $$case passed, but it must fail"; exit 1; fi; \
+	  grep -q -- "$$expected" $(LOGS)/view_sdc_case.log || { tail -20 $(LOGS)/view_sdc_case.log; echo "check-view-sdc-cases: $$case did not say '$$expected'"; exit 1; }; \
+	  echo "check-view-sdc-cases: $$case failed as it must: $$expected"; \
+	done
+
+# The command's verdict SIGNOFF OPEN exits 0 and counts as run. Both configurations are judged, the
+# frozen database and the ECO database with the kit update. Each item writes its exit status and
+# never stops the run, so that every item runs whatever another gives, side by side under make -j,
+# and the target fails if any of them failed.
+SIGNOFF_STATUS = $(OUT)/signoff_status
+SIGNOFF_CORES ?= 6
+ECO_CHECKS = check-kit-cases check-eco-cases check-banned check-frozen-grid four-state-eco eco-swap-case
+SIGNOFF_ITEMS = signoff-frozen signoff-eco $(filter-out check-chains scan-shift,$(OWN_CHECKS)) chains-final \
+  $(ECO_CHECKS) check-cells-eco chains-eco
+
+.PHONY: signoff-inputs signoff-frozen signoff-eco chains-final check-cells-eco chains-eco
+signoff-inputs: route views eco
+
+$(SIGNOFF_STATUS)/%: FORCE | signoff-inputs
+	@mkdir -p $(SIGNOFF_STATUS) $(LOGS)
+	@echo "signoff: $* started"
+	@$(MAKE) --no-print-directory $* > $(LOGS)/signoff_item_$*.log 2>&1; status=$$?; echo $$status > $@; \
+	  echo "signoff: $* ended with status $$status"
+
+signoff-frozen:
+	signoff run signoff/fmi.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) -D flow=$(OUT) 2>&1 | tee $(LOGS)/signoff.log
+
+signoff-eco:
+	signoff run signoff/fmi_eco.toml --out $(SIGNOFF_OUT)-eco -j $(SIGNOFF_CORES) -D flow=$(OUT) 2>&1 | tee $(LOGS)/signoff_eco.log
+
+chains-final:
+	$(MAKE) --no-print-directory check-chains scan-shift CHAINS_DB=6_final
+
+check-cells-eco:
+	$(MAKE) --no-print-directory check-cells CELLS_DB=eco/6_eco
+
+chains-eco:
+	$(MAKE) --no-print-directory check-chains scan-shift CHAINS_DB=eco/6_eco
+
+signoff: $(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_ITEMS))
 	@failed=""; \
-	[ "$$(cat $(LOGS)/signoff.status)" = 0 ] || failed="signoff"; \
-	[ "$$(cat $(LOGS)/signoff_eco.status)" = 0 ] || failed="$$failed signoff-eco"; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHAINS_DB=6_final || failed="$$failed $$check"; \
+	for item in $(SIGNOFF_ITEMS); do \
+	  [ "$$(cat $(SIGNOFF_STATUS)/$$item)" = 0 ] || failed="$$failed $$item"; \
 	done; \
-	for check in $(ECO_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	$(MAKE) --no-print-directory check-cells CELLS_DB=eco/6_eco || failed="$$failed check-cells-eco"; \
-	$(MAKE) --no-print-directory check-chains scan-shift CHAINS_DB=eco/6_eco || failed="$$failed scan-shift-eco"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed (logs: $(LOGS)/signoff_item_NAME.log)"; exit 1; fi; \
 	echo "signoff: $$(tail -1 $(LOGS)/signoff.log); $$(tail -1 $(LOGS)/signoff_eco.log); every own check passed"
+
+# Decoupling capacitance of each decap cell at TT, from the kit's cell netlists, and the total of a
+# count of them when DECAP_COUNTS names a file of lines 'MASTER COUNT'.
+DECAP_COUNTS ?=
+.PHONY: decap-capacitance check-decap-cases decap-final
+decap-capacitance:
+	@mkdir -p $(OUT)
+	$(TIMED) $(PYTHON) scripts/decap_capacitance.py --work $(OUT)/decap $(if $(DECAP_COUNTS),--cells-from $(DECAP_COUNTS)) 2>&1 | tee $(OUT)/decap_capacitance.txt
+
+# decap of the final and the ECO database, by master, and its capacitance
+DECAP_DB ?= 6_final
+decap-final: $(OUT)/$(DECAP_DB).odb
+	@mkdir -p $(LOGS)
+	$(OPENROAD_PYTHON) scripts/decap_counts.py $(OUT)/$(DECAP_DB).odb | grep -v '^\[' > $(OUT)/$(subst /,_,$(DECAP_DB))_decaps.txt
+	$(MAKE) --no-print-directory decap-capacitance DECAP_COUNTS=$(OUT)/$(subst /,_,$(DECAP_DB))_decaps.txt
+
+# each bad decap count must be refused, with its own message
+DECAP_CASES = $(wildcard tests/cases/decap/*.counts)
+check-decap-cases:
+	@mkdir -p $(LOGS)
+	@[ -n "$(DECAP_CASES)" ] || { echo "check-decap-cases: no case in tests/cases/decap"; exit 1; }
+	@for case in $(DECAP_CASES); do \
+	  expected=$$(sed -n 's/^# expected: //p' $$case); \
+	  if [ -z "$$expected" ]; then echo "check-decap-cases: $$case states no expected message"; exit 1; fi; \
+	  if $(PYTHON) scripts/decap_capacitance.py --work $(OUT)/decap_case --cells-from $$case > $(LOGS)/decap_case.log 2>&1; then \
+	    cat $(LOGS)/decap_case.log; echo "check-decap-cases: $$case passed, but it must fail"; exit 1; fi; \
+	  grep -qF -- "$$expected" $(LOGS)/decap_case.log || { cat $(LOGS)/decap_case.log; echo "check-decap-cases: $$case did not say '$$expected'"; exit 1; }; \
+	  echo "check-decap-cases: $$case failed as it must: $$expected"; \
+	done
