@@ -3,14 +3,17 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it, in three rounds. Each
 finding below names the failing case, its severity, the fix taken and the test or run that covers it. The
-state column says whether that test or run has passed on the current design, and a row stays open while
-any part of its cover fails.
+state column says whether that test or run has passed on the design of release 1.0, and a row stays open
+while any part of its cover fails.
 
-Bench cases and timing figures are those of the full sign-off of run 009, on the RTL and testbench of
-commit 390fe2b. A bench case has passed when its run ends with BENCH PASS. Model checks are those of
-``make model`` at commit f8b4ed8 (see :doc:`protocol_models`), in which every model with all of its rules
-finds no error and every check with one rule removed reports its expected counterexample. The third round
-names its own runs in its introduction.
+States are those of the release 1.0 run, one clean ``make signoff`` of commit 24c5173 from a clean
+checkout with an empty build directory. It gave SIGNOFF PASS on the frozen and ECO configurations, so every
+bench case named below ran and passed in it, as did equivalence, LVS, DRC, timing in both modes and
+corners, port skew, clock slew and the crossing checks. Every own check of ``make signoff`` passed as well,
+and its 47 bad cases failed as they must. A row whose cover that run does not measure, such as a
+placement or global route figure, names the run that does. Model checks are those of ``make model`` at
+commit f8b4ed8 (see :doc:`protocol_models`), in which every model with all of its rules finds no error and
+every check with one rule removed reports its expected counterexample.
 
 First round
 -----------
@@ -31,7 +34,8 @@ First round
      - critical
      - The pool must return every accepted read and write without waiting on its own BIs (interface rule 1).
      - message model, deadlock check with the rule removed; bench case ``bi_across_inflight_read``
-     - passed in run 009 (``bi_across_inflight_read``) and in ``messages_pool_parks_read``
+     - passed in the release 1.0 run (clean ``make signoff`` of 24c5173) and in
+       ``messages_pool_parks_read``
    * - L2
      - Two BIs a beat outrun the one-a-cycle match, so the 32nd miss reaches the host about 19 cycles after
        acceptance. Hits one a cycle outrun a two-cycle ``u_snpq`` slot.
@@ -39,7 +43,8 @@ First round
      - At most one BI a receive beat. ``u_snpq`` is written in any cycle with a hit. Releases read it in cycles
        without a write. Misses go ahead of releases.
      - bench run ``bi_burst`` (all misses, all hits, mixed), ``FIGURE snoop_miss_latency_cycles``
-     - passed in run 009, worst miss 4 cycles
+     - passed in the release 1.0 run (clean ``make signoff`` of 24c5173). The worst miss took 4 cycles
+       in run 009.
    * - L3
      - A toggle handshake on the register port creates or loses an access when one domain is reset alone.
      - major
@@ -47,7 +52,8 @@ First round
        only from a core out of reset.
      - bench runs ``reset_core``, ``reset_reg``, ``reset_both`` (reset in every ``clk_reg`` cycle of a
        transfer)
-     - passed in run 009, in the ``*_each_reg_cycle`` case of all three runs
+     - passed in the release 1.0 run (clean ``make signoff`` of 24c5173), in the ``*_each_reg_cycle``
+       case of all three runs
    * - L4
      - A ready flop with a synchronous reset still reads 1 at the first edge of reset, so the host completes a
        request that the resetting capture register loses.
@@ -55,7 +61,7 @@ First round
      - Every ready and outgoing valid is gated by the synchronized reset flop, so no handshake completes
        while the logic behind it is in reset. The gating is synchronous (see second round, case 2).
      - bench assertion in the reset runs that no transfer completes while a reset is in effect
-     - passed in run 009, in all three reset runs
+     - passed in the release 1.0 run (clean ``make signoff`` of 24c5173), in all three reset runs
    * - L5
      - A core reset alone strands outstanding BIs and lets late responses meet reused tags.
      - major
@@ -63,7 +69,8 @@ First round
        then accepts host requests. The pool drops the window's BIs on RESET. The host controller resets its
        BI state with ``rst_core_n``.
      - bench run ``reset_core`` with late responses from the pool and host models
-     - passed in run 009 (``core_reset_mid_traffic``)
+     - passed in the release 1.0 run (clean ``make signoff`` of 24c5173), case
+       ``core_reset_mid_traffic``
    * - B1
      - With the macro stack centred, the north band is 39.7 um deep and the read tags and snoop engine
        overflow it.
@@ -84,14 +91,16 @@ First round
      - minor
      - South pins on M5, west and east pins on M4 and M6.
      - floorplan check, seen to fail on a pin moved to a wrong edge
-     - passed in run 009 (``make signoff``, ``pin_wrong_edge.json``)
+     - passed in the release 1.0 run (clean ``make signoff`` of 24c5173), where it failed on
+       ``pin_wrong_edge.json`` as it must
    * - B4
      - The core stage budget was about 45 ps too generous.
      - minor
      - The plan uses 905 ps and takes the kit-update margin out of it.
      - placed timing at SS of the trial netlist
-     - open. Placed slack at SS is +4.7 ps in run 009, but routed setup is -32.2 ps, so none of the 30 ps kept
-       for the kit update is left.
+     - open. Placed slack at SS was +4.7 ps in run 009. In the release 1.0 run (clean ``make signoff`` of
+       24c5173) setup at SS is +22.0 ps, less than the kit update's cost of 47.2 ps in the flow's own view
+       (+41.5 ps on the final database, -5.7 ps at the ECO's start), so the margin is not met.
    * - O1
      - Besides a parked read, a parked write to X holds ``fab_tx_ready`` low, so the BI_RSP queued behind it
        never leaves.
@@ -99,33 +108,37 @@ First round
      - The pool serves every read and write and accepts every ``fab_tx`` beat without waiting on a BI_RSP. A
        read allocated after a match is ordered after that BI at the pool.
      - message model, deadlock check; bench case ``bi_across_inflight_read_with_write``
-     - passed in run 009 (``bi_across_inflight_read_with_write``) and in ``messages_pool_parks_write``
+     - passed in the release 1.0 run (clean ``make signoff`` of 24c5173) and in
+       ``messages_pool_parks_write``
    * - O2
      - As L2, from the receive side.
      - major
      - As L2. The 5-cycle bound holds while ``host_bisnp_ready`` is high.
      - as L2
-     - passed in run 009, as L2
+     - passed in the release 1.0 run (clean ``make signoff`` of 24c5173), as L2
    * - O3
      - A BI response overtakes the host's writeback of the same line that waits behind other writes.
      - major
      - A BI_RSP waits on ``fab_tx`` until every write accepted before it has been sent.
      - bench case ``writeback_before_bi_rsp``; message model with writebacks
-     - passed in run 009 (``writeback_before_bi_rsp``) and in ``messages_birsp_not_behind_writes``
+     - passed in the release 1.0 run (clean ``make signoff`` of 24c5173) and in
+       ``messages_birsp_not_behind_writes``
    * - O4
      - One reorder keeps a VC on the buffer path for good, and the rate falls to 2.05 cycles a line.
      - major
      - A one-line holding register lets the next line in order bypass the buffer, payload is read on arrival,
        and the turnaround is counted inclusively.
      - bench run ``workload`` with reordering within a VC, ``read_cycles_per_line`` at most 2.0
-     - passed in run 009, 2.000 cycles a line
+     - passed in the release 1.0 run (clean ``make signoff`` of 24c5173). Run 009 measured 2.000 cycles
+       a line.
    * - O5
      - Reads and writes fill ``host_req`` exactly, so a burst R,R,R,R,W,W,W,W drops ``host_req_ready`` and the
        lost cycles never return.
      - minor
      - A staging queue per direction ahead of allocation. The interface states a burst of 8 of one kind.
      - bench run ``workload`` with bursts of 8 of one kind
-     - passed in run 009 (``workload_full_rate``)
+     - passed in the release 1.0 run (clean ``make signoff`` of 24c5173), case
+       ``workload_full_rate``
 
 Second round
 ------------
@@ -147,15 +160,17 @@ Second round
      - Interface rule 5: the host asserts ``host_birsp_valid`` for a line only after every earlier write of
        that line has been accepted. The message model includes the rule.
      - message model with the rule removed; bench case ``writeback_waits_at_host_req``
-     - passed in run 009 (``writeback_waits_at_host_req``) and in ``messages_host_birsp_before_writeback``
+     - passed in the release 1.0 run (clean ``make signoff`` of 24c5173) and in
+       ``messages_host_birsp_before_writeback``
    * - R2
      - Reset gating applied asynchronously drives metastable valid and ready into a running fabric.
      - major
      - Reset assertion is synchronized as well as release, and the port flops are gated by the synchronized
        reset flop. There is no asynchronous path from a reset input to a port and no timing exception for one.
      - bench reset runs; timing of the reset synchronizer paths
-     - open. The reset runs passed in run 009, but the reset synchronizer paths miss hold in shift mode by up
-       to 52.0 ps at SS.
+     - passed in the release 1.0 run (clean ``make signoff`` of 24c5173), the reset runs and hold in shift
+       mode on the reset synchronizer paths alike. In run 009 these paths missed hold by up to 52.0 ps
+       at SS.
    * - R3
      - A write that hits no window never goes out on ``fab_tx``, so a count of accepted against sent writes
        never balances and every later BI response hangs.
@@ -163,7 +178,7 @@ Second round
      - A write finishes when it is sent or ended with a decode error, and BI responses are released on the
        count of finished writes.
      - bench case ``decode_error_write_before_bi_rsp``
-     - passed in run 009 (``decode_error_write_before_bi_rsp``)
+     - passed in the release 1.0 run (clean ``make signoff`` of 24c5173)
    * - R4
      - After a core reset the pool sends BIs before software has reloaded the windows, and reverse decode has
        no HPA to snoop.
@@ -171,7 +186,8 @@ Second round
      - The RESET header is sent only after the first window commit. Until then receive traffic is discarded
        and ``host_req_ready`` stays low. The pool reissues the BIs that it dropped.
      - bench run ``reset_core`` (BI after reset and first commit)
-     - passed in run 009 (``core_reset_mid_traffic``)
+     - passed in the release 1.0 run (clean ``make signoff`` of 24c5173), case
+       ``core_reset_mid_traffic``
    * - R5
      - A stream of misses starves a released snoop, because credits bound the number of BIs outstanding but
        not the wait of one.
@@ -179,7 +195,8 @@ Second round
      - Queued misses, delayed by ``host_bisnp_ready`` low, take turns with waiting releases. Misses that were
        not delayed keep priority and their 5-cycle bound.
      - pipeline model; bench case ``release_not_starved``
-     - passed in run 009 (``release_not_starved``) and in ``pipeline_misses_always_first``
+     - passed in the release 1.0 run (clean ``make signoff`` of 24c5173) and in
+       ``pipeline_misses_always_first``
 
 Third round
 -----------
@@ -188,8 +205,8 @@ The third round took the changes made after the RTL freeze: the RESET epoch set 
 ee562c4), the rule that slot 1 of a transmit beat carries only a WRITE or a BI_RSP, the clock tree of commit
 a526b18 and the repair stage after routing. It rests on the RTL and scripts of commit f2341e8, on short
 zero-delay simulations of single units and on small OpenROAD sessions, each named where it is used. The
-review itself ran neither the physical flow nor the sign-off command; the state column gives the figures of
-run 010 and its sign-off (``build/signoff-010``), which came after it.
+review itself ran neither the physical flow nor the sign-off command. The state column gives the release
+1.0 run where it covers a row, and otherwise the later run that the row names.
 
 These cases found no failure. A pulse of ``rst_reg_n`` alone while the core runs leaves the epoch as it was,
 because the epoch is set only while the core is in reset. With both resets 40 ns long, a simulation of the two
@@ -259,7 +276,7 @@ within 55.6 ps of a mean that moved by 0.5 ps.
        gap from 0 to 45 ns. A synchronizer of the ``rst_reg_n`` pin straight into ``clk_core`` would shorten
        the gap to about three ``clk_core`` cycles but not remove it.
      - bench case ``reset_gap_sweep`` in ``reset_both``, which ``epoch_reg_reset_held.patch`` fails
-     - passed in ``signoff run signoff/fmi.toml --only design,bench`` on the RTL of commit 03b4dd4
+     - passed in the release 1.0 run (clean ``make signoff`` of 24c5173)
    * - T2
      - The SRAM clock offsets were chosen against input setup slack from run 009, where the SRAMs arrived up
        to 120 ps after the registers. Moving such an SRAM to 60 ps before the register mean takes 180 ps
@@ -269,7 +286,8 @@ within 55.6 ps of a mean that moved by 0.5 ps.
      - ``flow/cts.tcl`` limits each SRAM's offset by its input setup slack timed at SS on the new tree,
        keeping the routed setup margin, and prints that slack with the offset.
      - setup at SS on every SRAM input pin in the next routed run (an estimate on the typical-only view)
-     - passed in run 010 sign-off: setup at SS +33.3 ps, every SRAM input inside it (an estimate on the typical-only view)
+     - passed in the release 1.0 run (clean ``make signoff`` of 24c5173): setup at SS +22.0 ps, every SRAM
+       input inside it (an estimate on the typical-only view)
    * - T3
      - Port budgets count from the mean clock arrival, and the sign-off holds every port register within
        55.6 ps (5% of the period) of it. Run 009's tree had no step for port registers and left
@@ -283,7 +301,7 @@ within 55.6 ps of a mean that moved by 0.5 ps.
        the tree level whose arrival brings it to the mean, as ``flow/cts.tcl`` already feeds each SRAM. The
        stage prints the worst port register against 55.6 ps.
      - sign-off clock check ``port_skew/func/SS/clk_core`` in the next routed run
-     - passed in run 015 sign-off (commit 664df42): 0 of 2,077 port registers over at SS, worst +35.3 ps (TT +35.3, FF +36.8), by a fifth way: SLVT clock buffers over the subtrees whose port registers are all late, on the routed database (``runs/015-clock-fixes.rst``). Three earlier ways were tried and withdrawn (runs/010); a fourth, every clock buffer moved to its loads with the tree's repeater removed (runs/012-013), met the limit at global route (+47.4 ps) but not after routing (run 014: 46 over, +64.2 ps)
+     - passed in the release 1.0 run (clean ``make signoff`` of 24c5173). The limit was first met in run 015 sign-off (commit 664df42): 0 of 2,077 port registers over at SS, worst +35.3 ps (TT +35.3, FF +36.8), by a fifth way: SLVT clock buffers over the subtrees whose port registers are all late, on the routed database (``runs/015-clock-fixes.rst``). Three earlier ways were tried and withdrawn (runs/010); a fourth, every clock buffer moved to its loads with the tree's repeater removed (runs/012-013), met the limit at global route (+47.4 ps) but not after routing (run 014: 46 over, +64.2 ps)
    * - T4
      - The interface says that in every two beats one READ and one WRITE leave two slots for BI_RSPs. The
        packer sends at most one host BI_RSP a beat, and none in a beat with a READ and a WRITE, so while a
@@ -309,7 +327,9 @@ within 55.6 ps of a mean that moved by 0.5 ps.
      - ``flow/route_repair.tcl`` also repairs hold in shift mode on the routed parasitics, after its
        functional repair and before the changed nets are routed again.
      - sign-off slack ``hold/shift/*`` in the next routed run
-     - passed in run 013 sign-off: shift hold +13.1 ps at SS, +9.5 at TT, +5.1 at FF (commit 838ca30's routed shift stage with ``scan_en`` free; run 010 missed by 48.9 ps)
+     - passed in the release 1.0 run (clean ``make signoff`` of 24c5173). Run 013 sign-off read shift hold
+       +13.1 ps at SS, +9.5 at TT and +5.1 at FF (commit 838ca30's routed shift stage with ``scan_en`` free;
+       run 010 missed by 48.9 ps).
    * - T6
      - ``flow/route_repair.tcl`` reads the extracted parasitics once and runs three repairs on them. A net
        that a repair creates has no parasitics and is timed without wire, and the net that a buffer splits
@@ -322,7 +342,7 @@ within 55.6 ps of a mean that moved by 0.5 ps.
      - The stage extracts again after its detailed route and reports setup and hold of both modes on that
        extraction, and a run's figures for the stage are taken from there.
      - ``5_3_repair_func.txt``, the stage's functional report on its own extraction after routing (commit 0d5549a)
-     - seen failing in run 013: the stage's view read +55.4 ps of setup after repair and its routed database -41.5 ps, from a clone and a swapped pin on a 106 um net that the view timed without wire (``runs/014-routed-repair-view.rst``). Commit 0d5549a reads the extraction again after each repair round, estimates the nets whose pins changed, and reports on the routed extraction: run 014 read +54.4 ps in the view and +43.3 ps on its own extraction. Commit 4c74f15 estimates every net once before the extraction is read over it, so that the per-net estimates carry wire, and takes pin swaps out of the stage's setup repair (run 014: 34 swaps), as the ECO stage does since commit 1e14497: run 015 read +45.1 ps in the view and +33.0 ps on its own extraction, and +33.0 ps in sign-off
+     - seen failing in run 013: the stage's view read +55.4 ps of setup after repair and its routed database -41.5 ps, from a clone and a swapped pin on a 106 um net that the view timed without wire (``runs/014-routed-repair-view.rst``). Commit 0d5549a reads the extraction again after each repair round, estimates the nets whose pins changed, and reports on the routed extraction: run 014 read +54.4 ps in the view and +43.3 ps on its own extraction. Commit 4c74f15 estimates every net once before the extraction is read over it, so that the per-net estimates carry wire, and takes pin swaps out of the stage's setup repair (run 014: 34 swaps), as the ECO stage does since commit 1e14497: run 015 read +45.1 ps in the view and +33.0 ps on its own extraction, and +33.0 ps in sign-off. Open again in the release 1.0 run: the flow's final report read +41.5 ps at SS and sign-off +22.0 ps, because each flow session read the SDC before its parasitics, and the port budgets' reference register, chosen as the SDC is read, sat 19.5 ps from sign-off's. Commit 35f9601 reads the parasitics first and reports one corner a session; not yet measured on a routed database
    * - T7
      - ``remove_fillers`` removes every cell of class CORE SPACER, and ASAP7's DECAP cells are of that
        class, so ``flow/route_repair.tcl`` takes out all the decap that ``flow/detail_route.tcl`` placed and
@@ -333,7 +353,8 @@ within 55.6 ps of a mean that moved by 0.5 ps.
      - Before ``remove_fillers`` the stage records each decap's master and place, and after placement it
        puts back every one whose sites are still free, so only the decap under changed cells is lost.
      - a count of decap cells in the final database against the routed one, not yet written
-     - open. Putting decap back at its old places was overlapped by the filler placement (DPL-0033), so run 010 has no decap
+     - open. The final database of the release 1.0 run (clean ``make signoff`` of 24c5173) holds no decap
+       (``check_cells``: decaps 0). Putting decap back at its old places was overlapped by the filler placement (DPL-0033) in run 010.
    * - T8
      - The stage moves cells beside routed nets and runs ``detailed_route`` once. A pin left with no access
        point (DRT-1231) stops the router for the whole design, even on a net that the repair did not
@@ -412,4 +433,5 @@ The message model found one more case, which neither round had listed.
        RESET_ACK of the same epoch.
      - message model; bench cases ``core_reset_twice_before_reset_ack`` and
        ``both_resets_twice_before_reset_ack``
-     - passed in run 009 (both cases) and in ``messages_stale_reset_ack``
+     - passed in the release 1.0 run (clean ``make signoff`` of 24c5173), both cases, and in
+       ``messages_stale_reset_ack``

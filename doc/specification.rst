@@ -173,18 +173,44 @@ Flops and clock buffers are LVT, except the clock buffers that the routed repair
 gating uses the kit's ICG cell through ``fmi_clock_gate``, with its test enable on ``scan_en``.
 
 The clock tree is built with LVT buffers (BUFx4 to BUFx12), its wires estimated on M5, and leaves of at most
-10 sinks within 30 um, so that the window table's gated branches are buffered like the rest. The SRAM clock
-pins are taken off while the tree is built, because the builder would otherwise give them a tree of their
-own that arrives well before the registers'. Each SRAM then gets a BUFx12 of its own, 3.7 um west of the
-macro and level with its clock pin, fed from the level of the register tree whose arrival brings the SRAM
-nearest a set offset before the mean register arrival at SS: 60 ps, and 20 ps for the write payload SRAM. An
-early SRAM clock gives the SRAM inputs the hold that they need (about 50 ps at every corner) and takes it from
-their setup, while the SRAM outputs gain it. In run 009 every SRAM output had at least 337 ps of setup slack
-and the inputs 133 ps or more, except the write payload's 95 ps. The hold buffers on SRAM inputs fell from
-2,849 (run 009) to 747 (run 010). In shift mode both clocks come from one tester source, so ``clk_reg``'s tree
-is delayed at its root by BUFx12 stages to ``clk_core``'s mean insertion delay at SS, and the paths between
-them, the lockup latch among them, hold against the skew alone. The repairs after the tree leave every clock
-net alone, because an earlier repair split a tree net with a buffer and made its leaves 75 ps late.
+10 sinks within 30 um. Three quarters of the ``clk_core`` registers (10,074 of 13,437) sit behind one of 180
+clock gates, and the tree builder gives the gates a tree of their own beside the register tree, balanced
+against it by chains of delay buffers. That balance is coarse: on run 016's placement the gated branches
+arrived from 55 ps before to 37 ps after the ungated registers' mean at SS, and the skew over all registers
+was 118.7 ps after the tree stage's repair. The tree is therefore balanced after it is built, at SS on the
+placement estimate:
+
+* Each gate's first buffer is moved beside the gate. The gate (ICGx1) is weak, and its delay followed the
+  length of the wire that it drives: a legalization that moved two gates by 4 um moved their registers by
+  24 and 25 ps.
+* Each gated branch, and each leaf buffer of the free tree that drives registers alone, is brought to the
+  ungated registers' mean arrival. A branch more than 8 ps late takes its clock from the net one or more
+  levels up, the level that comes nearest the mean. A branch more than 8 ps early gets BUFx2 delay buffers
+  beside its input, one for each 20 ps. Three passes are made, each on a legalized tree.
+* The tree's cells are then locked (placement status FIRM), so that the repairs that follow legalize around
+  them and leave the branches where they were balanced.
+
+An ungated register and a gated one that exchange data share only the clock's root, so every clock path
+below it takes the opposite derates at launch and capture. The skew that the balancing leaves therefore
+counts in full, and each further picosecond of it is a hold buffer on many paths. The SRAM clock pins are
+taken off while the tree is built, because the builder would otherwise give them a tree of their own. Each
+SRAM gets a BUFx12 of its own, 3.7 um west of the macro and level with its clock pin, fed first from one
+level above its nearest register leaf. It then climbs the tree while the worst hold slack at its inputs is
+below 12 ps on the estimate before any repair, as long as the worst setup
+slack at its inputs stays above 80 ps, which covers the routed repair's setup margin and the rise from
+estimate to extraction. An early SRAM clock gives the SRAM inputs hold and takes their setup, and its
+outputs gain setup, which they have in plenty (at least 612 ps at SS on run 016's tree). Each SRAM's level
+and slacks are logged by the tree stage. In shift mode both clocks come from one tester source, so
+``clk_reg``'s tree is delayed at its root by BUFx12 stages to ``clk_core``'s mean insertion delay at SS, and
+the paths between them, the lockup latch among them, hold against the skew alone. The repairs after the tree
+leave every clock net alone, because an earlier repair split a tree net with a buffer and made its leaves
+75 ps late.
+
+Hold is repaired to 5 ps at every stage, on the estimate after the tree and at global route and on the
+routed extraction after routing, and the repairs before routing keep the setup margin of 25 ps, so that no
+hold buffer goes on a path whose setup must then be won back. Port budgets count from the register nearest
+the mean clock arrival, which the SDC chooses as it is read, so every flow session has its parasitics
+before it reads the SDC.
 
 Two clock fixes run on the routed database's extraction before the routed repair's rounds, and again in the
 kit-update ECO on the raised capacitance (``flow/clock_fix.tcl``), each changing only what its figures name.
@@ -244,8 +270,11 @@ Every flop is a scan flop in one of twelve chains of near-equal length, stitched
 placement: the chains fill twelve horizontal bands of equal flop count from south to north, each ordered as a
 snake from ``scan_in`` at the south-west corner to ``scan_out`` at the south-east corner. Chain 0 takes the
 ``clk_reg`` flops of the register port first. After the clock tree each chain keeps its flops but is linked
-again leaf by leaf, the later-clocked leaves first within each run of eight, because a scan path whose
-capture flop is clocked later than its launch flop needs hold buffers. ``scan_en`` opens every clock gate in
+again leaf by leaf, with the leaves in the order of the tree and the later-clocked leaves of one buffer
+first. A scan path between two leaves holds against the skew between them and against the opposite derates
+on their clock paths below the point where they part, so leaves that part low in the tree follow each
+other. On run 016's tree this left 380 of 2,122 scan paths between leaves short of the hold margin at FF
+before repair, against 1,203 with runs of eight leaves in stitching order. ``scan_en`` opens every clock gate in
 shift. A chain that passes from ``clk_reg`` flops to ``clk_core`` flops does so
 through a lockup latch, and no chain ends on the first stage of a synchronizer. In the ``shift`` mode both
 clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
@@ -552,8 +581,8 @@ copy of the frozen database (``tests/cases/eco/swap``) and shows the swap bringi
 stopping on a cell that has none.
 
 Each repair pass times one mode at SS and FF together. The port budgets then count from the register nearest
-the mean clock arrival at both corners, where sign-off takes one corner a session, so the pass reads some
-hold paths worse than sign-off and repairs a little more than it must. Nets keep the parasitics
+the mean clock arrival at both corners, where sign-off takes one corner a session. The reports before and
+after the ECO take one corner a session. Nets keep the parasitics
 extracted from the frozen wires, and a net whose pins changed takes an estimate from placement on the flow's
 wire layers. A buffer that a repair command inserts leaves its new net, and the part of the net that it
 splits, without extracted parasitics, so the extraction is read again after each command, the changed nets
@@ -564,8 +593,9 @@ banned cell.
 
 Cells that the ECO did not change are locked around detailed placement, so only new, resized and swapped
 cells move. Every net whose pins changed shape or place loses its wires, and the global router takes the
-wires off every other net on a cell that it saw change. The gaps take plain filler before the detailed
-route, because decap in a gap that held filler would land under wires routed around the old fill. A pin
+wires off every other net on a cell that it saw change. The decap of the frozen database goes back where
+the ECO left its place free, and the other gaps take plain filler before the detailed route, because decap
+in a gap that held filler would land under wires routed around the old fill. A pin
 without an access point (DRT-1231) stops the router even on a net that the ECO did not touch, so the nets of
 such pins are unrouted and the route runs again, three attempts at most. ``flow/gds.py`` is used unchanged, in a folder of links that give the ECO's DEF and LEF
 list its fixed names.

@@ -154,8 +154,8 @@ detailed_placement
 
 # SRAM clock pins, each on a buffer of its own beside the pin. A leaf buffer would arrive late with
 # the 25 fF pin on it, so the buffer is fed from a level of the tree chosen by the SRAM's own slack:
-# it starts one level above its nearest leaf and climbs while hold at its inputs is short of the
-# hold repair's margin and their setup slack stays above a floor. An early SRAM clock gives its
+# it starts one level above its nearest leaf and climbs while hold at its inputs is short of a
+# target and their setup slack stays above a floor. An early SRAM clock gives its
 # inputs hold and takes their setup, and gives its outputs setup.
 estimate_parasitics -placement
 set corner [lindex $corners 0]

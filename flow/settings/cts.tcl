@@ -15,7 +15,7 @@ set leaf_diameter 30
 set clock_buffer_distance 15
 
 # Each SRAM clock pin gets a BUFx12 just outside the macro's 2.16 um keep-out. It climbs the tree
-# while hold at the SRAM's inputs is short of the hold repair's margin, as long as their setup slack
+# while hold at the SRAM's inputs is short of 12 ps, as long as their setup slack
 # (placement parasitics, before repair) stays above the floor, which covers the routed repair's
 # setup margin and the rise from estimate to extraction.
 set macro_clock_buffer BUFx12_ASAP7_75t_L
