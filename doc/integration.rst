@@ -164,7 +164,7 @@ database's to ``eco/views/``, the ECO's on the modified kit views.
      - ``fmi_SS.spef``, ``fmi_FF.spef`` (and ``fmi_TT.spef`` for the ECO)
    * - constraints by mode and corner, stand-alone
      - ``fmi_func_SS.sdc``, ``fmi_func_TT.sdc``, ``fmi_func_FF.sdc``, ``fmi_shift_SS.sdc``, ``fmi_shift_TT.sdc``,
-       ``fmi_shift_FF.sdc`` (frozen database only)
+       ``fmi_shift_FF.sdc``, each written from the database of its folder
    * - constraints by mode, as committed
      - ``fmi_func.sdc``, ``fmi_shift.sdc``
 

@@ -1,9 +1,20 @@
-source [file dirname [file normalize [info script]]]/load_corners.tcl
+# the frozen database from the flow, or the ECO database (ECO_INPUT) on the kit update's views
+if {[info exists ::env(ECO_INPUT)]} {
+  source [file dirname [file dirname [file normalize [info script]]]]/eco/load.tcl
+  set out $eco
+} else {
+  source [file dirname [file normalize [info script]]]/load_corners.tcl
+}
 source $flow_dir/settings/cts.tcl
 if {[llength $corners] != 1} {
-  error "view_sdc: FLOW_CORNERS must name exactly one corner"
+  error "view_sdc: FLOW_CORNERS or ECO_CORNERS must name exactly one corner"
 }
 set corner $corners
+if {[info exists ::env(ECO_INPUT)]} {
+  set spef [file rootname $::env(ECO_INPUT)]_$corner.spef
+} else {
+  set spef $out/6_final_SS.spef
+}
 set mode $::env(FLOW_MODE)
 if {$mode ni {func shift}} {
   error "view_sdc: FLOW_MODE is func or shift, not $mode"
@@ -66,12 +77,12 @@ proc write_text {file text} {
 }
 
 # A set_load made after the parasitics may be timed wrongly until they are read again, so
-# they are read after every SDC. Every corner takes the one extraction, as in views.tcl.
+# they are read after every SDC. The frozen database takes one extraction at every corner, as in views.tcl.
 proc read_constraints {file} {
-  global corner out
-  read_spef -corner $corner $out/6_final_SS.spef
+  global corner spef
+  read_spef -corner $corner $spef
   read_sdc $file
-  read_spef -corner $corner $out/6_final_SS.spef
+  read_spef -corner $corner $spef
 }
 
 proc worst_slack {side args} {
