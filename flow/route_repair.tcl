@@ -191,6 +191,9 @@ detailed_placement
 # take plain filler. The filler placement keeps the cells that the last legalization saw and
 # overlapped the decap put back after it (DPL-0033 on a trial), so a second legalization, which
 # moves nothing, reads them in first.
+if {!$decap_restore} {
+  set decaps {}
+}
 lassign [restore_decaps $block $decaps] restored taken
 puts "route_repair: [llength $decaps] decap cells removed, $restored put back, $taken places taken by the repair"
 detailed_placement
@@ -232,6 +235,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt == $route_attempts || [llength $pins] == 0} {
     error "route_repair: detailed route failed in attempt $attempt: $message"
   }
+  set cleared 0
   foreach {- inst_name pin_name} $pins {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} continue
@@ -241,8 +245,15 @@ for {set attempt 1} {1} {incr attempt} {
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    incr cleared [clear_decaps_beside $block $inst $decap_cells]
   }
-  puts "route_repair: attempt $attempt stopped on [expr {[llength $pins] / 3}] pins without access"
+  # the decap taken from beside such a pin's cell leaves a gap for plain filler
+  if {$cleared} {
+    detailed_placement
+    filler_placement $filler_cells
+    global_connect
+  }
+  puts "route_repair: attempt $attempt stopped on [expr {[llength $pins] / 3}] pins without access, $cleared decap cells beside them removed"
 }
 global_connect
 check_antennas -report_file $out/${stage}_antenna.rpt

@@ -24,4 +24,7 @@ foreach flavour {L SL} {
 }
 
 # detailed route attempts of the repair stage, each after a pin without access point
-set route_attempts 3
+set route_attempts 6
+
+# decap put back after the routed repair where its place is free
+set decap_restore 1
