@@ -29,4 +29,4 @@ set eco_repair_rounds 4
 set eco_dont_use [concat $repair_dont_use [banned_cells]]
 
 # detailed route runs again after a pin without access point, with that pin's nets unrouted
-set eco_route_attempts 3
+set eco_route_attempts 6
