@@ -4,6 +4,11 @@ source $flow_dir/settings/route.tcl
 source $flow_dir/clock_report.tcl
 set block [ord::get_db_block]
 
+# detailed route attempts, each after a pin without access point, and decap put back where its
+# place is free
+set route_attempts 6
+set decap_restore 1
+
 # Repair on the routed database with its own extracted parasitics. The earlier repairs held
 # their margins on estimates, which extraction does not keep exactly. The functional pass repairs
 # slew, setup and hold; the shift pass, on the shift SDC, repairs hold alone.

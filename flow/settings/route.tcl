@@ -24,7 +24,4 @@ foreach flavour {L SL} {
 }
 
 # detailed route attempts of the repair stage, each after a pin without access point
-set route_attempts 6
-
-# decap put back after the routed repair where its place is free
-set decap_restore 1
+set route_attempts 3
