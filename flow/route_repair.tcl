@@ -196,11 +196,12 @@ detailed_placement
 # take plain filler. The filler placement keeps the cells that the last legalization saw and
 # overlapped the decap put back after it (DPL-0033 on a trial), so a second legalization, which
 # moves nothing, reads them in first.
+set removed [llength $decaps]
 if {!$decap_restore} {
   set decaps {}
 }
 lassign [restore_decaps $block $decaps] restored taken
-puts "route_repair: [llength $decaps] decap cells removed, $restored put back, $taken places taken by the repair"
+puts "route_repair: $removed decap cells removed, $restored put back, $taken places taken by the repair"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
