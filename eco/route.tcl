@@ -36,7 +36,6 @@ for {set attempt 1} {1} {incr attempt} {
     error "route: detailed route failed in attempt $attempt: $message"
   }
   set unrouted 0
-  set cleared 0
   foreach {- inst_name pin_name} $pins {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} continue
@@ -47,14 +46,8 @@ for {set attempt 1} {1} {incr attempt} {
       odb::dbWire_destroy [$net getWire]
       incr unrouted
     }
-    incr cleared [clear_decaps_beside $block $inst $decap_cells]
   }
-  if {$cleared} {
-    detailed_placement
-    filler_placement $filler_cells
-    global_connect
-  }
-  puts "route: attempt $attempt stopped on [expr {[llength $pins] / 3}] pins without access, $unrouted nets unrouted, $cleared decap cells beside them removed"
+  puts "route: attempt $attempt stopped on [expr {[llength $pins] / 3}] pins without access, $unrouted nets unrouted"
 }
 puts "route: detailed route done in attempt $attempt"
 

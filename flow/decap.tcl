@@ -13,24 +13,6 @@ proc decap_places {block decap_cells} {
   return $places
 }
 
-# Decap that abuts a cell in its row, whose M1 shapes can leave a pin of that cell without an
-# access point for the router (DRT-1231 in run 016's routed repair, on scan pins of flops that it
-# had not moved), is removed. Returns the number removed.
-proc clear_decaps_beside {block inst decap_cells} {
-  set box [$inst getBBox]
-  set removed 0
-  foreach other [$block getInsts] {
-    if {[lsearch -exact $decap_cells [[$other getMaster] getName]] < 0} continue
-    set near [$other getBBox]
-    if {[$near yMin] != [$box yMin]} continue
-    if {[$near xMax] == [$box xMin] || [$near xMin] == [$box xMax]} {
-      odb::dbInst_destroy $other
-      incr removed
-    }
-  }
-  return $removed
-}
-
 proc restore_decaps {block places} {
   set height [[[lindex [$block getRows] 0] getSite] getHeight]
   set rows {}

@@ -241,7 +241,6 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt == $route_attempts || [llength $pins] == 0} {
     error "route_repair: detailed route failed in attempt $attempt: $message"
   }
-  set cleared 0
   foreach {- inst_name pin_name} $pins {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} continue
@@ -251,15 +250,8 @@ for {set attempt 1} {1} {incr attempt} {
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    incr cleared [clear_decaps_beside $block $inst $decap_cells]
   }
-  # the decap taken from beside such a pin's cell leaves a gap for plain filler
-  if {$cleared} {
-    detailed_placement
-    filler_placement $filler_cells
-    global_connect
-  }
-  puts "route_repair: attempt $attempt stopped on [expr {[llength $pins] / 3}] pins without access, $cleared decap cells beside them removed"
+  puts "route_repair: attempt $attempt stopped on [expr {[llength $pins] / 3}] pins without access"
 }
 global_connect
 check_antennas -report_file $out/${stage}_antenna.rpt
