@@ -244,7 +244,7 @@ foreach inst $cells {
   } elseif {[constant $inst]} {
     set owner($inst) [list {} "tie or constant"]
   } else {
-    set owner($inst) [list {} "no register either way"]
+    set owner($inst) [list {} "reaches no register"]
   }
 }
 
