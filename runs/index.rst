@@ -4,7 +4,7 @@ Runs
 ``runs/signoff.csv`` holds the main figures of run 015 as ``signoff run signoff/fmi.toml -D flow=build/flow15
 --record`` wrote them (run 014's before), and later runs are held within 2% of it.
 
-Every run is on 6 threads, except run 012 (8), run 010's routed repair (10), run 014's routed stages (8; its ECO on 6) and run 015's routed stages (8; its ECO on 8). Up to run 007 the figures are at the slow corner (SS) with ideal clocks and
+Every run is on 6 threads, except run 012 (8), run 010's routed repair (10), run 014's routed stages (8; its ECO on 6) and run 015's routed stages (8; its ECO on 8). Release 1.0's release run is on 6 threads, run 016 on 12 (its tree trials on 4, from a placement on 8). Up to run 007 the figures are at the slow corner (SS) with ideal clocks and
 placement parasitics, from ``make place``. Run 008 stopped in global route, and its cell count is after the clock tree,
 taps included. Run 009's WNS, TNS and hold are the ``signoff`` command's on its
 own extraction, and its cell area and count are of the final database without taps, fill and decap. Slack
@@ -222,3 +222,36 @@ through the macros rests on the fakeram typical-only view and is an estimate.
      - 0
      - 9,657
      - 66,844
+   * - 1.0 release run
+     - 24c5173, one clean ``make signoff`` (6 threads, 7 h 13 min)
+     - 40
+     - frozen and ECO databases, SIGNOFF PASS on both configurations, every own check passing
+     - +22.0
+     - 0.00
+     - +5.4 ps func SS, +5.5 ps func FF
+     - 0
+     - 0
+     -
+     - 66,816
+   * - 016 tree trials
+     - 24c5173 placement, trees of f04784e and its trials (``runs/016-balanced-tree.rst``)
+     - 40
+     - tree stage with its repair, placement parasitics
+     - -22.5 to -121.4
+     -
+     - hold buffers 5,243 down to 2,114
+     -
+     -
+     -
+     -
+   * - 016
+     - 68bed16 to detailed route, routed repair of 6d89c7b and 2fc0029 (12 threads, empty build folder)
+     - 40
+     - detailed route; the routed repair stopped on DRT-1231 in each attempt
+     - -12.4 before the routed repair (flow's view)
+     -
+     - -8.3 ps before the routed repair; hold buffers 3,895
+     - 0
+     - 0 (router)
+     -
+     - 64,797 (global route)

@@ -8,73 +8,63 @@ same line still on its way to the host. The block is built flat on ASAP7 at 900 
 
 ![final layout: macros, units and the M8 and M9 grid](runs/015-summary.png)
 
-## What is signed off
+## Releases
 
-* The frozen design (`signoff/fmi.toml`) is signed off: `signoff run signoff/fmi.toml -D flow=build/flow15
-  --release` gave SIGNOFF PASS on run 015 (database of commit 664df42; `build/release-015`), 29 checks passed,
-  none open, none pending; not applicable: frozen (the configuration freezes nothing), antenna (the kit has no
-  antenna rules), rebuilt, levels and faults (none listed). Run 015's routed repair added the clock fixes of
-  commit 4c74f15 (a buffer for far register clock pins of long leaf wires, SLVT clock buffers over the latest
-  port registers), which closed the two misses that run 014 left on the clock tree: port skew (46 port
-  registers over 55.6 ps at SS, worst +64.2 ps, to 0, worst +35.3 ps) and clock slew at TT (7 pins over
-  60 ps, worst 78.7 ps, to 0, worst 45.7 ps). The recorded run (`build/signoff-015`, `--record`) passed the
-  same checks and failed only on those two pending rows, which were then removed.
-* The ECO database (`signoff/fmi_eco.toml`), run 015's frozen database taken through the kit update by
-  `make eco`: SIGNOFF PASS on run 015's ECO (commit 1d9f0da; `build/signoff-015-eco`, `--record`), 29 checks
-  passed, none open; not applicable: antenna, rebuilt, levels, faults and record (written by that run). No
-  banned cell to swap; the ECO's clock fixes added 6 BUFx4 clock buffers and its repair 12 hold buffers and
-  22 resized cells; 3 frozen cells moved, up to 0.16 um; macros and grid identical (`check_frozen_grid.py`
-  PASS), 0 banned instances (`check_banned_cells.py` PASS). Its release run (`signoff run signoff/fmi_eco.toml -D flow=build/flow15
-  --release`, `build/release-015-eco`) gave SIGNOFF PASS, 30 checks passed, record 18 of 18.
-* Release 1.0 is the commit that adds this line, the child of commit 670b9a2, tagged `v1.0`: the frozen
-  database of commit 664df42 and the ECO database of commit 1d9f0da, both built as run 015, each with
-  SIGNOFF PASS from `signoff run --release` (`build/release-015`, `build/release-015-eco`). Not signed off
-  by a sign-off check and stated in the table: the frozen design's setup margin for the kit update (38.1 ps
-  cost against +33.0 ps); and the two databases were built from copied stages of earlier runs (synthesis
-  to detailed route), which the content stamps accepted as current, not by `make signoff` from a clean
-  checkout.
+| release | commit | release run | result |
+|---|---|---|---|
+| 1.0 | 24c5173 | one clean `make signoff` of 24c5173 (build folder empty, 6 threads, 7 h 13 min) | SIGNOFF PASS on `signoff/fmi.toml` (28 checks passed, record 18 of 18) and on `signoff/fmi_eco.toml` (29 passed); every own check passed and the 47 bad cases failed as they must |
 
-The RTL is frozen from commit 3266aa0 on. One change was made after the freeze (commit ee562c4, the RESET
-epoch set in both resets), for the failing four-state simulation, as the specification's RTL freeze table
-gives.
+Release 1.0's earlier figures came from run 015, whose database was assembled from copied stages of runs 013
+and 014. The release run's figures differ from run 015's: setup at SS +22.0 ps against +33.0, hold at SS
++5.4 ps against +6.0, placed cells 66,816 against 66,826, ECO setup at SS +13.4 ps against +12.8, and the
+flow's own view of the kit update's cost 47.2 ps against 38.1. Where the release run's figure was not
+recorded, the table gives run 015's and says so.
+
+## State of the work
+
+Release 1.0 is signed off and is what chip integration takes. The work after it keeps the frozen RTL
+(ee562c4), outline, pins and pin order, and changes how the block is implemented: a clock tree balanced for
+its 180 clock gates, fewer hold buffers, decap kept in the final database, the flow's port budgets counted
+from sign-off's reference, stand-alone view SDCs and a `make signoff` whose checks run side by side. Run 016
+built it from an empty build folder and reached the detailed route (`runs/016-balanced-tree.rst`, picture
+`runs/016-routed.png`). The tree met its skew target at placement parasitics (57.4 ps at SS) but not once
+routed (157.6 ps), and the routed repair stopped on a router error, so run 016 has no final database and
+no sign-off. Its figures stand in the table beside release 1.0's, and the misses are listed in
+`signoff/pending`. Release 1.1 will be named here by its commit once one clean `make signoff` of that
+commit gives SIGNOFF PASS on both configurations.
+
+`make signoff` runs at 12 threads (`THREADS`, the default) with `make -j 4`, which lets the two sign-off
+runs, the ECO and the own checks run side by side on the build machine's 15 cores and 48 GB. A run's
+figures depend on its thread count, so the release run and this README use that count.
 
 ## Targets and results
 
-Figures of run 015 are from the database built at commit 664df42 (routed repair with the clock fixes of
-4c74f15 on run 014's detailed route, which is run 013's, flow of e624885 before it, RTL of ee562c4) and the
-sign-off command's own extraction (`build/signoff-015`, `signoff run signoff/fmi.toml -D flow=build/flow15
---record`; the release run `build/release-015` passed on the same database). Slack through the SRAMs and the
-IR drop rest on the fakeram's typical-only view and are estimates.
+Slack through the SRAMs and the IR drop rest on the fakeram's typical-only view and are estimates.
 
-| target | specification | measured | commit and run |
+| target | specification | release 1.0 (24c5173, release run) | run 016 (68bed16 to 2fc0029, 12 threads; reached the detailed route, the routed repair did not finish) |
 |---|---|---|---|
-| setup in `func`, SS | 0 ps with 5% OCV and 33 ps uncertainty | +33.0 ps (TT +172.5, FF +235.8); run 014 +31.2, run 013 -41.5 | 664df42, run 015 sign-off |
-| hold in `func`, SS and FF | 0 ps with 8 ps uncertainty | +6.0 ps at SS, +6.4 at TT, +5.6 at FF | 664df42, run 015 sign-off |
-| hold in `shift` | 0 ps | +6.0 ps at SS, +6.4 at TT, +5.1 at FF | 664df42, run 015 sign-off |
-| setup after placement | within 5% of the period (-55 ps) | -51.8 ps | 4e726fd, run 013 |
-| slew and capacitance | Liberty's and the SDC's limits | 0 pins over (worst slew 278.4 ps against 320, worst capacitance 15.4 fF against 23.0) | 664df42, run 015 sign-off |
-| clock slew | 60 ps at TT | 0 pins over, worst 45.7 ps (run 014: 7 pins, 78.7 ps; run 010: 263 pins, 155.1 ps) | 664df42, run 015 sign-off |
-| port skew | port registers within 55.6 ps of the mean | 0 of 2,077 over: worst +35.3 ps at SS and TT, +36.8 at FF (run 014: 46 over at SS, +64.2) | 664df42, run 015 sign-off |
-| clock insertion and skew, `clk_core` registers | reported | SS 399.4 / 452.6 / 553.1 ps, skew 153.7 ps (ungated 59.5); FF 245.0 / 276.5 / 335.5 ps, skew 90.5 ps | 664df42, run 015, `make clock-summary` |
-| clock insertion and skew, `clk_reg` registers | reported | SS 455.5 / 460.8 / 466.3 ps, skew 10.8 ps; FF 271.9 / 276.3 / 280.3 ps, skew 8.4 ps | 664df42, run 015, `make clock-summary` |
-| hold buffers | reported by class | 6,240: 1,644 on SRAM inputs, 1,200 on scan paths, 3,396 functional | 664df42, run 015, `make clock-summary` |
-| placed cells | about 50,000 estimated; corrected plan 65,000 within 10% | 66,826 (+2.8%; taps, fill and decap not counted) | 664df42, run 015, `make check-cells` |
-| SLVT share | at most 35% of cells | 0.70% (471 cells) | 664df42, run 015, `make check-cells` |
-| read tags | 40 to 64 | 40 | 955172f, run 003 |
-| outline | height 1.25 x width, 52% starting utilization, fixed at RTL freeze | die 152.496 x 190.620 um | 3266aa0, run 007 |
-| static IR drop | within 2.5% per rail | VDD 2.28%, VSS 2.06% (estimate) | 664df42, run 015 sign-off |
-| DRC | no class beyond a stock block's | 0 judged violations (258 rules) | 664df42, run 015 sign-off |
-| LVS, equivalence, gate simulation | pass | pass (LVS 7 of 7, equivalence 6 of 6, gate simulation 20 of 20) | 664df42, run 015 sign-off |
-| structure | every constant output and unread input listed | 7 of 7 items pass | 664df42, run 015 sign-off |
-| four-state reset | no control output unknown after reset | pass on the final netlist (12 control outputs known from cycle 36 to 708) | 664df42, run 015, `make four-state-final` |
-| read rate, write rate | one line every 2 cycles | 2.000 and 2.000 cycles a line | 664df42, run 015 sign-off (bench) |
-| back-invalidate miss to host | at most 5 cycles | 4 cycles | 664df42, run 015 sign-off (bench) |
-| bench | every run passes | 14 of 14 items, all 10 runs passing | 664df42, run 015 sign-off |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 100% (30 of 30) and 80% (16 of 20) of mutants; 615 of 615 lines, 338 of 339 branches | 664df42, run 015 sign-off |
-| kit update: banned cells | none | 0 banned instances (`check_banned_cells.py` PASS on 444,574 instances), 0 swapped | 1d9f0da, ECO of run 015 |
-| kit update: timing | every target with the raised capacitance | setup func +12.8 ps SS, +166.4 TT, +229.1 FF; hold func and shift +7.2 SS, +6.8 TT, +5.0 FF; slew and capacitance 0 pins over; port skew 0 of 2,077 over (worst +37.5 ps SS, +38.0 TT, +39.5 FF); clock slew 0 pins over (worst 43.0 ps); IR VDD 2.28%, VSS 2.06% (estimate); DRC, LVS, equivalence, gate simulation, frozen table (logic, pins, pin order, outline) pass | 1d9f0da, ECO of run 015, sign-off `build/signoff-015-eco` |
-| kit update: frozen macros and grid | identical | `check_frozen_grid.py` PASS: 7 macros, 63,890 VDD and 64,117 VSS special shapes identical | 1d9f0da, ECO of run 015 |
-| kit update: margin in the frozen design | the update's cost, so that the ECO needs no new structure | not met: cost 38.1 ps of setup at SS on run 015 (flow's view, +33.0 to -5.1 ps), above the frozen design's +33.0 ps; run 014: 42.9 ps | 664df42, ECO of run 015, `eco/2_1_func.txt` |
+| setup in `func`, SS | 0 ps with 5% OCV and 33 ps uncertainty | +22.0 ps (TT +171.1, FF +251.4) | not reached; global route +22.4 ps at SS (flow's view), detailed route -12.4 ps before the routed repair |
+| hold in `func`, SS, TT and FF | 0 ps with 8 ps uncertainty | +5.4 ps at SS, +6.0 at TT, +5.5 at FF | not reached; detailed route -8.3 ps before the routed repair |
+| hold in `shift` | 0 ps | passed (run 015: +6.0 ps at SS, +6.4 at TT, +5.1 at FF) | not reached |
+| flow against sign-off, worst path of each mode and corner | within 5 ps | not met: +41.5 ps in the flow's final report, +22.0 ps in sign-off at SS (the reference register 19.5 ps apart) | not measured on a routed database; the cause is fixed (commit 35f9601): on the tree stage the reference register sits on the mean at SS, where it sat 5.6 ps off before |
+| kit update: margin in the frozen design | worst setup at SS at least the update's cost | not met: +22.0 ps against a cost of 47.2 ps (flow's view, final +41.5 to ECO start -5.7 ps) | not measured |
+| `clk_core` register skew (`make clock-summary`) | at most 80 ps at SS and 50 ps at FF, gated registers included | 153.7 ps at SS (399.4 / 452.6 / 553.1 ps), 90.5 ps at FF (run 015; ungated 59.5 ps) | not met: 157.6 ps at SS (432.6 / 473.3 / 590.1 ps; ungated 60.3), 129.4 ps at FF on the detailed route's extraction; 57.4 and 43.7 ps at the tree stage (placement parasitics) |
+| `clk_reg` register skew | reported | 10.8 ps at SS, 8.4 ps at FF (run 015) | 9.2 ps at SS, 7.7 ps at FF (detailed route) |
+| port skew | port registers within 55.6 ps of the mean | passed (run 015: 0 of 2,077 over, worst +35.3 ps at SS) | not measured by sign-off; the routed repair's view after its clock fixes: latest port register +58.5 ps at SS |
+| clock slew | 60 ps at TT | passed (run 015: worst 45.7 ps) | not measured |
+| hold buffers, by class | at most 3,000 | 6,236: about 1,644 on SRAM inputs, 1,200 on scan paths, 3,396 functional | not reached; detailed route -8.3 ps before the routed repairBUF |
+| decap in the final database | present, DRC 0 | none (`check_cells`: decaps 0) | 48,990 of 49,303 put back by the routed repair before its route, which did not finish; not in a final database |
+| placed cells | at most 63,600; the specification's plan within 10% | 66,816 | 64,797 after global route; 62,879 at the tree stage |
+| power at TT (sign-off) | below release 1.0's 58.62 mW | 58.62 mW (clock tree 5.8 mW, macros 37.0 mW) | not measured |
+| slew and capacitance | Liberty's and the SDC's limits | passed (run 015: 0 pins over) | not measured |
+| SLVT share | at most 35% of cells | run 015: 0.70% | 0.60% after global route |
+| static IR drop | within 2.5% per rail | passed (run 015: VDD 2.28%, VSS 2.06%, estimate) | not measured |
+| DRC, LVS, equivalence, gate simulation | pass | passed | detailed route 0 router violations; sign-off not run |
+| bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | passed (run 015: 14 of 14 items, mutants 100% and 80%, 615 of 615 lines, 338 of 339 branches) | not rerun (RTL and testbench as released) |
+| kit update: banned cells, timing, frozen macros and grid | none; every target with the raised capacitance; identical | passed: ECO setup at SS +13.4 ps | not reached |
+| `make signoff` from a clean checkout | within 5 hours | 7 h 13 min at 6 threads | not measured end to end; at 12 threads synthesis 55 s, global placement 417 s, tree 708 s, its repair 231 s, global route 1,136 s, detailed route 1,216 s |
+| outline | height 1.25 x width, 52% starting utilization, fixed at RTL freeze | die 152.496 x 190.620 um (run 007, commit 3266aa0) | as release 1.0 |
+| read tags | 40 to 64 | 40 (run 003, commit 955172f) | as release 1.0 |
 
 ## Layout of the repository
 
@@ -102,10 +92,10 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is
 | `signoff run signoff/fmi.toml --only lock,design,bench,mutants,coverage` | the test command: the testbench on the RTL, its mutants and its coverage |
 | `python3 -m pytest tests/model -q` | reference model tests |
 | `make place` | synthesis, scan, floorplan, power grid, placement and scan chains into `build/flow/` |
-| `make route views` | clock tree, scan reorder, routing, fill, GDS, and the hand-off views (GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC by mode) in `build/flow/views/` |
+| `make route views` | clock tree, scan reorder, routing, fill, GDS, and the hand-off views (GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC by mode, and a stand-alone SDC for each mode and corner) in `build/flow/views/` |
 | `make kit` | the kit update: modified Liberty, cell lists, extraction rules and layer RC under `build/flow/kit/` |
 | `make eco` | the ECO on a copy of the frozen database with the kit update: swaps, repairs, incremental routing, its own database, GDS and views under `build/flow/eco/` |
-| `make signoff` | everything above from a clean checkout, then `signoff run` on `signoff/fmi.toml` and `signoff/fmi_eco.toml`, and the project's own checks: cells and Vt mix, routed layout, four-state reset simulation, scan chains and shift simulation, banned cells, frozen grid, and every bad case |
+| `make signoff -j 4` | everything above from a clean checkout, then `signoff run` on `signoff/fmi.toml` and `signoff/fmi_eco.toml` and the project's own checks side by side: cells and Vt mix, routed layout, four-state reset simulation, scan chains and shift simulation, stand-alone view SDCs, decap capacitance cases, banned cells, frozen grid, the ECO's swap case, and every bad case; each item's status is in `build/flow/signoff_status/` |
 | `make ci-flow check-cases` | the flow through global placement with its checks, and the bad cases that the checks must reject |
 | `make model` | the Murphi models (outside CI, a few minutes) |
 | `bash .ci/run` | everything that CI runs |
