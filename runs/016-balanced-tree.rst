@@ -127,7 +127,12 @@ after its third attempt. The same stage run again with no decap put back stopped
 decap was not the cause; the removal of decap beside such a pin, tried in between, was withdrawn. Each
 failing pin went through once its own net had been unrouted, so old wires at pins beside the repair's new
 and resized cells are the likely cause. Commit 2fc0029 unroutes the signal nets of every cell beside a new
-or resized cell before the route, and the stage has six attempts.
+or resized cell before the route (6,428 cells, 5,806 nets), and the stage has six attempts. Run again so,
+it stopped on DRT-1231 in each of its first four attempts as before, on ``entry_q[0][0]/SE``,
+``next_q[34][5]/SE``, ``u_snoop.mask_q[1][490]/SI`` and ``u_read_tags.line_q[2][168]/SI``, so old wires
+beside the repair's cells are not the cause either. Every failing pin is a scan enable or scan input of an
+SDFHx1 that the repair did not move, and one new pin fails in each attempt. The stage was still running its
+fifth attempt when this record was written.
 
 The balance does not survive routing
 ------------------------------------
