@@ -225,41 +225,6 @@ dict for {name pins} $after {
 }
 puts "route_repair: $rerouted nets to route again"
 
-# A cell that abuts a new or resized cell keeps its place, but the old wires at its pins can leave
-# one of them without an access point: run 016's repair stopped on DRT-1231 at one or two scan pins
-# of unmoved flops in each of its first attempts, and each pin went through once its net was
-# unrouted. The signal nets of every such neighbour are routed again from the start.
-set rows {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbours {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $fixed $name] && [dict get $fixed $name] eq [$inst getMaster]} continue
-  if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] getType] ne "CORE"} continue
-  set box [$inst getBBox]
-  foreach cell [dict get $rows [$box yMin]] {
-    lassign $cell left right other
-    if {$right == [$box xMin] || $left == [$box xMax]} {
-      dict set neighbours [$other getName] $other
-    }
-  }
-}
-set unrouted 0
-dict for {name inst} $neighbours {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr unrouted
-    }
-  }
-}
-puts "route_repair: [dict size $neighbours] cells beside new or resized cells, $unrouted of their nets unrouted"
 global_route -end_incremental -congestion_report_file $out/${stage}_congestion.rpt
 
 # A pin without an access point (DRT-1231) stops the router, even on a net that the repair did
