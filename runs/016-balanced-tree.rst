@@ -130,7 +130,7 @@ and resized cells are the likely cause. Commit 2fc0029 unroutes the signal nets 
 or resized cell before the route (6,428 cells, 5,806 nets), and the stage has six attempts. Run again so,
 it stopped on DRT-1231 in each of its first four attempts as before, on ``entry_q[0][0]/SE``,
 ``next_q[34][5]/SE``, ``u_snoop.mask_q[1][490]/SI`` and ``u_read_tags.line_q[2][168]/SI``, so old wires
-beside the repair's cells are not the cause either. Every failing pin is a scan enable or scan input of an
+beside the repair's cells are not the cause either, and the unrouting was withdrawn (commit e4caf74). Every failing pin is a scan enable or scan input of an
 SDFHx1 that the repair did not move, and one new pin fails in each attempt. The stage was still running its
 fifth attempt when this record was written.
 
