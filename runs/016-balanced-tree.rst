@@ -138,9 +138,9 @@ A side session on the detailed route itself (``5_2_route.odb``, 0 violations, no
 the scan-enable net of ``u_snoop.u_miss_queue.entry_q[0][0]`` (``net8972``, 23 pins), and ran the detailed
 route again: it stopped on DRT-1231 at ``u_read_tags.line_q[1][208]_reg/SE``, one of that net's pins. The
 router cannot reach again a pin that it reached in the first route, so the fault lies between this
-database and an incremental route, not in what the repair changes. Run 016 is the first run whose clock
-tree cells are locked (placement status FIRM) and whose scan chains follow the tree's order; both are
-candidates.
+database and an incremental route, not in what the repair changes. The same session with every FIRM cell set back to PLACED
+(2,876 clock tree cells) stopped on the same pin, so the locked tree is not the cause. What makes that pin
+unreachable has not been found.
 
 The balance does not survive routing
 ------------------------------------
