@@ -6,7 +6,7 @@ range decoder to a fabric target and device address, and carries the lines over 
 pair to the memory pool. Back-invalidates from the pool become host snoops, held behind any read of the
 same line still on its way to the host. The block is built flat on ASAP7 at 900 MHz with seven SRAMs.
 
-![final layout: macros, units and the M8 and M9 grid](runs/015-summary.png)
+![release 1.0's final layout (run 015): macros, units and the M8 and M9 grid](runs/015-summary.png)
 
 ## Releases
 
@@ -35,7 +35,8 @@ commit gives SIGNOFF PASS on both configurations.
 
 `make signoff` runs at 12 threads (`THREADS`, the default) with `make -j 4`, which lets the two sign-off
 runs, the ECO and the own checks run side by side on the build machine's 15 cores and 48 GB. A run's
-figures depend on its thread count, so the release run and this README use that count.
+figures depend on its thread count: release 1.0's release run was at 6 threads, and run 016 and the next
+release run at 12.
 
 ## Targets and results
 
