@@ -180,6 +180,15 @@ placement estimate: the gate tree's own nets, which the builder draws across the
 are much slower routed than their estimate with clock wires on M5. The global route's repair added 1,781
 hold buffers on its parasitics, where the skew had already opened.
 
+The tree stage's database estimated with every clock wire on M2 in place of M5 (``flow`` tree statistics in a
+side session) puts those gates where the extraction does: ``u_window_table.window[5].u_range_gate`` at
+452.5 ps on its clock input and 563.9 ps at its registers (extraction 455.5 and 564.8 ps),
+``u_reg_port.u_response_gate`` at 472.6 and 565.2 ps (478.9 and 570.6 ps). The ungated registers, though,
+come out at a mean of 556.1 ps on M2 against 457.1 ps extracted, so the register tree routes about as its
+M5 estimate and the gate tree about as M2. The gate tree's nets, which reach the gates from the tree
+builder's separate gate tree, take the lower layers in routing or route much longer; one estimate for
+all clock nets cannot balance both.
+
 A balancing pass on the global route's parasitics, in a side session on ``5_1_grt.odb`` with the global
 route run again, saw 67.5 ps over all registers at SS there (448.2 to 515.7 ps), and stopped with signal 8
 (SIGFPE) inside its first pass; it was not pursued.
