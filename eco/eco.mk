@@ -60,7 +60,7 @@ $(ECO)/2_repair.odb: $(STAMPS)/eco_shift
 	  $(TIMED) $(OPENROAD) eco/eco.tcl 2>&1 | tee $(LOGS)/eco_2_2_shift.log
 
 # fill and detailed route
-$(STAMPS)/eco_route: $(ECO)/2_repair.odb eco/route.tcl flow/decap.tcl $(ECO_SETTINGS) $(ECO_COMMON) FORCE
+$(STAMPS)/eco_route: $(ECO)/2_repair.odb eco/route.tcl flow/decap.tcl flow/reroute.tcl $(ECO_SETTINGS) $(ECO_COMMON) FORCE
 	$(call stamp,$(ECO)/2_1_func_decaps.txt $(ECO_KIT_FILES))
 
 $(ECO)/3_route.odb: $(STAMPS)/eco_route

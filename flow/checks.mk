@@ -130,10 +130,15 @@ ECO_CHECKS = check-kit-cases check-eco-cases check-banned check-frozen-grid four
 SIGNOFF_ITEMS = signoff-frozen signoff-eco $(filter-out check-chains scan-shift,$(OWN_CHECKS)) chains-final \
   $(ECO_CHECKS) check-cells-eco chains-eco
 
+SIGNOFF_ECO_ITEMS = signoff-eco $(ECO_CHECKS) check-cells-eco chains-eco
+
 .PHONY: signoff-inputs signoff-frozen signoff-eco chains-final check-cells-eco chains-eco
 signoff-inputs: route views eco
 
-$(SIGNOFF_STATUS)/%: FORCE | signoff-inputs
+# The frozen database's items start once it and its views are built, beside the ECO; the ECO's
+# items wait for the ECO.
+$(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_ECO_ITEMS)): | eco
+$(SIGNOFF_STATUS)/%: FORCE | route views
 	@mkdir -p $(SIGNOFF_STATUS) $(LOGS)
 	@echo "signoff: $* started"
 	@$(MAKE) --no-print-directory $* > $(LOGS)/signoff_item_$*.log 2>&1; status=$$?; echo $$status > $@; \

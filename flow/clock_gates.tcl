@@ -84,11 +84,27 @@ proc leaf_registers {net} {
   return $pins
 }
 
+# distance in um from a point (database units) to the nearest pin of a net
+proc net_reach {net x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] px py
+    set d [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+    if {$best eq "" || $d < $best} {
+      set best $d
+    }
+  }
+  return $best
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-proc balance_clock_gates {clock leaves tolerance delay_cell delay_step log} {
+# A late branch climbs at most max_levels levels, to a net that has a pin within max_reach um of
+# its gate (0: any distance).
+proc balance_clock_gates {clock leaves tolerance delay_cell delay_step log {max_levels 4} {max_reach 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -148,7 +164,8 @@ proc balance_clock_gates {clock leaves tolerance delay_cell delay_step log} {
       set net [$input getNet]
       set best_net ""
       set best_late $late
-      for {set level 1} {$level <= 4} {incr level} {
+      lassign [$gate getLocation] gate_x gate_y
+      for {set level 1} {$level <= $max_levels} {incr level} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
         set driver_input [clock_input [$driver getInst]]
@@ -156,7 +173,8 @@ proc balance_clock_gates {clock leaves tolerance delay_cell delay_step log} {
         set upper [$driver_input getNet]
         if {$upper eq "NULL" || [llength [$upper getBTerms]]} break
         set expected [expr {$late - ($now - [pin_arrival $driver_input])}]
-        if {abs($expected) < abs($best_late)} {
+        set reach [net_reach $upper $gate_x $gate_y]
+        if {abs($expected) < abs($best_late) && ($max_reach <= 0 || $reach <= $max_reach)} {
           set best_net $upper
           set best_late $expected
           set best_level $level

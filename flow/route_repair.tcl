@@ -4,9 +4,9 @@ source $flow_dir/settings/route.tcl
 source $flow_dir/clock_report.tcl
 set block [ord::get_db_block]
 
-# detailed route attempts, each after a pin without access point, and decap put back where its
+# detailed route attempts of the whole block (flow/reroute.tcl), and decap put back where its
 # place is free
-set route_attempts 6
+set route_attempts 3
 set decap_restore 1
 
 # Repair on the routed database with its own extracted parasitics. The earlier repairs held
@@ -129,6 +129,33 @@ proc log_round {label} {
 }
 log_round "before repair"
 
+# Gated branches balanced again on the detailed route's own extraction, functional pass only.
+# The tree stage balanced them on estimates with clock wires on M5, which the register tree keeps
+# after routing but the tree that reaches the clock gates does not: on run 016's detailed route one
+# net of that tree (delaynet_38_clk_core, 159 um across, routed over 270 um of M4 to M7) read 88.4 ps
+# extracted against 12.8 ps estimated, and the window table's gates came 86 to 114 ps after the
+# ungated registers' mean (skew 157.6 ps at SS). A late gate climbs up to route_balance_levels
+# levels of that tree, to a net with a pin within route_balance_reach um of it; an early one gets
+# delay buffers beside it (flow/clock_gates.tcl). Each pass is judged on the extraction with the
+# changed nets estimated. A side session with these settings on run 016's detailed route read
+# 64.7 ps over all clk_core registers at SS after three passes.
+set route_balance_passes 3
+set route_balance_levels 8
+set route_balance_reach 40
+if {$mode eq "func"} {
+  source $flow_dir/clock_gates.tcl
+  for {set pass 1} {$pass <= $route_balance_passes} {incr pass} {
+    set balance_log [open $out/${stage}_balance_$pass.txt w]
+    set changed [balance_clock_gates clk_core 0 $balance_tolerance $balance_delay_cell $balance_delay_step \
+      $balance_log $route_balance_levels $route_balance_reach]
+    close $balance_log
+    estimate_parasitics -placement
+    puts "route_repair: balance pass $pass changed $changed branches, [restore_parasitics] changed nets estimated"
+    log_round "after balance pass $pass"
+    if {$changed == 0} break
+  }
+}
+
 # Clock fixes, functional pass only: a buffer for register clock pins at the far end of a long
 # leaf wire, and SLVT clock buffers over the latest port registers (flow/clock_fix.tcl). The
 # limits sit inside the sign-off's: 60 ps of clock slew at the typical corner, which read about
@@ -212,48 +239,19 @@ puts "route_repair: [restore_parasitics] changed nets estimated after legalizati
 log_round "after legalization"
 close $handle
 
-# wires of every net whose pins changed or moved are routed again
+# the nets whose pins the repair changed or moved, counted for the log; their guides are brought
+# up to date by the incremental global route, and every net is routed again (flow/reroute.tcl)
 set after [net_shapes $block]
-set rerouted 0
+set changed 0
 dict for {name pins} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
+  incr changed
 }
-puts "route_repair: $rerouted nets to route again"
+puts "route_repair: $changed nets changed or moved"
 
 global_route -end_incremental -congestion_report_file $out/${stage}_congestion.rpt
-
-# A pin without an access point (DRT-1231) stops the router, even on a net that the repair did
-# not touch. Such a pin's net loses its wires and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -droute_end_iter $route_end_iteration -verbose 1 \
-      -output_drc $out/${stage}_drc.rpt -output_maze $out/${stage}_maze.log
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [concat [regexp -all -inline -line {No access point for (\S+)/([^/\s]+)} $log] \
-    [regexp -all -inline -line {Pin (\S+)/([^/\s]+) does not have access point} $log]]
-  if {$attempt == $route_attempts || [llength $pins] == 0} {
-    error "route_repair: detailed route failed in attempt $attempt: $message"
-  }
-  foreach {- inst_name pin_name} $pins {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm eq "NULL"} continue
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "route_repair: attempt $attempt stopped on [expr {[llength $pins] / 3}] pins without access"
-}
+source $flow_dir/reroute.tcl
+reroute_block $block $out/${stage}_drc.rpt $out/${stage}_maze.log $route_end_iteration $route_attempts
 global_connect
 check_antennas -report_file $out/${stage}_antenna.rpt
 write_db $out/$::env(FLOW_OUTPUT)
