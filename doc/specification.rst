@@ -190,6 +190,14 @@ placement estimate:
 * The tree's cells are then locked (placement status FIRM), so that the repairs that follow legalize around
   them and leave the branches where they were balanced.
 
+The balance on the placement estimate does not survive routing everywhere. The register tree's routed
+nets read close to their estimate, but the nets that reach the clock gates, which the builder draws across
+the die, can route much longer than a Steiner tree: on run 016 one such net read 88.4 ps at SS extracted
+against 12.8 ps estimated, and the gated branches below it came up to 114 ps after the ungated mean. The
+routed repair therefore balances the gates again on the detailed route's own extraction before its clock
+fixes, with the same rules, except that a late gate may climb up to eight levels, to a net with a pin
+within 40 um of it, and that the nets it changes are estimated until they are routed again.
+
 An ungated register and a gated one that exchange data share only the clock's root, so every clock path
 below it takes the opposite derates at launch and capture. The skew that the balancing leaves therefore
 counts in full, and each further picosecond of it is a hold buffer on many paths. The SRAM clock pins are
@@ -595,7 +603,9 @@ Cells that the ECO did not change are locked around detailed placement, so only 
 cells move. Every net whose pins changed shape or place loses its wires, and the global router takes the
 wires off every other net on a cell that it saw change. The decap of the frozen database goes back where
 the ECO left its place free, and the other gaps take plain filler before the detailed route, because decap
-in a gap that held filler would land under wires routed around the old fill. A pin
-without an access point (DRT-1231) stops the router even on a net that the ECO did not touch, so the nets of
-such pins are unrouted and the route runs again, three attempts at most. ``flow/gds.py`` is used unchanged, in a folder of links that give the ECO's DEF and LEF
+in a gap that held filler would land under wires routed around the old fill. Routing only the changed
+nets stopped on pins without an access point (DRT-1231) at scan pins that no change had touched (run 016's
+routed repair, in every attempt), so the ECO, like the frozen flow's routed repair, destroys the wires of
+every signal net and routes the block again inside the incremental global route's guides
+(``flow/reroute.tcl``); a pin that still has no access point has its net unrouted and the route runs again. ``flow/gds.py`` is used unchanged, in a folder of links that give the ECO's DEF and LEF
 list its fixed names.

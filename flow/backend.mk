@@ -101,7 +101,7 @@ $(OUT)/6_final_func.txt: $(OUT)/6_final.odb flow/report.tcl $(BACKEND)
 	for mode in func shift; do \
 	  for corner in $(REPORT_CORNERS); do \
 	    free=$$([ $$mode = shift ] && echo 1); \
-	    FLOW_INPUT=6_final.odb FLOW_CORNERS=$$corner FLOW_PARASITICS=extracted FLOW_SDC=constraints/fmi_$$mode.sdc \
+	    env FLOW_INPUT=6_final.odb FLOW_CORNERS=$$corner FLOW_PARASITICS=extracted FLOW_SDC=constraints/fmi_$$mode.sdc \
 	      $${free:+FLOW_FREE_SCAN_EN=1} FLOW_REPORT=$(OUT)/6_final_$${mode}_$$corner.txt \
 	      $(OPENROAD) flow/report.tcl > $(LOGS)/6_2_report_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	  done; \

@@ -131,8 +131,9 @@ or resized cell before the route (6,428 cells, 5,806 nets), and the stage has si
 it stopped on DRT-1231 in each of its first four attempts as before, on ``entry_q[0][0]/SE``,
 ``next_q[34][5]/SE``, ``u_snoop.mask_q[1][490]/SI`` and ``u_read_tags.line_q[2][168]/SI``, so old wires
 beside the repair's cells are not the cause either, and the unrouting was withdrawn (commit e4caf74). Every failing pin is a scan enable or scan input of an
-SDFHx1 that the repair did not move, and one new pin fails in each attempt. The stage was still running its
-fifth attempt when this record was written.
+SDFHx1 that the repair did not move, and one new pin fails in each attempt. Its fifth attempt then ran to
+the end of the router's 64 iterations with 10,136 violations left (4,204 shorts, 3,778 end-of-line
+keep-outs), the same count from the 2nd iteration on, so the unrouting also left the route unable to converge.
 
 A side session on the detailed route itself (``5_2_route.odb``, 0 violations, no repair) unrouted one net,
 the scan-enable net of ``u_snoop.u_miss_queue.entry_q[0][0]`` (``net8972``, 23 pins), and ran the detailed
@@ -192,6 +193,36 @@ all clock nets cannot balance both.
 A balancing pass on the global route's parasitics, in a side session on ``5_1_grt.odb`` with the global
 route run again, saw 67.5 ps over all registers at SS there (448.2 to 515.7 ps), and stopped with signal 8
 (SIGFPE) inside its first pass; it was not pursued.
+
+Routing the whole block again
+-----------------------------
+
+Commit 99e26d6 destroys the wires of every signal net after the repair's incremental global route and
+lets the router route the block again inside the guides (``flow/reroute.tcl``), in the routed repair and
+in the ECO. Run 016's routed repair run so (12 threads, on ``5_2_route.odb``, scripts of 99e26d6 before its
+balancing pass) routed in its first attempt: 28,619 violations after the first iteration, 5,023 after the
+second, 0 at the end; 28 minutes for the whole stage. Its repair rounds read as before (setup -12.4 to
++40.6 ps, hold -8.3 to +5.2 ps, -2.3 ps after legalization on the estimates of 490 changed nets).
+
+Where the gated branches lose their balance
+-------------------------------------------
+
+A side session on ``5_2_route.odb`` compared each clock net's worst wire delay at SS on the extraction with
+its placement estimate (clock wires on M5), over the 2,244 nets of ``clk_core``'s tree. The sum of the
+differences is 1,169 ps, and one net carries 75.6 ps of it: ``delaynet_38_clk_core``, the output of the tree
+builder's delay buffer ``delaybuf_38`` to three buffers 60 to 77 um away (159 um across), 12.8 ps estimated
+and 88.4 ps extracted. It is routed over 270 um (M4 53, M5 119, M6 81, M7 16 um) with 52.9 fF and 5.0 kOhm,
+against a star of about 190 um. The window table's gates and ``u_reg_port.u_response_gate`` hang below it.
+The first nets below the window table's gates (``clknet_0_u_window_table.window[N].*``, 72 to 156 um across)
+read 5 to 18 ps over their estimate, and the register tree's nets of the same span 3 to 8 ps.
+
+The same session ran the tree stage's balancing on that extraction, gates only, a late gate climbing up to
+eight levels to a net with a pin within 40 um of it, each pass judged with the changed nets estimated:
+``clk_core`` registers at SS 432.6 / 473.3 / 590.1 ps (skew 157.6) before, 379.8 / 453.5 / 497.3 after the
+first pass (34 branches changed; climbs overshot, as the climbed-to nets carry the estimate), and
+432.6 / 459.3 / 497.3 (skew 64.7 ps) after the second (27 branches given delay buffers); a third changed 3
+and kept 64.7 ps. The routed repair of commit 99e26d6 runs these passes before its clock fixes; the skew
+after its own routing and extraction is that of the run that uses it.
 
 What is open
 ------------
