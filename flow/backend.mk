@@ -38,7 +38,7 @@ $(OUT)/4_cts_report.txt: $(OUT)/4_cts.odb flow/report.tcl $(BACKEND)
 	FLOW_INPUT=4_cts.odb FLOW_PARASITICS=placement FLOW_REPORT=$@ $(TIMED) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/4_4_cts_report.log
 
 # global route with repair on its parasitics
-$(STAMPS)/grt: $(OUT)/4_cts.odb flow/global_route.tcl flow/settings/route.tcl $(BACKEND) FORCE
+$(STAMPS)/grt: $(OUT)/4_cts.odb flow/global_route.tcl flow/clock_gates.tcl flow/settings/route.tcl $(BACKEND) FORCE
 	$(stamp)
 
 $(OUT)/5_1_grt.odb: $(STAMPS)/grt

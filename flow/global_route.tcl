@@ -22,6 +22,36 @@ read_sdc $grt_sdc
 estimate_parasitics -global_routing
 clock_report $out/5_1_grt_before_repair.txt $corners
 
+# Gated branches balanced again on the global route's parasitics, before any repair. The tree
+# stage balanced them on the placement estimate, and the nets that reach the clock gates route
+# longer than that estimate (on run 016's tree the global route's parasitics put the window table's
+# gates up to about 100 ps late, clk_core skew 151.6 ps at SS, and the repair below then added about
+# 1,780 hold buffers for it). The passes are those of the routed repair (flow/clock_gates.tcl): a
+# late gate climbs up to grt_balance_levels levels to a net with a pin within grt_balance_reach um
+# of it, an early one gets delay buffers; after each pass the changed nets are routed again
+# incrementally and every net estimated from the global routes. A side session on run 016's tree
+# stage read 75.7 ps after three passes, and 2,364 hold buffers in all after this stage's repair.
+set grt_balance_passes 3
+set grt_balance_levels 8
+set grt_balance_reach 40
+source $flow_dir/clock_gates.tcl
+# the detailed placer's grid, on which insert_buffer legalizes, is set up by a first legalization
+# (without it insert_buffer stopped on SIGFPE in that side session)
+detailed_placement
+for {set pass 1} {$pass <= $grt_balance_passes} {incr pass} {
+  set balance_log [open $out/5_1_grt_balance_$pass.txt w]
+  set changed [balance_clock_gates clk_core 0 $balance_tolerance $balance_delay_cell $balance_delay_step \
+    $balance_log $grt_balance_levels $grt_balance_reach]
+  close $balance_log
+  puts "grt: balance pass $pass changed $changed branches"
+  if {$changed == 0} break
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_balance.rpt
+  estimate_parasitics -global_routing
+}
+clock_report $out/5_1_grt_balanced.txt $corners
+
 # repair on global-route parasitics, then route what moved
 set_dont_touch [clock_nets]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
