@@ -38,7 +38,7 @@ $(OUT)/4_cts_report.txt: $(OUT)/4_cts.odb flow/report.tcl $(BACKEND)
 	FLOW_INPUT=4_cts.odb FLOW_PARASITICS=placement FLOW_REPORT=$@ $(TIMED) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/4_4_cts_report.log
 
 # global route with repair on its parasitics
-$(STAMPS)/grt: $(OUT)/4_cts.odb flow/global_route.tcl flow/clock_gates.tcl flow/settings/route.tcl $(BACKEND) FORCE
+$(STAMPS)/grt: $(OUT)/4_cts.odb flow/global_route.tcl flow/clock_gates.tcl flow/clock_remove.tcl flow/settings/route.tcl $(BACKEND) FORCE
 	$(stamp)
 
 $(OUT)/5_1_grt.odb: $(STAMPS)/grt
@@ -61,7 +61,7 @@ $(OUT)/5_2_route.odb: $(STAMPS)/route
 	FLOW_INPUT=5_1_grt.odb $(TIMED) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
 # repair on the routed database's extracted parasitics, with the changed nets routed again
-$(STAMPS)/route_repair: $(OUT)/5_2_route.odb flow/extract.tcl flow/route_repair.tcl flow/clock_fix.tcl flow/clock_gates.tcl flow/decap.tcl flow/reroute.tcl flow/report.tcl flow/settings/route.tcl $(BACKEND) FORCE
+$(STAMPS)/route_repair: $(OUT)/5_2_route.odb flow/extract.tcl flow/route_repair.tcl flow/clock_fix.tcl flow/clock_gates.tcl flow/clock_remove.tcl flow/decap.tcl flow/reroute.tcl flow/report.tcl flow/settings/route.tcl $(BACKEND) FORCE
 	$(stamp)
 
 $(OUT)/5_3_repair.odb: $(STAMPS)/route_repair
@@ -75,7 +75,7 @@ $(OUT)/5_3_repair.odb: $(STAMPS)/route_repair
 $(OUT)/5_3_repair.spef $(OUT)/5_3_repair_func.txt: $(OUT)/5_3_repair.odb ;
 
 # hold in shift mode on the repaired database's own extraction
-$(STAMPS)/shift_repair: $(OUT)/5_3_repair.odb $(OUT)/5_3_repair.spef flow/extract.tcl flow/route_repair.tcl flow/clock_fix.tcl flow/clock_gates.tcl flow/decap.tcl flow/reroute.tcl flow/settings/route.tcl $(BACKEND) FORCE
+$(STAMPS)/shift_repair: $(OUT)/5_3_repair.odb $(OUT)/5_3_repair.spef flow/extract.tcl flow/route_repair.tcl flow/clock_fix.tcl flow/clock_gates.tcl flow/clock_remove.tcl flow/decap.tcl flow/reroute.tcl flow/settings/route.tcl $(BACKEND) FORCE
 	$(stamp)
 
 # the repair stage above extracted its own output, so that its figures after routing are reported

@@ -35,6 +35,7 @@ set grt_balance_passes 3
 set grt_balance_levels 8
 set grt_balance_reach 40
 source $flow_dir/clock_gates.tcl
+source $flow_dir/clock_remove.tcl
 # the detailed placer's grid, on which insert_buffer legalizes, is set up by a first legalization
 # (without it insert_buffer stopped on SIGFPE in that side session)
 detailed_placement
@@ -42,6 +43,7 @@ for {set pass 1} {$pass <= $grt_balance_passes} {incr pass} {
   set balance_log [open $out/5_1_grt_balance_$pass.txt w]
   set changed [balance_clock_gates clk_core 0 $balance_tolerance $balance_delay_cell $balance_delay_step \
     $balance_log $grt_balance_levels $grt_balance_reach]
+  puts $balance_log "[remove_unloaded_clock_buffers] clock buffers left without a load removed"
   close $balance_log
   puts "grt: balance pass $pass changed $changed branches"
   if {$changed == 0} break

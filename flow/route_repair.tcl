@@ -144,10 +144,12 @@ set route_balance_levels 8
 set route_balance_reach 40
 if {$mode eq "func"} {
   source $flow_dir/clock_gates.tcl
+  source $flow_dir/clock_remove.tcl
   for {set pass 1} {$pass <= $route_balance_passes} {incr pass} {
     set balance_log [open $out/${stage}_balance_$pass.txt w]
     set changed [balance_clock_gates clk_core 0 $balance_tolerance $balance_delay_cell $balance_delay_step \
       $balance_log $route_balance_levels $route_balance_reach]
+    puts $balance_log "[remove_unloaded_clock_buffers] clock buffers left without a load removed"
     close $balance_log
     estimate_parasitics -placement
     puts "route_repair: balance pass $pass changed $changed branches, [restore_parasitics] changed nets estimated"
