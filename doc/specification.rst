@@ -318,30 +318,41 @@ Size
 cells. Each read tag costs about 350 cells. At 64 tags the first synthesis gave 60,757 cells and placement
 63,215. The plan's estimate left out the host tag kept with each read tag, the staging queues for the burst of
 8, the response holding register and the inverter that each scan flop needs, because the kit's scan flop has
-only an inverted output, and it left out the cells that the back end adds. The planned size is therefore
-corrected here from the counts of run 010, by the origin that each cell's name gives (``scripts/check_cells.py``).
+only an inverted output, and it left out the cells that the back end adds. The planned size was therefore
+corrected from the counts of run 010, and is brought here to the counts of run 017's final database, by the
+origin that each cell's name gives (``scripts/check_cells.py``).
 
 .. list-table::
    :header-rows: 1
 
    * - origin
-     - cells
-   * - synthesis (56,393 in the netlist, less those that repair removed or resized into its own names)
+     - run 010
+     - run 017
+   * - synthesis (in the netlist, less those that repair removed or resized into its own names)
      - 52,523
+     - 52,545
    * - scan (lockup latch and test-mode buffer)
+     - 2
      - 2
    * - port buffers
      - 2,108
-   * - clock tree, the SRAM clock buffers and the ``clk_reg`` delay included
+     - 2,108
+   * - clock tree, the SRAM clock buffers, the ``clk_reg`` delay and the balancing's delay buffers included
      - 2,392
-   * - hold buffers (747 on paths into SRAM inputs, 1,247 on scan paths, 2,762 on functional paths)
+     - 2,755
+   * - hold buffers (run 010: 747 on paths into SRAM inputs, 1,247 on scan paths, 2,762 on functional paths;
+       run 017: 614, 165 and 3,311)
      - 4,756
+     - 4,090
    * - timing and slew repair
      - 3,537
+     - 3,645
    * - placed cells, taps, fillers and decaps not counted
      - 65,318
+     - 65,145
 
-The corrected plan is 65,000 placed cells, and ``check_cells.py`` holds the final database to it within 10%
+The plan is 65,000 placed cells, which run 017's count meets within 0.2%, and ``check_cells.py`` holds the
+final database to it within 10%
 (58,500 to 71,500). Neither the design nor its function was changed to meet the plan.
 
 Floorplan

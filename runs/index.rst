@@ -4,7 +4,7 @@ Runs
 ``runs/signoff.csv`` holds the main figures of run 015 as ``signoff run signoff/fmi.toml -D flow=build/flow15
 --record`` wrote them (run 014's before), and later runs are held within 2% of it.
 
-Every run is on 6 threads, except run 012 (8), run 010's routed repair (10), run 014's routed stages (8; its ECO on 6) and run 015's routed stages (8; its ECO on 8). Release 1.0's release run is on 6 threads, run 016 on 12 (its tree trials on 4, from a placement on 8). Up to run 007 the figures are at the slow corner (SS) with ideal clocks and
+Every run is on 6 threads, except run 012 (8), run 010's routed repair (10), run 014's routed stages (8; its ECO on 6) and run 015's routed stages (8; its ECO on 8). Release 1.0's release run is on 6 threads, run 016 on 12 (its tree trials on 4, from a placement on 8), run 017 on 12 (its side sessions on 2 or 3). Up to run 007 the figures are at the slow corner (SS) with ideal clocks and
 placement parasitics, from ``make place``. Run 008 stopped in global route, and its cell count is after the clock tree,
 taps included. Run 009's WNS, TNS and hold are the ``signoff`` command's on its
 own extraction, and its cell area and count are of the final database without taps, fill and decap. Slack
@@ -255,3 +255,14 @@ through the macros rests on the fakeram typical-only view and is an estimate.
      - 0 (router)
      -
      - 64,797 (global route)
+   * - 017
+     - 99e26d6 from an empty build folder, resumed at e2a1554 after the final report's recipe stopped (12 threads, ``runs/017-routed-balance.rst``)
+     - 40
+     - frozen and ECO databases; SIGNOFF FAIL on the frozen configuration on the record alone (wire length +2.4%), every own check passing
+     - +35.0
+     - 0.00
+     - +9.0 ps func SS, +4.1 ps func FF; hold buffers 4,090
+     - 0
+     - 0
+     - 9,473
+     - 65,145

@@ -6,7 +6,7 @@ range decoder to a fabric target and device address, and carries the lines over 
 pair to the memory pool. Back-invalidates from the pool become host snoops, held behind any read of the
 same line still on its way to the host. The block is built flat on ASAP7 at 900 MHz with seven SRAMs.
 
-![release 1.0's final layout (run 015): macros, units and the M8 and M9 grid](runs/015-summary.png)
+![run 017's final layout: macros, every cell coloured by unit, and the M8 and M9 grid](runs/017-final.png)
 
 ## Releases
 
@@ -25,45 +25,54 @@ recorded, the table gives run 015's and says so.
 Release 1.0 is signed off and is what chip integration takes. The work after it keeps the frozen RTL
 (ee562c4), outline, pins and pin order, and changes how the block is implemented: a clock tree balanced for
 its 180 clock gates, fewer hold buffers, decap kept in the final database, the flow's port budgets counted
-from sign-off's reference, stand-alone view SDCs and a `make signoff` whose checks run side by side. Run 016
-built it from an empty build folder and reached the detailed route (`runs/016-balanced-tree.rst`, picture
-`runs/016-routed.png`). The tree met its skew target at placement parasitics (57.4 ps at SS) but not once
-routed (157.6 ps), and the routed repair stopped on a router error, so run 016 has no final database and
-no sign-off. Its figures stand in the table beside release 1.0's, and the misses are listed in
-`signoff/pending`. Release 1.1 will be named here by its commit once one clean `make signoff` of that
-commit gives SIGNOFF PASS on both configurations.
+from sign-off's reference, stand-alone view SDCs and a `make signoff` whose checks run side by side.
+
+Run 017 (`runs/017-routed-balance.rst`, picture `runs/017-final.png`) is the first full build of that work:
+`make signoff -j 4` at 12 threads from an empty build folder at commit 99e26d6, which stopped in the final
+report's recipe and was resumed at commit e2a1554 with no stage built again. It routes the whole block again
+after each routed repair, which ended the router's stops on pins without access points (run 016), and
+balances the clock gates once more on the routed extraction. On its final database the flow's report and
+sign-off agree on every mode and corner, decap is kept (48,882 cells, 159.6 pF), port skew and clock slew
+pass, and every own check passes. Sign-off gives SIGNOFF FAIL on both configurations on one check, the
+record of the routed wire length (2.4% over run 015's record, 2% allowed), listed in `signoff/pending` until
+it is recorded from the next release run's database; every other check passes on both. Clock skew, hold buffers, placed cells, power at TT and the kit-update margin
+are not met; each is in the table below and in `signoff/pending` with its cause. Commits 0e6a754 and
+fb2e4c3 balance the gates on the global route's parasitics before that stage's hold repair (a side session
+on the same tree: 2,364 hold buffers after the global route against 3,895); run 018 builds them. Release
+1.1 will be named here by its commit once one uninterrupted clean `make signoff` of that commit gives
+SIGNOFF PASS on both configurations.
 
 `make signoff` runs at 12 threads (`THREADS`, the default) with `make -j 4`, which lets the two sign-off
 runs, the ECO and the own checks run side by side on the build machine's 15 cores and 48 GB. A run's
-figures depend on its thread count: release 1.0's release run was at 6 threads, and run 016 and the next
-release run at 12.
+figures depend on its thread count: release 1.0's release run was at 6 threads, and runs 016 and 017 at 12.
 
 ## Targets and results
 
-Slack through the SRAMs and the IR drop rest on the fakeram's typical-only view and are estimates.
+Slack through the SRAMs, power and the IR drop rest on the fakeram's typical-only view and are estimates.
 
-| target | specification | release 1.0 (24c5173, release run) | run 016 (68bed16 to 2fc0029, 12 threads; reached the detailed route, the routed repair did not finish) |
+| target | specification | release 1.0 (24c5173, release run) | run 017 (99e26d6, resumed at e2a1554; 12 threads) |
 |---|---|---|---|
-| setup in `func`, SS | 0 ps with 5% OCV and 33 ps uncertainty | +22.0 ps (TT +171.1, FF +251.4) | not reached; global route +22.4 ps at SS (flow's view), detailed route -12.4 ps before the routed repair |
-| hold in `func`, SS, TT and FF | 0 ps with 8 ps uncertainty | +5.4 ps at SS, +6.0 at TT, +5.5 at FF | not reached; detailed route -8.3 ps before the routed repair |
-| hold in `shift` | 0 ps | passed (run 015: +6.0 ps at SS, +6.4 at TT, +5.1 at FF) | not reached |
-| flow against sign-off, worst path of each mode and corner | within 5 ps | not met: +41.5 ps in the flow's final report, +22.0 ps in sign-off at SS (the reference register 19.5 ps apart) | not measured on a routed database; the cause is fixed (commit 35f9601): on the tree stage the reference register sits on the mean at SS, where it sat 5.6 ps off before |
-| kit update: margin in the frozen design | worst setup at SS at least the update's cost | not met: +22.0 ps against a cost of 47.2 ps (flow's view, final +41.5 to ECO start -5.7 ps) | not measured |
-| `clk_core` register skew (`make clock-summary`) | at most 80 ps at SS and 50 ps at FF, gated registers included | 153.7 ps at SS (399.4 / 452.6 / 553.1 ps), 90.5 ps at FF (run 015; ungated 59.5 ps) | not met: 157.6 ps at SS (432.6 / 473.3 / 590.1 ps; ungated 60.3), 129.4 ps at FF on the detailed route's extraction; 57.4 and 43.7 ps at the tree stage (placement parasitics) |
-| `clk_reg` register skew | reported | 10.8 ps at SS, 8.4 ps at FF (run 015) | 9.2 ps at SS, 7.7 ps at FF (detailed route) |
-| port skew | port registers within 55.6 ps of the mean | passed (run 015: 0 of 2,077 over, worst +35.3 ps at SS) | not measured by sign-off; the routed repair's view after its clock fixes: latest port register +58.5 ps at SS |
-| clock slew | 60 ps at TT | passed (run 015: worst 45.7 ps) | not measured |
-| hold buffers, by class | at most 3,000 | 6,236: about 1,644 on SRAM inputs, 1,200 on scan paths, 3,396 functional | not reached; detailed route -8.3 ps before the routed repairBUF |
-| decap in the final database | present, DRC 0 | none (`check_cells`: decaps 0) | 48,990 of 49,303 put back by the routed repair before its route, which did not finish; not in a final database |
-| placed cells | at most 63,600; the specification's plan within 10% | 66,816 | 64,797 after global route; 62,879 at the tree stage |
-| power at TT (sign-off) | below release 1.0's 58.62 mW | 58.62 mW (clock tree 5.8 mW, macros 37.0 mW) | not measured |
-| slew and capacitance | Liberty's and the SDC's limits | passed (run 015: 0 pins over) | not measured |
-| SLVT share | at most 35% of cells | run 015: 0.70% | 0.60% after global route |
-| static IR drop | within 2.5% per rail | passed (run 015: VDD 2.28%, VSS 2.06%, estimate) | not measured |
-| DRC, LVS, equivalence, gate simulation | pass | passed | detailed route 0 router violations; sign-off not run |
-| bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | passed (run 015: 14 of 14 items, mutants 100% and 80%, 615 of 615 lines, 338 of 339 branches) | not rerun (RTL and testbench as released) |
-| kit update: banned cells, timing, frozen macros and grid | none; every target with the raised capacitance; identical | passed: ECO setup at SS +13.4 ps | not reached |
-| `make signoff` from a clean checkout | within 5 hours | 7 h 13 min at 6 threads | not measured end to end; at 12 threads synthesis 55 s, global placement 417 s, tree 708 s, its repair 231 s, global route 1,136 s, detailed route 1,216 s |
+| setup in `func`, SS | 0 ps with 5% OCV and 33 ps uncertainty | +22.0 ps (TT +171.1, FF +251.4) | +35.0 ps (TT +184.3, FF +253.2) |
+| hold in `func`, SS, TT and FF | 0 ps with 8 ps uncertainty | +5.4 ps at SS, +6.0 at TT, +5.5 at FF | +9.0 ps at SS, +10.2 at TT, +4.1 at FF |
+| hold in `shift` | 0 ps | passed (run 015: +6.0 ps at SS, +6.4 at TT, +5.1 at FF) | +9.0 ps at SS, +10.2 at TT, +4.1 at FF |
+| flow against sign-off, worst path of each mode and corner | within 5 ps | not met: +41.5 ps in the flow's final report, +22.0 ps in sign-off at SS (the reference register 19.5 ps apart) | met: equal to 0.1 ps on setup and hold of both modes at SS, TT and FF |
+| kit update: margin in the frozen design | worst setup at SS at least the update's cost | not met: +22.0 ps against a cost of 47.2 ps (flow's view, final +41.5 to ECO start -5.7 ps) | not met: +35.0 ps against a cost of 44.5 ps (final +35.0 to ECO start -9.5 ps) |
+| `clk_core` register skew (`make clock-summary`) | at most 80 ps at SS and 50 ps at FF, gated registers included | 153.7 ps at SS (399.4 / 452.6 / 553.1 ps), 90.5 ps at FF (run 015; ungated 59.5 ps) | not met: 107.8 ps at SS (434.2 / 461.2 / 542.0 ps; ungated 59.7), 76.8 ps at FF; 65.1 ps at SS without the 7 registers on the clock fixes' split buffers |
+| `clk_reg` register skew | reported | 10.8 ps at SS, 8.4 ps at FF (run 015) | 9.3 ps at SS, 7.8 ps at FF |
+| port skew | port registers within 55.6 ps of the mean | passed (run 015: 0 of 2,077 over, worst +35.3 ps at SS) | passed: worst +32.7 ps at SS, 0 of 2,081 over |
+| clock slew | 60 ps at TT | passed (run 015: worst 45.7 ps) | passed: worst 47.2 ps |
+| hold buffers, by class | at most 3,000 | 6,236: about 1,644 on SRAM inputs, 1,200 on scan paths, 3,396 functional | not met: 4,090: 614 on SRAM inputs, 165 on scan paths, 3,311 functional |
+| decap in the final database | present, DRC 0 | none (`check_cells`: decaps 0) | 48,882 decap cells, 159.6 pF at TT (49,303 and 160.9 pF before the routed repair); DRC passed |
+| placed cells | at most 63,600; the specification's plan within 10% | 66,816 | not met: 65,145 (+0.2% from the plan of 65,000) |
+| power at TT (sign-off) | below release 1.0's 58.62 mW | 58.62 mW (clock tree 5.8 mW, macros 37.0 mW) | not met: 58.95 mW (clock tree 6.02 mW, macros 37.04 mW) |
+| slew and capacitance | Liberty's and the SDC's limits | passed (run 015: 0 pins over) | passed |
+| SLVT share | at most 35% of cells | run 015: 0.70% | 0.73% |
+| static IR drop | within 2.5% per rail | passed (run 015: VDD 2.28%, VSS 2.06%, estimate) | passed: VDD 2.28%, VSS 2.06% (estimate) |
+| DRC, LVS, equivalence, gate simulation | pass | passed | passed |
+| sign-off record | main figures within 2% of `runs/signoff.csv` | passed (18 of 18) | not met: wire length 621,600 um against 607,120 (17 of 18) |
+| bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | passed (run 015: 14 of 14 items, mutants 100% and 80%, 615 of 615 lines, 338 of 339 branches) | passed |
+| kit update: banned cells, timing, frozen macros and grid | none; every target with the raised capacitance; identical | passed: ECO setup at SS +13.4 ps | passed but for the record: ECO setup at SS +6.7 ps (TT +161.9, FF +233.4), hold +8.8 / +10.4 / +4.3 ps, port skew +34.4 ps, clock slew 44.4 ps; SIGNOFF FAIL on `signoff/fmi_eco.toml` on the record alone (wire length 621,640 um) |
+| `make signoff` from a clean checkout | within 5 hours | 7 h 13 min at 6 threads | not measured uninterrupted: 2 h 08 min to the final report's stop, then 1 h 54 min resumed (4 h 02 min in all at 12 threads) |
 | outline | height 1.25 x width, 52% starting utilization, fixed at RTL freeze | die 152.496 x 190.620 um (run 007, commit 3266aa0) | as release 1.0 |
 | read tags | 40 to 64 | 40 (run 003, commit 955172f) | as release 1.0 |
 
