@@ -194,9 +194,15 @@ The balance on the placement estimate does not survive routing everywhere. The r
 nets read close to their estimate, but the nets that reach the clock gates, which the builder draws across
 the die, can route much longer than a Steiner tree: on run 016 one such net read 88.4 ps at SS extracted
 against 12.8 ps estimated, and the gated branches below it came up to 114 ps after the ungated mean. The
-routed repair therefore balances the gates again on the detailed route's own extraction before its clock
-fixes, with the same rules, except that a late gate may climb up to eight levels, to a net with a pin
-within 40 um of it, and that the nets it changes are estimated until they are routed again.
+global route therefore balances the gates again on its own parasitics before its repairs, and the routed
+repair once more on the detailed route's own extraction before its clock fixes, with the same rules, except
+that a late gate may climb up to eight levels, to a net with a pin within 40 um of it. After each pass the
+global route routes the changed nets again and estimates every net from its routes, and the routed repair
+estimates the changed nets until they are routed again. A buffer that a climb leaves without a load is
+removed, with any buffer before it that is then left without one, since the router finds no guide to its
+output. Balancing at the global route keeps its hold repair from adding buffers for skew that the routed
+balancing would then take away (a side session on run 016's tree: 2,364 hold buffers after the global route
+against 3,895).
 
 An ungated register and a gated one that exchange data share only the clock's root, so every clock path
 below it takes the opposite derates at launch and capture. The skew that the balancing leaves therefore
