@@ -266,3 +266,14 @@ through the macros rests on the fakeram typical-only view and is an estimate.
      - 0
      - 9,473
      - 65,145
+   * - 018
+     - 0e6a754 from an empty build folder, restarted at fb2e4c3 from the global route after DRT-0222 (12 threads, ``runs/018-grt-balance.rst``)
+     - 40
+     - routed repair (in progress when recorded)
+     - +43.9 on the routed repair's extraction
+     -
+     - +2.0 ps; hold buffers 2,481
+     - 0
+     - 0 (router)
+     -
+     - 63,505 (routed repair)

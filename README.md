@@ -37,8 +37,9 @@ pass, and every own check passes. Sign-off gives SIGNOFF FAIL on both configurat
 record of the routed wire length (2.4% over run 015's record, 2% allowed), listed in `signoff/pending` until
 it is recorded from the next release run's database; every other check passes on both. Clock skew, hold buffers, placed cells, power at TT and the kit-update margin
 are not met; each is in the table below and in `signoff/pending` with its cause. Commits 0e6a754 and
-fb2e4c3 balance the gates on the global route's parasitics before that stage's hold repair (a side session
-on the same tree: 2,364 hold buffers after the global route against 3,895); run 018 builds them. Release
+fb2e4c3 balance the gates on the global route's parasitics before that stage's hold repair; run 018
+(`runs/018-grt-balance.rst`, in progress) had 2,481 hold buffers and 63,505 placed cells after its routed
+repair, against run 017's 4,044 and 65,099, and +43.9 ps of setup at SS on that stage's extraction. Release
 1.1 will be named here by its commit once one uninterrupted clean `make signoff` of that commit gives
 SIGNOFF PASS on both configurations.
 
