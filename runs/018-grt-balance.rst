@@ -53,5 +53,38 @@ Figures so far
      - 2,481, 63,505
 
 The clock fixes split the same five groups of window-table registers onto BUFx4 as in run 017 (slew up to
-112.8 ps at SS), so the skew tail of run 017 (``runs/017-routed-balance.rst``) is expected again. The shift
-repair, final database, ECO and sign-off had not run when this record was written.
+112.8 ps at SS).
+
+Final database (the flow's final report, one corner a session, and ``make clock-summary``), against run 017:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 017
+     - run 018
+   * - ``func`` setup / hold at SS, TT, FF (flow's view)
+     - +35.0 / +9.0, +184.3 / +10.2, +253.2 / +4.1 ps
+     - +40.1 / +10.0, +177.0 / +9.3, +240.8 / +3.3 ps
+   * - latest port register at SS
+     - +32.7 ps
+     - +33.3 ps
+   * - ``clk_core`` registers at SS (min / mean / max, skew)
+     - 434.2 / 461.2 / 542.0, 107.8 ps
+     - 431.6 / 460.5 / 531.5, 99.9 ps
+   * - ``clk_core`` skew at FF
+     - 76.8 ps
+     - 72.2 ps
+   * - hold buffers (SRAM inputs / scan / functional)
+     - 4,090 (614 / 165 / 3,311)
+     - 2,530 (426 / 167 / 1,937)
+   * - hold buffers within 50 ps of the worst setup at SS
+     - 66
+     - 43
+   * - placed cells (taps, fill and decap not counted)
+     - 65,145
+     - 63,554
+
+Hold buffers (at most 3,000) and placed cells (at most 63,600) are met on this database; the clock skew is
+not, for the same tail of split registers as in run 017. The ECO and the sign-off runs had not ended when this
+record was written; the figures above are the flow's and are not signed off.

@@ -269,11 +269,11 @@ through the macros rests on the fakeram typical-only view and is an estimate.
    * - 018
      - 0e6a754 from an empty build folder, restarted at fb2e4c3 from the global route after DRT-0222 (12 threads, ``runs/018-grt-balance.rst``)
      - 40
-     - routed repair (in progress when recorded)
-     - +43.9 on the routed repair's extraction
+     - final database (ECO and sign-off in progress when recorded)
+     - +40.1 (flow's final report)
      -
-     - +2.0 ps; hold buffers 2,481
+     - +10.0 ps func SS, +3.3 ps func FF; hold buffers 2,530
      - 0
      - 0 (router)
      -
-     - 63,505 (routed repair)
+     - 63,554

@@ -38,8 +38,9 @@ record of the routed wire length (2.4% over run 015's record, 2% allowed), liste
 it is recorded from the next release run's database; every other check passes on both. Clock skew, hold buffers, placed cells, power at TT and the kit-update margin
 are not met; each is in the table below and in `signoff/pending` with its cause. Commits 0e6a754 and
 fb2e4c3 balance the gates on the global route's parasitics before that stage's hold repair; run 018
-(`runs/018-grt-balance.rst`, in progress) had 2,481 hold buffers and 63,505 placed cells after its routed
-repair, against run 017's 4,044 and 65,099, and +43.9 ps of setup at SS on that stage's extraction. Release
+(`runs/018-grt-balance.rst`, in progress) reached its final database with 2,530 hold buffers and 63,554
+placed cells (run 017: 4,090 and 65,145), setup +40.1 ps at SS in the flow's final report and skew 99.9 ps
+at SS; its sign-off had not ended when this was written. Release
 1.1 will be named here by its commit once one uninterrupted clean `make signoff` of that commit gives
 SIGNOFF PASS on both configurations.
 
