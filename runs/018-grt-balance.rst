@@ -86,5 +86,10 @@ Final database (the flow's final report, one corner a session, and ``make clock-
      - 63,554
 
 Hold buffers (at most 3,000) and placed cells (at most 63,600) are met on this database; the clock skew is
-not, for the same tail of split registers as in run 017. The ECO and the sign-off runs had not ended when this
-record was written; the figures above are the flow's and are not signed off.
+not, for the same tail of split registers as in run 017.
+
+``signoff run signoff/fmi.toml`` on this final database: SIGNOFF FAIL, 27 checks passed and one failed,
+``record``: cell area 9,307.6 um2 against 9,655 recorded from run 015 (3.6% under, 2% allowed), from the hold
+buffers that are no longer placed; the wire length (618,960 um) lies within its 2%. Setup at SS +40.1 ps and
+hold +3.3 ps in sign-off, power at TT 58.71 mW (release 1.0: 58.62). The ECO's sign-off had not ended when
+this record was written.
