@@ -238,6 +238,18 @@ flavour, which has the same footprint and pins, so no wire changes and registers
 their arrival; rounds go on until the latest port register is within 40 ps of the mean. The hold and
 setup rounds that follow repair what the earlier arrival moved.
 
+The routed repairs end by routing the whole block again (below), which leaves less setup than their margin
+of 55 ps: run 018 ended at +40.1 ps at SS, while the kit update costs about 40 to 45 ps (runs 017 and 018,
+from the frozen database to the ECO's start), which the frozen design holds as margin. The last stage before
+the final database (``flow/trim.tcl``) therefore extracts the routed database and repairs setup at SS, with
+the committed functional SDC in a session of its own as sign-off times it, by threshold flavour alone
+(``flow/vt_trim.tcl``), until the worst setup is 50 ps, leaving alone every cell with less than 15 ps of hold
+at FF on a path through it (named by a session at FF before the trim, as in the ECO below). An LVT cell and
+its SLVT flavour share one layout, so the swaps keep every wire and the extraction with it. On run 018's
+routed database the guard named 5,157 cells, and the trim swapped 9 others, three of them hold buffers on
+the worst path, and took the worst setup at SS from +40.1 to +50.4 ps; hold stayed at +10.0 ps at SS, and
++3.3 ps at FF in both modes (a report at FF on the same swaps without the guard).
+
 Resets
 ------
 
@@ -613,7 +625,7 @@ wire layers. A buffer that a repair command inserts leaves its new net, and the 
 splits, without extracted parasitics, so the extraction is read again after each command, the changed nets
 are estimated, and setup and hold are repaired in rounds
 until both keep their margins (10 ps and 5 ps) on that view, four rounds at most. Setup is repaired by
-sizing, threshold flavour and pin swaps only. The repairs take the flow's list of cells not to use and every
+sizing and threshold flavour only, without buffers, clones or pin swaps. The repairs take the flow's list of cells not to use and every
 banned cell.
 
 Cells that the ECO did not change are locked around detailed placement, so only new, resized and swapped
@@ -624,5 +636,16 @@ in a gap that held filler would land under wires routed around the old fill. Rou
 nets stopped on pins without an access point (DRT-1231) at scan pins that no change had touched (run 016's
 routed repair, in every attempt), so the ECO, like the frozen flow's routed repair, destroys the wires of
 every signal net and routes the block again inside the incremental global route's guides
-(``flow/reroute.tcl``); a pin that still has no access point has its net unrouted and the route runs again. ``flow/gds.py`` is used unchanged, in a folder of links that give the ECO's DEF and LEF
+(``flow/reroute.tcl``); a pin that still has no access point has its net unrouted and the route runs again.
+Routing the whole block again moves the worst path by several ps either way: run 018's ECO read +10.2 ps at
+SS on its estimate after repair and -5.2 ps once routed. The routed ECO database is therefore extracted again
+with the kit update's rules and trimmed at SS, in a session of its own with the committed functional SDC as
+sign-off times it, by threshold flavour alone until the worst setup is 5 ps (``eco/trim.tcl``,
+``flow/vt_trim.tcl``). ASAP7's LVT and SLVT flavours of a cell share one layout, the same outline and pin
+shapes, so a swap keeps every wire and its extraction; the trim stops on any other change. A faster flavour
+takes hold from every path through the cell, and the repair does not look at hold: unguarded on run 018's
+ECO database, its 9 swaps took hold at FF from +3.2 to -3.8 ps. A session at FF therefore first names every
+cell with less than 15 ps of hold on a path through it, and the trim leaves those alone. On run 018's ECO
+database the guard named 4,684 cells, and the trim swapped 9 others and took the worst setup at SS from
+-5.2 to +6.6 ps, with hold at SS unchanged (+7.9 ps). ``flow/gds.py`` is used unchanged, in a folder of links that give the ECO's DEF and LEF
 list its fixed names.

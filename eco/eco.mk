@@ -66,12 +66,23 @@ $(STAMPS)/eco_route: $(ECO)/2_repair.odb eco/route.tcl flow/decap.tcl flow/rerou
 $(ECO)/3_route.odb: $(STAMPS)/eco_route
 	$(ECO_ENV) ECO_INPUT=$(ECO)/2_repair.odb ECO_DECAPS=$(ECO)/2_1_func_decaps.txt ECO_OUTPUT=$@ $(TIMED) $(OPENROAD) eco/route.tcl 2>&1 | tee $(LOGS)/eco_3_route.log
 
+# the last setup repair, by threshold flavour alone on the routed extraction at SS, which keeps
+# every wire (eco/trim.tcl, flow/vt_trim.tcl)
+$(STAMPS)/eco_trim: $(ECO)/3_route.odb eco/trim.tcl flow/vt_trim.tcl flow/clock_report.tcl $(ECO_SETTINGS) $(SDC) $(ECO_COMMON) FORCE
+	$(call stamp,$(ECO_KIT_FILES))
+
+$(ECO)/3_trim.odb: $(STAMPS)/eco_trim
+	$(ECO_ENV) ECO_CORNERS=FF ECO_TRIM_STEP=guard ECO_INPUT=$(ECO)/3_route.odb ECO_OUTPUT=$@ $(TIMED) $(OPENROAD) eco/trim.tcl 2>&1 | tee $(LOGS)/eco_3_trim_guard.log
+	@test -f $(ECO)/3_trim_guard.txt
+	$(ECO_ENV) ECO_CORNERS=SS ECO_TRIM_STEP=trim ECO_INPUT=$(ECO)/3_route.odb ECO_OUTPUT=$@ $(TIMED) $(OPENROAD) eco/trim.tcl 2>&1 | tee $(LOGS)/eco_3_trim.log
+	@test -s $(ECO)/3_trim.txt
+
 # database, DEF, netlist and parasitics of every corner
-$(STAMPS)/eco_final: $(ECO)/3_route.odb eco/final.tcl $(ECO_SETTINGS) $(ECO_COMMON) FORCE
+$(STAMPS)/eco_final: $(ECO)/3_trim.odb eco/final.tcl $(ECO_SETTINGS) $(ECO_COMMON) FORCE
 	$(call stamp,$(ECO_KIT_FILES))
 
 $(ECO)/6_eco.odb: $(STAMPS)/eco_final
-	$(ECO_ENV) ECO_CORNERS="SS TT FF" ECO_INPUT=$(ECO)/3_route.odb ECO_OUTPUT=$@ \
+	$(ECO_ENV) ECO_CORNERS="SS TT FF" ECO_INPUT=$(ECO)/3_trim.odb ECO_OUTPUT=$@ \
 	  $(TIMED) $(OPENROAD) eco/final.tcl 2>&1 | tee $(LOGS)/eco_6_final.log
 
 $(ECO)/6_eco.v $(ECO)/6_eco.def $(ECO)/6_eco.lefs $(ECO)/6_eco_SS.spef $(ECO)/6_eco_TT.spef $(ECO)/6_eco_FF.spef: $(ECO)/6_eco.odb ;

@@ -180,6 +180,25 @@ def main():
     lines.append(f"  router violations left: {violations} (3_route_drc.rpt)")
     lines.append("")
 
+    # the threshold trim after routing (eco/trim.tcl)
+    trim = eco / "3_trim.txt"
+    if not trim.is_file():
+        raise SummaryError(f"missing trim report {trim}")
+    text = trim.read_text()
+    start_match = re.search(r"^before: setup worst (\S+) ps, hold worst (\S+) ps", text, re.M)
+    rounds = re.findall(r"^round (\d+): setup worst (\S+) ps, hold worst (\S+) ps$", text, re.M)
+    swapped_match = re.search(r"^swapped (\d+) cells$", text, re.M)
+    guard_match = re.search(r"^(\d+) cells left alone for hold at FF \(less than (\S+) ps", text, re.M)
+    if not start_match or not swapped_match or not guard_match:
+        raise SummaryError(f"{trim} does not give the slack before the trim, the cells guarded and the cells swapped")
+    setup_after, hold_after = (rounds[-1][1], rounds[-1][2]) if rounds else start_match.groups()
+    lines.append("threshold trim on the routed extraction at SS (3_trim.txt, no wire changed)")
+    lines.append(f"  setup worst {start_match.group(1)} ps before, {setup_after} after; hold worst "
+                 f"{start_match.group(2)} before, {hold_after} after; {len(rounds)} rounds, "
+                 f"{swapped_match.group(1)} cells swapped to a faster flavour, {guard_match.group(1)} cells "
+                 f"with less than {guard_match.group(2)} ps of hold at FF left alone")
+    lines.append("")
+
     # what moved
     fill_before = sum(1 for entry in start.values() if entry[4] == "fill")
     fill_after = sum(1 for entry in final.values() if entry[4] == "fill")
