@@ -226,12 +226,18 @@ hold buffer goes on a path whose setup must then be won back. Port budgets count
 the mean clock arrival, which the SDC chooses as it is read, so every flow session has its parasitics
 before it reads the SDC.
 
-Two clock fixes run on the routed database's extraction before the routed repair's rounds, and again in the
-kit-update ECO on the raised capacitance (``flow/clock_fix.tcl``), each changing only what its figures name.
+Two clock fixes run on the routed database's extraction before the routed repair's rounds, the split before
+the balancing and the port-skew fix after it, and again in the kit-update ECO on the raised capacitance
+(``flow/clock_fix.tcl``), each changing only what its figures name.
 A register clock pin with more than 55 ps of slew at SS, farther than 15 um from its leaf driver, gets a
 BUFx4 of its own at the centre of its group of such pins, fed from the same net: the window table's gated
 leaves reach registers up to 50 um from their BUFx12, whose output slew was 22 ps while the far pins read
-78.7 ps at TT (run 014). Port registers must arrive within 5% of the period of the mean register arrival,
+78.7 ps at TT (run 014). A buffer fed from the leaf net puts its registers a buffer's delay after the rest
+(runs 017 and 018: the latest registers of the block, 531.5 ps against a mean of 460.5 ps at SS on run 018),
+so in the routed repair this split goes in ahead of the balancing passes, which bring each split buffer to
+the ungated mean like a gate: it climbs to the net one or more levels up, no higher than its gate's own net,
+or gets delay buffers. On run 018's detailed route the five split buffers came from 48 to 66 ps late to
+within 13 ps of the mean on the estimate (three passes). Port registers must arrive within 5% of the period of the mean register arrival,
 and the latest sit on whole subtrees at the die's west and south edges (run 014: +64.2 ps at SS). A clock
 buffer whose every port register below it arrives more than 30 ps after the mean at SS takes its SLVT
 flavour, which has the same footprint and pins, so no wire changes and registers on other subtrees keep
@@ -337,7 +343,7 @@ cells. Each read tag costs about 350 cells. At 64 tags the first synthesis gave 
 63,215. The plan's estimate left out the host tag kept with each read tag, the staging queues for the burst of
 8, the response holding register and the inverter that each scan flop needs, because the kit's scan flop has
 only an inverted output, and it left out the cells that the back end adds. The planned size was therefore
-corrected from the counts of run 010, and is brought here to the counts of run 017's final database, by the
+corrected from the counts of run 010, and is brought here to the counts of run 018's final database, by the
 origin that each cell's name gives (``scripts/check_cells.py``).
 
 .. list-table::
@@ -346,32 +352,40 @@ origin that each cell's name gives (``scripts/check_cells.py``).
    * - origin
      - run 010
      - run 017
+     - run 018
    * - synthesis (in the netlist, less those that repair removed or resized into its own names)
      - 52,523
      - 52,545
+     - 52,545
    * - scan (lockup latch and test-mode buffer)
+     - 2
      - 2
      - 2
    * - port buffers
      - 2,108
      - 2,108
+     - 2,108
    * - clock tree, the SRAM clock buffers, the ``clk_reg`` delay and the balancing's delay buffers included
      - 2,392
      - 2,755
+     - 2,744
    * - hold buffers (run 010: 747 on paths into SRAM inputs, 1,247 on scan paths, 2,762 on functional paths;
-       run 017: 614, 165 and 3,311)
+       run 017: 614, 165 and 3,311; run 018: 426, 167 and 1,937)
      - 4,756
      - 4,090
+     - 2,530
    * - timing and slew repair
      - 3,537
      - 3,645
+     - 3,625
    * - placed cells, taps, fillers and decaps not counted
      - 65,318
      - 65,145
+     - 63,554
 
-The plan is 65,000 placed cells, which run 017's count meets within 0.2%, and ``check_cells.py`` holds the
-final database to it within 10%
-(58,500 to 71,500). Neither the design nor its function was changed to meet the plan.
+The plan is 63,500 placed cells, which run 018's count meets within 0.1%, and ``check_cells.py`` holds the
+final database to it within 10% (57,150 to 69,850). Neither the design nor its function was changed to meet
+the plan.
 
 Floorplan
 ---------
@@ -647,5 +661,11 @@ takes hold from every path through the cell, and the repair does not look at hol
 ECO database, its 9 swaps took hold at FF from +3.2 to -3.8 ps. A session at FF therefore first names every
 cell with less than 15 ps of hold on a path through it, and the trim leaves those alone. On run 018's ECO
 database the guard named 4,684 cells, and the trim swapped 9 others and took the worst setup at SS from
--5.2 to +6.6 ps, with hold at SS unchanged (+7.9 ps). ``flow/gds.py`` is used unchanged, in a folder of links that give the ECO's DEF and LEF
+-5.2 to +6.7 ps, with hold unchanged (+7.9 ps at SS, +3.2 at FF). The repair command's own swaps take the
+wires off the swapped cells' nets (34 nets without wires after 9 swaps on run 018's frozen database), and
+an extraction changes the wires that it reads (extracted in the trim's own session, run 018's ECO database
+read 24 open nets in sign-off), so the extraction runs in a session of its own, the repair only chooses
+the swaps, and a last session makes them in the routed database by a plain master swap, which keeps every
+wire; it stops if any routed net has lost its wires. On run 018's ECO and frozen databases every net's
+wires were then the same before and after the trim. ``flow/gds.py`` is used unchanged, in a folder of links that give the ECO's DEF and LEF
 list its fixed names.

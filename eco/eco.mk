@@ -68,14 +68,20 @@ $(ECO)/3_route.odb: $(STAMPS)/eco_route
 
 # the last setup repair, by threshold flavour alone on the routed extraction at SS, which keeps
 # every wire (eco/trim.tcl, flow/vt_trim.tcl)
-$(STAMPS)/eco_trim: $(ECO)/3_route.odb eco/trim.tcl flow/vt_trim.tcl flow/clock_report.tcl $(ECO_SETTINGS) $(SDC) $(ECO_COMMON) FORCE
+$(STAMPS)/eco_trim: $(ECO)/3_route.odb eco/extract.tcl eco/trim.tcl flow/vt_trim.tcl flow/clock_report.tcl $(ECO_SETTINGS) $(SDC) $(ECO_COMMON) FORCE
 	$(call stamp,$(ECO_KIT_FILES))
 
 $(ECO)/3_trim.odb: $(STAMPS)/eco_trim
-	$(ECO_ENV) ECO_CORNERS=FF ECO_TRIM_STEP=guard ECO_INPUT=$(ECO)/3_route.odb ECO_OUTPUT=$@ $(TIMED) $(OPENROAD) eco/trim.tcl 2>&1 | tee $(LOGS)/eco_3_trim_guard.log
+	rm -f $(ECO)/3_trim_guard.txt $(ECO)/3_trim_swaps.txt
+	$(ECO_ENV) ECO_CORNERS="SS FF" ECO_INPUT=$(ECO)/3_route.odb ECO_SPEF=$(ECO)/3_route $(TIMED) $(OPENROAD) eco/extract.tcl 2>&1 | tee $(LOGS)/eco_3_extract.log
+	$(ECO_ENV) ECO_CORNERS=FF ECO_TRIM_STEP=guard ECO_INPUT=$(ECO)/3_route.odb ECO_SPEF=$(ECO)/3_route ECO_OUTPUT=$@ \
+	  $(TIMED) $(OPENROAD) eco/trim.tcl 2>&1 | tee $(LOGS)/eco_3_trim_guard.log
 	@test -f $(ECO)/3_trim_guard.txt
-	$(ECO_ENV) ECO_CORNERS=SS ECO_TRIM_STEP=trim ECO_INPUT=$(ECO)/3_route.odb ECO_OUTPUT=$@ $(TIMED) $(OPENROAD) eco/trim.tcl 2>&1 | tee $(LOGS)/eco_3_trim.log
-	@test -s $(ECO)/3_trim.txt
+	$(ECO_ENV) ECO_CORNERS=SS ECO_TRIM_STEP=trim ECO_INPUT=$(ECO)/3_route.odb ECO_SPEF=$(ECO)/3_route ECO_OUTPUT=$@ \
+	  $(TIMED) $(OPENROAD) eco/trim.tcl 2>&1 | tee $(LOGS)/eco_3_trim.log
+	@test -s $(ECO)/3_trim.txt && test -f $(ECO)/3_trim_swaps.txt
+	$(ECO_ENV) ECO_CORNERS=SS ECO_TRIM_STEP=apply ECO_INPUT=$(ECO)/3_route.odb ECO_OUTPUT=$@ \
+	  $(TIMED) $(OPENROAD) eco/trim.tcl 2>&1 | tee $(LOGS)/eco_3_trim_apply.log
 
 # database, DEF, netlist and parasitics of every corner
 $(STAMPS)/eco_final: $(ECO)/3_trim.odb eco/final.tcl $(ECO_SETTINGS) $(ECO_COMMON) FORCE

@@ -10,9 +10,10 @@ set stage [file rootname $::env(ECO_OUTPUT)]
 # kit update's extraction rules, as sign-off times it. The ECO's repair judges changed nets on
 # estimates and the whole block is then routed again, which moved the worst path by 15 ps on run
 # 018 (+10.2 ps estimated, -5.2 ps routed). The swaps keep every wire, so the figure stands.
-# Two sessions, as in the frozen flow's trim: ECO_TRIM_STEP=guard at FF names the cells with less
+# Three sessions, as in the frozen flow's trim: ECO_TRIM_STEP=guard at FF names the cells with less
 # than eco_trim_hold_guard ps of hold on a path through them (run 018's ECO trim without it took hold
-# at FF from +3.2 to -3.8 ps), and ECO_TRIM_STEP=trim at SS swaps, leaving those cells alone.
+# at FF from +3.2 to -3.8 ps), ECO_TRIM_STEP=trim at SS chooses the swaps, leaving those cells alone,
+# and ECO_TRIM_STEP=apply makes them on the routed database (flow/vt_trim.tcl says why).
 set eco_trim_setup_margin 5
 set eco_trim_rounds 3
 set eco_trim_hold_guard 15
@@ -20,17 +21,27 @@ set step $::env(ECO_TRIM_STEP)
 switch $step {
   guard {set step_corner FF}
   trim {set step_corner SS}
+  apply {set step_corner SS}
   default {error "eco trim: unknown step $step"}
+}
+# the third session makes the swaps that the second chose, on the routed database as loaded
+if {$step eq "apply"} {
+  set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
+  global_route -start_incremental
+  vt_trim_apply $block ${stage}_swaps.txt
+  write_db $::env(ECO_OUTPUT)
+  exit
 }
 if {$corners ne $step_corner} {
   error "eco trim: the $step step runs at $step_corner alone, loaded are $corners"
 }
-extract_corners ${stage}_routed
+# Extraction changes the wires that it reads (it drops the router's patches), so it ran in a session
+# of its own (eco/extract.tcl) that wrote only the SPEF of each corner: extracted here, the database
+# written after it held 24 open nets and thousands of spacing markers in sign-off (run 018's ECO).
 set ::clock_tree_built 1
 proc read_extraction {} {
-  global stage
   est::set_parasitics_src placement
-  read_corners ${stage}_routed
+  read_corners $::env(ECO_SPEF)
 }
 read_extraction
 read_sdc $sdc
@@ -75,4 +86,4 @@ unset_dont_touch [get_cells -filter "ref_name =~ ICG*"]
 unset_dont_touch [clock_nets]
 write_names ${stage}_cells.txt [lmap swap $swapped {lindex $swap 0}]
 puts "eco trim: [llength $swapped] cells swapped, setup worst [format %.1f [vt_trim_worst max]] ps, hold worst [format %.1f [vt_trim_worst min]] ps at SS"
-write_db $::env(ECO_OUTPUT)
+vt_trim_write $swapped ${stage}_swaps.txt

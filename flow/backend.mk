@@ -89,13 +89,16 @@ $(STAMPS)/trim: $(OUT)/5_4_shift.odb flow/extract.tcl flow/trim.tcl flow/vt_trim
 	$(stamp)
 
 $(OUT)/5_5_trim.odb: $(STAMPS)/trim
+	rm -f $(OUT)/5_5_trim_guard.txt $(OUT)/5_5_trim_swaps.txt
 	FLOW_INPUT=5_4_shift.odb FLOW_SPEF=5_4_shift.spef $(TIMED) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_5_extract.log
 	FLOW_INPUT=5_4_shift.odb FLOW_SPEF=5_4_shift.spef FLOW_CORNERS=FF FLOW_TRIM_STEP=guard FLOW_OUTPUT=5_5_trim.odb \
 	  $(TIMED) $(OPENROAD) flow/trim.tcl 2>&1 | tee $(LOGS)/5_5_trim_guard.log
 	@test -f $(OUT)/5_5_trim_guard.txt
 	FLOW_INPUT=5_4_shift.odb FLOW_SPEF=5_4_shift.spef FLOW_CORNERS=SS FLOW_TRIM_STEP=trim FLOW_OUTPUT=5_5_trim.odb \
 	  $(TIMED) $(OPENROAD) flow/trim.tcl 2>&1 | tee $(LOGS)/5_5_trim.log
-	@test -s $(OUT)/5_5_trim.txt
+	@test -s $(OUT)/5_5_trim.txt && test -f $(OUT)/5_5_trim_swaps.txt
+	FLOW_INPUT=5_4_shift.odb FLOW_CORNERS=SS FLOW_TRIM_STEP=apply FLOW_OUTPUT=5_5_trim.odb \
+	  $(TIMED) $(OPENROAD) flow/trim.tcl 2>&1 | tee $(LOGS)/5_5_trim_apply.log
 
 # final database, netlist, DEF and parasitics
 $(STAMPS)/final: $(OUT)/5_5_trim.odb flow/final.tcl flow/settings/route.tcl $(BACKEND) FORCE

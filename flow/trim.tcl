@@ -12,8 +12,9 @@ set stage [file rootname $::env(FLOW_OUTPUT)]
 # at SS), and the kit update costs about 40 to 45 ps (run 017: 44.5, run 018: 40.5, from the
 # frozen database to the ECO's start), which the frozen design must hold as margin. The trim seeks
 # the margin below on the routed extraction; the swaps keep every wire, so the figure stands.
-# Two sessions: FLOW_TRIM_STEP=guard at FF names the cells with less than trim_hold_guard ps of
-# hold on a path through them, and FLOW_TRIM_STEP=trim at SS swaps, leaving those cells alone.
+# Three sessions: FLOW_TRIM_STEP=guard at FF names the cells with less than trim_hold_guard ps of
+# hold on a path through them, FLOW_TRIM_STEP=trim at SS chooses the swaps, leaving those cells
+# alone, and FLOW_TRIM_STEP=apply makes them on the routed database (flow/vt_trim.tcl says why).
 set trim_setup_margin 50
 set trim_rounds 3
 set trim_hold_guard 15
@@ -21,7 +22,16 @@ set step $::env(FLOW_TRIM_STEP)
 switch $step {
   guard {set step_corner FF}
   trim {set step_corner SS}
+  apply {set step_corner SS}
   default {error "trim: unknown step $step"}
+}
+# the third session makes the swaps that the second chose, on the routed database as loaded
+if {$step eq "apply"} {
+  set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
+  global_route -start_incremental
+  vt_trim_apply $block $out/${stage}_swaps.txt
+  write_db $out/$::env(FLOW_OUTPUT)
+  exit
 }
 if {$corners ne $step_corner} {
   error "trim: the $step step runs at $step_corner alone, loaded are $corners"
@@ -79,4 +89,4 @@ foreach inst $guarded {
 unset_dont_touch [get_cells -filter "ref_name =~ ICG*"]
 unset_dont_touch [clock_nets]
 puts "trim: [llength $swapped] cells swapped, setup worst [format %.1f [vt_trim_worst max]] ps, hold worst [format %.1f [vt_trim_worst min]] ps at SS"
-write_db $out/$::env(FLOW_OUTPUT)
+vt_trim_write $swapped $out/${stage}_swaps.txt

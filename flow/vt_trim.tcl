@@ -17,6 +17,11 @@
 # Returns the swapped cells as {name old_master new_master} lists. A change that is not a swap
 # between flavours of one layout (a cell added, removed or resized) is an error.
 #
+# The repair's own swaps take the wires off the swapped cells' nets (run 018's frozen trim: 34 nets
+# without wires after 9 swaps), while a plain master swap in the database keeps them. So the session
+# that repairs only chooses the swaps and writes them out (vt_trim_write), and a fresh session on the
+# routed database makes them with dbInst swapMaster (vt_trim_apply) and writes the trimmed database.
+#
 # A faster flavour takes hold slack from every path through the cell, and the repair does not look
 # at hold. Run 018's ECO trim, unguarded, took hold at FF from +3.2 to -3.8 ps with 9 swaps. So a
 # session at FF first names the cells with less than the guard's hold slack on a path through them
@@ -144,4 +149,63 @@ proc vt_trim_read_guard {path} {
   }
   close $handle
   return $names
+}
+
+# the swaps, one "name old_master new_master" a line
+proc vt_trim_write {swapped path} {
+  set handle [open $path w]
+  foreach swap $swapped {
+    puts $handle [join $swap " "]
+  }
+  close $handle
+}
+
+# Makes the swaps that path lists on the block as loaded, each only from the master that it names to
+# a flavour of the same layout. Every net keeps its wires; a net that had wires and has none after
+# is an error. Returns the number of swaps.
+proc vt_trim_apply {block path} {
+  if {![file isfile $path]} {
+    error "vt_trim: swap list $path is missing"
+  }
+  set handle [open $path]
+  set lines [split [string trim [read $handle]] \n]
+  close $handle
+  set routed {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend routed $net
+    }
+  }
+  set count 0
+  foreach line $lines {
+    if {$line eq ""} continue
+    lassign $line name old_name new_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "vt_trim: $name is not in the database"
+    }
+    set old [$inst getMaster]
+    if {[$old getName] ne $old_name} {
+      error "vt_trim: $name is [$old getName], the swap list says $old_name"
+    }
+    set new [[ord::get_db] findMaster $new_name]
+    if {$new eq "NULL"} {
+      error "vt_trim: no master $new_name"
+    }
+    if {[vt_trim_base $old_name] ne [vt_trim_base $new_name] || [$old getWidth] != [$new getWidth]
+        || [$old getHeight] != [$new getHeight] || [vt_trim_pins $old] ne [vt_trim_pins $new]} {
+      error "vt_trim: $name from $old_name to $new_name is not a flavour of the same layout"
+    }
+    if {![$inst swapMaster $new]} {
+      error "vt_trim: $name could not take $new_name"
+    }
+    incr count
+  }
+  foreach net $routed {
+    if {[$net getWire] eq "NULL"} {
+      error "vt_trim: net [$net getName] lost its wires in the swaps"
+    }
+  }
+  puts "vt_trim: $count swaps made, [llength $routed] routed nets keep their wires"
+  return $count
 }
