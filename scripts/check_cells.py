@@ -5,7 +5,7 @@ import runpy
 import sys
 
 # the specification's corrected plan of placed cells, and its Vt mix
-PLANNED_CELLS = 65000
+PLANNED_CELLS = 63500
 PLANNED_TOLERANCE = 0.10
 SLVT_MAX_SHARE = 0.35
 
