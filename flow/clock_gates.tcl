@@ -103,8 +103,9 @@ proc mean {values} {
 }
 
 # A late branch climbs at most max_levels levels, to a net that has a pin within max_reach um of
-# its gate (0: any distance).
-proc balance_clock_gates {clock leaves tolerance delay_cell delay_step log {max_levels 4} {max_reach 0}} {
+# its gate (0: any distance). With leaves set, leaf_pattern (when not empty) names the leaf buffers
+# that are balanced; the others are left.
+proc balance_clock_gates {clock leaves tolerance delay_cell delay_step log {max_levels 4} {max_reach 0} {leaf_pattern ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -126,11 +127,14 @@ proc balance_clock_gates {clock leaves tolerance delay_cell delay_step log {max_
         lappend ungated [pin_arrival $iterm]
       }
     }
-    # a leaf buffer of the free tree, which drives registers alone, is balanced like a gate
-    if {$leaves && $gate eq "NULL" && [$net getFirstOutput] ne "NULL"} {
+    # a leaf buffer of the free tree, which drives registers alone, is balanced like a gate; one
+    # that leaf_pattern names is balanced behind a gate too, where it climbs no higher than the
+    # gate's own net
+    if {$leaves && ($gate eq "NULL" || $leaf_pattern ne "") && [$net getFirstOutput] ne "NULL"} {
       set driver [[$net getFirstOutput] getInst]
       set input [clock_input $driver]
-      if {$input ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]] && [leaf_registers $net] ne ""} {
+      if {$input ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]] && [leaf_registers $net] ne ""
+          && ($leaf_pattern eq "" || [string match $leaf_pattern [$driver getName]])} {
         dict set gates [$driver getName] [list $driver $input]
       }
     }

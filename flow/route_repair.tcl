@@ -129,6 +129,19 @@ proc log_round {label} {
 }
 log_round "before repair"
 
+# Clock fixes, functional pass only: a buffer for register clock pins at the far end of a long
+# leaf wire (ahead of the balancing below), and SLVT clock buffers over the latest port registers
+# (after it; flow/clock_fix.tcl). The
+# limits sit inside the sign-off's: 60 ps of clock slew at the typical corner, which read about
+# 6.5 ps lower than the slow corner on run 014, and 55.6 ps of port skew, which the kit update's
+# wire capacitance raised by 4.7 ps on run 014.
+set clock_fix_slew 55
+set clock_fix_buffer BUFx4_ASAP7_75t_L
+set clock_fix_radius 15
+set clock_fix_port_target 40
+set clock_fix_port_floor 30
+set clock_fix_rounds 3
+
 # Gated branches balanced again on the detailed route's own extraction, functional pass only.
 # The tree stage balanced them on estimates with clock wires on M5, which the register tree keeps
 # after routing but the tree that reaches the clock gates does not: on run 016's detailed route one
@@ -139,16 +152,27 @@ log_round "before repair"
 # delay buffers beside it (flow/clock_gates.tcl). Each pass is judged on the extraction with the
 # changed nets estimated. A side session with these settings on run 016's detailed route read
 # 64.7 ps over all clk_core registers at SS after three passes.
+#
+# The clock fixes' split (below) goes in ahead of the balancing, and the passes balance its buffers
+# like the gates: run 017's and run 018's split buffers, added after the balancing and fed from
+# the leaf net, put 7 registers a buffer's delay after the rest (run 018: the latest at 531.5 ps
+# against a mean of 460.5 ps at SS, 99.9 ps of skew; 65.1 ps without them on run 017).
 set route_balance_passes 3
 set route_balance_levels 8
 set route_balance_reach 40
 if {$mode eq "func"} {
+  source $flow_dir/clock_fix.tcl
+  set clock_log [open $out/${stage}_clock_fix.txt w]
+  clock_fix_split $clock_fix_slew $clock_fix_buffer $clock_fix_radius $clock_log
+  # the split's new nets are estimated until routed
+  estimate_parasitics -placement
+  puts "route_repair: [restore_parasitics] changed nets estimated after the clock split"
   source $flow_dir/clock_gates.tcl
   source $flow_dir/clock_remove.tcl
   for {set pass 1} {$pass <= $route_balance_passes} {incr pass} {
     set balance_log [open $out/${stage}_balance_$pass.txt w]
-    set changed [balance_clock_gates clk_core 0 $balance_tolerance $balance_delay_cell $balance_delay_step \
-      $balance_log $route_balance_levels $route_balance_reach]
+    set changed [balance_clock_gates clk_core 1 $balance_tolerance $balance_delay_cell $balance_delay_step \
+      $balance_log $route_balance_levels $route_balance_reach clkfix_*_buf]
     puts $balance_log "[remove_unloaded_clock_buffers] clock buffers left without a load removed"
     close $balance_log
     estimate_parasitics -placement
@@ -158,22 +182,8 @@ if {$mode eq "func"} {
   }
 }
 
-# Clock fixes, functional pass only: a buffer for register clock pins at the far end of a long
-# leaf wire, and SLVT clock buffers over the latest port registers (flow/clock_fix.tcl). The
-# limits sit inside the sign-off's: 60 ps of clock slew at the typical corner, which read about
-# 6.5 ps lower than the slow corner on run 014, and 55.6 ps of port skew, which the kit update's
-# wire capacitance raised by 4.7 ps on run 014.
-set clock_fix_slew 55
-set clock_fix_buffer BUFx4_ASAP7_75t_L
-set clock_fix_radius 15
-set clock_fix_port_target 40
-set clock_fix_port_floor 30
-set clock_fix_rounds 3
+# the port-skew fix, after the balancing
 if {$mode eq "func"} {
-  source $flow_dir/clock_fix.tcl
-  set clock_log [open $out/${stage}_clock_fix.txt w]
-  clock_fix_split $clock_fix_slew $clock_fix_buffer $clock_fix_radius $clock_log
-  puts "route_repair: [restore_parasitics] changed nets estimated after the clock split"
   clock_fix_port_skew clk_core [lindex $corners 0] $clock_fix_port_target $clock_fix_port_floor $clock_fix_rounds $clock_log
   close $clock_log
   # A cell swapped outside the repair leaves its nets marked for a new estimate, which the next
