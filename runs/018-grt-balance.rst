@@ -1,5 +1,5 @@
-Run 018: gated branches balanced at the global route (in progress)
-==================================================================
+Run 018: gated branches balanced at the global route
+===================================================
 
 What ran
 --------
@@ -92,4 +92,48 @@ not, for the same tail of split registers as in run 017.
 ``record``: cell area 9,307.6 um2 against 9,655 recorded from run 015 (3.6% under, 2% allowed), from the hold
 buffers that are no longer placed; the wire length (618,960 um) lies within its 2%. Setup at SS +40.1 ps and
 hold +3.3 ps in sign-off, power at TT 58.71 mW (release 1.0: 58.62). The ECO's sign-off had not ended when
-this record was written.
+this record was first written.
+
+The ECO, and the trim after routing
+-----------------------------------
+
+The run's ECO (``make eco`` on the final database above) started at -0.4 ps of setup at SS on the raised
+capacitance, so the kit update cost 40.5 ps (+40.1 to -0.4 in the flow's view), and ended at +10.2 ps on its
+repair's own view at the global route and at -5.2 ps on its routed database (TT and FF setup and every hold
+met: hold +7.9 ps at SS, +3.2 at FF). Routing the whole block again (``flow/reroute.tcl``) moved the worst path
+by 15 ps, from its estimate, and the ECO has no repair after routing; its sign-off was not run on that
+database, since the setup at SS was negative in the flow's view, which agrees with sign-off's.
+
+Commit 5bad60a adds a last setup repair after routing, in the ECO and in the frozen flow: swaps from LVT to
+SLVT alone, which share one layout, so no wire changes and the routed extraction stands
+(``flow/vt_trim.tcl``). Tried on this run's databases, in this checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - before
+     - after
+   * - ECO, unguarded trim (a first version)
+     - setup -5.2 ps at SS, hold +3.2 ps at FF
+     - setup +6.7 ps at SS, hold -3.8 ps at FF (9 swaps; the failing path runs through a cell that went to SLVT)
+   * - ECO, trim with the hold guard (cells with less than 15 ps of hold at FF left alone; 4,684 such cells)
+     - setup -5.2 ps at SS, hold +7.9 / +3.2 ps at SS / FF
+     - setup +6.7 ps at SS (TT and FF met), hold +7.9 / +3.2 ps; 9 swaps (``make eco``, ``6_eco_report.txt``)
+   * - frozen routed database (``5_4_shift.odb``), trim with the guard (5,157 cells left alone)
+     - setup +40.1 ps at SS, hold +10.0 ps at SS
+     - setup +50.4 ps at SS, hold +10.0 ps at SS and +3.3 ps at FF in both modes; 9 swaps, three of them hold
+       buffers on the worst path (a side session; the final database was not built from it)
+
+The record was renewed from this run: ``signoff run signoff/fmi.toml --record`` on the final database above
+(SIGNOFF PASS, 27 checks passed, the record itself not judged while recording: cell area 9,307.6 um2, wire
+length 618,965 um, power 58.71 mW, setup +40.1 ps, hold +3.3 ps), and ``signoff run signoff/fmi_eco.toml
+--record`` on the ECO database with the trim as commit 0584954 makes it (``make eco`` in this checkout with
+that commit's ECO files): SIGNOFF PASS, 28 checks passed (cell area 9,314.0 um2, wire length 619,238 um,
+power 59.35 mW, setup +6.6 ps, hold +3.2 ps). A first trim that extracted in its own session before writing
+the database left 24 open nets and thousands of spacing markers in that sign-off (routing and DRC failed),
+and the repair command's own swaps took the wires off the swapped cells' nets; commit 0584954 extracts in a
+session of its own and makes the swaps by master swap, after which every net's wires were the same before
+and after the trim on both databases. The next run builds the frozen database with the trim,
+whose swaps keep the cell area and the wire length, and moves the setup by about 10 ps, within the record's
+2% of the period.

@@ -1,10 +1,12 @@
 Runs
 ====
 
-``runs/signoff.csv`` holds the main figures of run 015 as ``signoff run signoff/fmi.toml -D flow=build/flow15
---record`` wrote them (run 014's before), and later runs are held within 2% of it.
+``runs/signoff.csv`` holds the main figures of run 018 as ``signoff run signoff/fmi.toml --record`` wrote
+them on its final database, and ``signoff run signoff/fmi_eco.toml --record`` on its ECO database with the
+threshold trim of commit 0584954 (``runs/018-grt-balance.rst``); run 015's figures stood before, and run 014's
+before them. Later runs are held within 2% of it (a slack within 2% of the period).
 
-Every run is on 6 threads, except run 012 (8), run 010's routed repair (10), run 014's routed stages (8; its ECO on 6) and run 015's routed stages (8; its ECO on 8). Release 1.0's release run is on 6 threads, run 016 on 12 (its tree trials on 4, from a placement on 8), run 017 on 12 (its side sessions on 2 or 3). Up to run 007 the figures are at the slow corner (SS) with ideal clocks and
+Every run is on 6 threads, except run 012 (8), run 010's routed repair (10), run 014's routed stages (8; its ECO on 6) and run 015's routed stages (8; its ECO on 8). Release 1.0's release run is on 6 threads, run 016 on 12 (its tree trials on 4, from a placement on 8), run 017 on 12 (its side sessions on 2 or 3), run 018 on 12 (its side sessions on 4 or 6). Up to run 007 the figures are at the slow corner (SS) with ideal clocks and
 placement parasitics, from ``make place``. Run 008 stopped in global route, and its cell count is after the clock tree,
 taps included. Run 009's WNS, TNS and hold are the ``signoff`` command's on its
 own extraction, and its cell area and count are of the final database without taps, fill and decap. Slack
@@ -269,11 +271,11 @@ through the macros rests on the fakeram typical-only view and is an estimate.
    * - 018
      - 0e6a754 from an empty build folder, restarted at fb2e4c3 from the global route after DRT-0222 (12 threads, ``runs/018-grt-balance.rst``)
      - 40
-     - final database (ECO and sign-off in progress when recorded)
-     - +40.1 (flow's final report)
-     -
+     - frozen and ECO databases; frozen sign-off passed but for the record (cell area 3.6% under run 015's), which was then recorded from it; the ECO ended at -5.2 ps at SS, +6.7 ps after the threshold trim tried on it
+     - +40.1 (sign-off)
+     - 0.00
      - +10.0 ps func SS, +3.3 ps func FF; hold buffers 2,530
      - 0
-     - 0 (router)
-     -
+     - 0
+     - 9,308
      - 63,554

@@ -104,9 +104,9 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is
 | `signoff run signoff/fmi.toml --only lock,design,bench,mutants,coverage` | the test command: the testbench on the RTL, its mutants and its coverage |
 | `python3 -m pytest tests/model -q` | reference model tests |
 | `make place` | synthesis, scan, floorplan, power grid, placement and scan chains into `build/flow/` |
-| `make route views` | clock tree, scan reorder, routing, fill, GDS, and the hand-off views (GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC by mode, and a stand-alone SDC for each mode and corner) in `build/flow/views/` |
+| `make route views` | clock tree, scan reorder, routing, routed repairs, the threshold trim, fill, GDS, and the hand-off views (GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC by mode, and a stand-alone SDC for each mode and corner) in `build/flow/views/` |
 | `make kit` | the kit update: modified Liberty, cell lists, extraction rules and layer RC under `build/flow/kit/` |
-| `make eco` | the ECO on a copy of the frozen database with the kit update: swaps, repairs, incremental routing, its own database, GDS and views under `build/flow/eco/` |
+| `make eco` | the ECO on a copy of the frozen database with the kit update: swaps, repairs, incremental routing, the threshold trim, its own database, GDS and views under `build/flow/eco/` |
 | `make signoff -j 4` | everything above from a clean checkout, then `signoff run` on `signoff/fmi.toml` and `signoff/fmi_eco.toml` and the project's own checks side by side: cells and Vt mix, routed layout, four-state reset simulation, scan chains and shift simulation, stand-alone view SDCs, decap capacitance cases, banned cells, frozen grid, the ECO's swap case, and every bad case; each item's status is in `build/flow/signoff_status/` |
 | `make ci-flow check-cases` | the flow through global placement with its checks, and the bad cases that the checks must reject |
 | `make model` | the Murphi models (outside CI, a few minutes) |
