@@ -244,6 +244,15 @@ flavour, which has the same footprint and pins, so no wire changes and registers
 their arrival; rounds go on until the latest port register is within 40 ps of the mean. The hold and
 setup rounds that follow repair what the earlier arrival moved.
 
+The routed repairs repair slew before they route the whole block again (below), and a route of the whole
+block can give a net a slower route than the one that the repair judged: run 019's shift repair gave one
+scan-enable net (70 loads, driven by a BUFx8) 339 ps of slew at its far pins, against 202 ps in run 018 with
+the same wire capacitance and 320 ps allowed. A slew pass therefore follows the shift repair
+(``flow/route_repair.tcl``, mode ``slew``): on the routed extraction, with the functional SDC and
+``scan_en`` free, it counts the pins over their slew and capacitance limits, and only if there are any it
+repairs them as the functional pass does, with hold rounds after, and routes the block again; otherwise the
+database goes on unchanged. The flow's final report gives the count of such pins for each mode and corner.
+
 The routed repairs end by routing the whole block again (below), which leaves less setup than their margin
 of 55 ps: run 018 ended at +40.1 ps at SS, while the kit update costs about 40 to 45 ps (runs 017 and 018,
 from the frozen database to the ECO's start), which the frozen design holds as margin. The last stage before

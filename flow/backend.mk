@@ -83,29 +83,40 @@ $(OUT)/5_4_shift.odb: $(STAMPS)/shift_repair
 	FLOW_INPUT=5_3_repair.odb FLOW_SPEF=5_3_repair.spef FLOW_MODE=shift FLOW_OUTPUT=5_4_shift.odb \
 	  $(TIMED) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_4_shift.log
 
-# the last setup repair, by threshold flavour alone on the routed extraction at SS, which keeps
-# every wire (flow/trim.tcl, flow/vt_trim.tcl)
-$(STAMPS)/trim: $(OUT)/5_4_shift.odb flow/extract.tcl flow/trim.tcl flow/vt_trim.tcl flow/settings/route.tcl $(BACKEND) FORCE
+# slew and capacitance repaired on the routed extraction after the last route of the whole block,
+# only where a pin is over its limit (flow/route_repair.tcl, slew pass); otherwise unchanged
+$(STAMPS)/slew_repair: $(OUT)/5_4_shift.odb flow/extract.tcl flow/route_repair.tcl flow/decap.tcl flow/reroute.tcl flow/settings/route.tcl $(BACKEND) FORCE
 	$(stamp)
 
-$(OUT)/5_5_trim.odb: $(STAMPS)/trim
-	rm -f $(OUT)/5_5_trim_guard.txt $(OUT)/5_5_trim_swaps.txt
+$(OUT)/5_5_slew.odb: $(STAMPS)/slew_repair
 	FLOW_INPUT=5_4_shift.odb FLOW_SPEF=5_4_shift.spef $(TIMED) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_5_extract.log
-	FLOW_INPUT=5_4_shift.odb FLOW_SPEF=5_4_shift.spef FLOW_CORNERS=FF FLOW_TRIM_STEP=guard FLOW_OUTPUT=5_5_trim.odb \
-	  $(TIMED) $(OPENROAD) flow/trim.tcl 2>&1 | tee $(LOGS)/5_5_trim_guard.log
-	@test -f $(OUT)/5_5_trim_guard.txt
-	FLOW_INPUT=5_4_shift.odb FLOW_SPEF=5_4_shift.spef FLOW_CORNERS=SS FLOW_TRIM_STEP=trim FLOW_OUTPUT=5_5_trim.odb \
-	  $(TIMED) $(OPENROAD) flow/trim.tcl 2>&1 | tee $(LOGS)/5_5_trim.log
-	@test -s $(OUT)/5_5_trim.txt && test -f $(OUT)/5_5_trim_swaps.txt
-	FLOW_INPUT=5_4_shift.odb FLOW_CORNERS=SS FLOW_TRIM_STEP=apply FLOW_OUTPUT=5_5_trim.odb \
-	  $(TIMED) $(OPENROAD) flow/trim.tcl 2>&1 | tee $(LOGS)/5_5_trim_apply.log
+	FLOW_INPUT=5_4_shift.odb FLOW_SPEF=5_4_shift.spef FLOW_MODE=slew FLOW_OUTPUT=5_5_slew.odb \
+	  $(TIMED) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_5_slew.log
+	@test -s $(OUT)/5_5_slew_over.txt
+
+# the last setup repair, by threshold flavour alone on the routed extraction at SS, which keeps
+# every wire (flow/trim.tcl, flow/vt_trim.tcl)
+$(STAMPS)/trim: $(OUT)/5_5_slew.odb flow/extract.tcl flow/trim.tcl flow/vt_trim.tcl flow/settings/route.tcl $(BACKEND) FORCE
+	$(stamp)
+
+$(OUT)/5_6_trim.odb: $(STAMPS)/trim
+	rm -f $(OUT)/5_6_trim_guard.txt $(OUT)/5_6_trim_swaps.txt
+	FLOW_INPUT=5_5_slew.odb FLOW_SPEF=5_5_slew.spef $(TIMED) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_6_extract.log
+	FLOW_INPUT=5_5_slew.odb FLOW_SPEF=5_5_slew.spef FLOW_CORNERS=FF FLOW_TRIM_STEP=guard FLOW_OUTPUT=5_6_trim.odb \
+	  $(TIMED) $(OPENROAD) flow/trim.tcl 2>&1 | tee $(LOGS)/5_6_trim_guard.log
+	@test -f $(OUT)/5_6_trim_guard.txt
+	FLOW_INPUT=5_5_slew.odb FLOW_SPEF=5_5_slew.spef FLOW_CORNERS=SS FLOW_TRIM_STEP=trim FLOW_OUTPUT=5_6_trim.odb \
+	  $(TIMED) $(OPENROAD) flow/trim.tcl 2>&1 | tee $(LOGS)/5_6_trim.log
+	@test -s $(OUT)/5_6_trim.txt && test -f $(OUT)/5_6_trim_swaps.txt
+	FLOW_INPUT=5_5_slew.odb FLOW_CORNERS=SS FLOW_TRIM_STEP=apply FLOW_OUTPUT=5_6_trim.odb \
+	  $(TIMED) $(OPENROAD) flow/trim.tcl 2>&1 | tee $(LOGS)/5_6_trim_apply.log
 
 # final database, netlist, DEF and parasitics
-$(STAMPS)/final: $(OUT)/5_5_trim.odb flow/final.tcl flow/settings/route.tcl $(BACKEND) FORCE
+$(STAMPS)/final: $(OUT)/5_6_trim.odb flow/final.tcl flow/settings/route.tcl $(BACKEND) FORCE
 	$(stamp)
 
 $(OUT)/6_final.odb: $(STAMPS)/final
-	FLOW_INPUT=5_5_trim.odb $(TIMED) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_1_final.log
+	FLOW_INPUT=5_6_trim.odb $(TIMED) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_1_final.log
 
 $(OUT)/6_final.v $(OUT)/6_final.def $(OUT)/6_final_SS.spef $(OUT)/6_final_FF.spef: $(OUT)/6_final.odb ;
 

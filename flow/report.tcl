@@ -57,5 +57,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[string match *_ASAP7_75t_SL [$master getName]]} {incr slvt}
 }
 puts $handle "cells $cells (core class, no taps or fill), SLVT $slvt ([format %.1f [expr {100.0 * $slvt / $cells}]]%)"
+# pins over Liberty's and the SDC's slew and capacitance limits, which sign-off judges as well
+puts $handle "electrical slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] pins over their limits"
 close $handle
 report_design_area

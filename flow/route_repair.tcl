@@ -18,6 +18,7 @@ set ::clock_tree_built 1
 switch $mode {
   func {set repair_sdc [flow_sdc $sdc ${stage}_func.sdc]}
   shift {set repair_sdc [flow_sdc $shift_sdc ${stage}_shift.sdc]}
+  slew {set repair_sdc [flow_sdc $sdc ${stage}_func.sdc]}
   default {error "route_repair: unknown mode $mode"}
 }
 set_dont_use $repair_dont_use
@@ -30,6 +31,24 @@ foreach corner $corners {
   read_spef -corner $corner $out/$::env(FLOW_SPEF)
 }
 clock_report $out/${stage}_before.txt $corners
+
+# The slew pass runs after the shift pass, whose route of the whole block is the last. Its slew
+# repair came before that route, and run 019's shift route gave one scan-enable net (70 loads, the
+# same capacitance as before) 339 ps at its far pins against 202 ps in run 018 and a limit of 320 ps.
+# The pass repairs slew and capacitance on the routed extraction, with hold rounds after, and routes
+# the block again, only where a pin is over its limit; otherwise the database goes on unchanged.
+if {$mode eq "slew"} {
+  set slew_over [sta::max_slew_violation_count]
+  set cap_over [sta::max_capacitance_violation_count]
+  set handle [open $out/${stage}_over.txt w]
+  puts $handle "before: slew $slew_over capacitance $cap_over pins over their limits"
+  close $handle
+  puts "route_repair: slew pass, $slew_over pins over their slew limit, $cap_over over their capacitance limit"
+  if {$slew_over == 0 && $cap_over == 0} {
+    write_db $out/$::env(FLOW_OUTPUT)
+    exit
+  }
+}
 
 # each net's pins and their places, to find what the repair changed
 proc net_shapes {block} {
@@ -196,7 +215,7 @@ if {$mode eq "func"} {
 }
 
 set_dont_touch [clock_nets]
-if {$mode eq "func"} {
+if {$mode in {func slew}} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   puts "route_repair: [restore_parasitics] changed nets estimated after the slew repair"
 }
