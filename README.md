@@ -6,7 +6,7 @@ range decoder to a fabric target and device address, and carries the lines over 
 pair to the memory pool. Back-invalidates from the pool become host snoops, held behind any read of the
 same line still on its way to the host. The block is built flat on ASAP7 at 900 MHz with seven SRAMs.
 
-![run 017's final layout: macros, every cell coloured by unit, and the M8 and M9 grid](runs/017-final.png)
+![run 019's final layout: macros, every cell coloured by unit, and the M8 and M9 grid](runs/019-final.png)
 
 ## Releases
 
@@ -23,58 +23,59 @@ recorded, the table gives run 015's and says so.
 ## State of the work
 
 Release 1.0 is signed off and is what chip integration takes. The work after it keeps the frozen RTL
-(ee562c4), outline, pins and pin order, and changes how the block is implemented: a clock tree balanced for
-its 180 clock gates, fewer hold buffers, decap kept in the final database, the flow's port budgets counted
-from sign-off's reference, stand-alone view SDCs and a `make signoff` whose checks run side by side.
+(ee562c4), outline, pins and pin order, macro placement and grid, and changes how the block is implemented:
+the clock tree's 180 gated branches balanced against the ungated registers at the tree stage, at the global
+route and on the routed extraction, with the clock fixes' slew split balanced like a gate; hold repair on
+each stage's own parasitics; decap kept in the final database; the flow's port budgets counted from
+sign-off's reference register, so that the flow's final report and sign-off agree; the whole block routed
+again inside the guides after each routed repair; a last setup repair by threshold flavour alone after
+routing, in the frozen flow and in the ECO, which keeps every wire; stand-alone view SDCs; and a
+`make signoff` whose sign-off runs and own checks run side by side.
 
-Run 017 (`runs/017-routed-balance.rst`, picture `runs/017-final.png`) is the first full build of that work:
-`make signoff -j 4` at 12 threads from an empty build folder at commit 99e26d6, which stopped in the final
-report's recipe and was resumed at commit e2a1554 with no stage built again. It routes the whole block again
-after each routed repair, which ended the router's stops on pins without access points (run 016), and
-balances the clock gates once more on the routed extraction. On its final database the flow's report and
-sign-off agree on every mode and corner, decap is kept (48,882 cells, 159.6 pF), port skew and clock slew
-pass, and every own check passes. Sign-off gives SIGNOFF FAIL on both configurations on one check, the
-record of the routed wire length (2.4% over run 015's record, 2% allowed), listed in `signoff/pending` until
-it is recorded from the next release run's database; every other check passes on both. Clock skew, hold buffers, placed cells, power at TT and the kit-update margin
-are not met; each is in the table below and in `signoff/pending` with its cause. Commits 0e6a754 and
-fb2e4c3 balance the gates on the global route's parasitics before that stage's hold repair; run 018
-(`runs/018-grt-balance.rst`, in progress) reached its final database with 2,530 hold buffers and 63,554
-placed cells (run 017: 4,090 and 65,145), setup +40.1 ps at SS in the flow's final report and skew 99.9 ps
-at SS; its sign-off had not ended when this was written. Release
-1.1 will be named here by its commit once one uninterrupted clean `make signoff` of that commit gives
-SIGNOFF PASS on both configurations.
+Run 019 (`runs/019-release.rst`, picture `runs/019-final.png`) is the clean `make signoff -j 4` of commit
+1cc019d from an empty build folder at 12 threads, uninterrupted, 4 h 00 min. It meets every target of this
+work but power: `clk_core` skew 61.4 ps at SS and 48.7 ps at FF, 2,562 hold buffers, 63,590 placed cells,
+49,530 decap cells, the flow's final report equal to sign-off on every mode and corner, and a frozen setup of
++51.8 ps at SS against a kit-update cost of 50.3 ps. Sign-off gives SIGNOFF FAIL on `signoff/fmi.toml` on one
+check, `electrical`: 17 scan-enable pins of one net over the 320 ps slew limit at SS (339.4 ps the worst),
+which the shift repair's route of the whole block gave a slower route than in run 018 (202 ps there); the
+other 28 checks pass, the record among them. Sign-off of its ECO database gives SIGNOFF PASS (30 checks), and every own check of `make signoff` passed (53 bad cases failed as they must). So release 1.1 is not named. Commit dd27bdf
+adds a slew pass after the last route of the whole block, listed in `signoff/pending` with the slew row
+until a release run shows it; the pass has not yet been seen to clear a database.
 
 `make signoff` runs at 12 threads (`THREADS`, the default) with `make -j 4`, which lets the two sign-off
 runs, the ECO and the own checks run side by side on the build machine's 15 cores and 48 GB. A run's
-figures depend on its thread count: release 1.0's release run was at 6 threads, and runs 016 and 017 at 12.
+figures depend on its thread count: release 1.0's release run was at 6 threads, and runs 016 to 019 at 12.
+Side sessions beside a release run must stay small: a 20 GB routed-repair session beside two sign-off runs
+and CI was stopped by the kernel for memory during this work.
 
 ## Targets and results
 
 Slack through the SRAMs, power and the IR drop rest on the fakeram's typical-only view and are estimates.
 
-| target | specification | release 1.0 (24c5173, release run) | run 017 (99e26d6, resumed at e2a1554; 12 threads) |
+| target | specification | release 1.0 (24c5173, release run) | run 019 (1cc019d, clean `make signoff`, 12 threads) |
 |---|---|---|---|
-| setup in `func`, SS | 0 ps with 5% OCV and 33 ps uncertainty | +22.0 ps (TT +171.1, FF +251.4) | +35.0 ps (TT +184.3, FF +253.2) |
-| hold in `func`, SS, TT and FF | 0 ps with 8 ps uncertainty | +5.4 ps at SS, +6.0 at TT, +5.5 at FF | +9.0 ps at SS, +10.2 at TT, +4.1 at FF |
-| hold in `shift` | 0 ps | passed (run 015: +6.0 ps at SS, +6.4 at TT, +5.1 at FF) | +9.0 ps at SS, +10.2 at TT, +4.1 at FF |
+| setup in `func`, SS | 0 ps with 5% OCV and 33 ps uncertainty | +22.0 ps (TT +171.1, FF +251.4) | +51.8 ps (TT +193.4, FF +262.0) |
+| hold in `func`, SS, TT and FF | 0 ps with 8 ps uncertainty | +5.4 ps at SS, +6.0 at TT, +5.5 at FF | +9.0 ps at SS, +10.3 at TT, +4.5 at FF |
+| hold in `shift` | 0 ps | passed (run 015: +6.0 ps at SS, +6.4 at TT, +5.1 at FF) | +9.0 ps at SS, +10.3 at TT, +4.5 at FF |
 | flow against sign-off, worst path of each mode and corner | within 5 ps | not met: +41.5 ps in the flow's final report, +22.0 ps in sign-off at SS (the reference register 19.5 ps apart) | met: equal to 0.1 ps on setup and hold of both modes at SS, TT and FF |
-| kit update: margin in the frozen design | worst setup at SS at least the update's cost | not met: +22.0 ps against a cost of 47.2 ps (flow's view, final +41.5 to ECO start -5.7 ps) | not met: +35.0 ps against a cost of 44.5 ps (final +35.0 to ECO start -9.5 ps) |
-| `clk_core` register skew (`make clock-summary`) | at most 80 ps at SS and 50 ps at FF, gated registers included | 153.7 ps at SS (399.4 / 452.6 / 553.1 ps), 90.5 ps at FF (run 015; ungated 59.5 ps) | not met: 107.8 ps at SS (434.2 / 461.2 / 542.0 ps; ungated 59.7), 76.8 ps at FF; 65.1 ps at SS without the 7 registers on the clock fixes' split buffers |
-| `clk_reg` register skew | reported | 10.8 ps at SS, 8.4 ps at FF (run 015) | 9.3 ps at SS, 7.8 ps at FF |
-| port skew | port registers within 55.6 ps of the mean | passed (run 015: 0 of 2,077 over, worst +35.3 ps at SS) | passed: worst +32.7 ps at SS, 0 of 2,081 over |
-| clock slew | 60 ps at TT | passed (run 015: worst 45.7 ps) | passed: worst 47.2 ps |
-| hold buffers, by class | at most 3,000 | 6,236: about 1,644 on SRAM inputs, 1,200 on scan paths, 3,396 functional | not met: 4,090: 614 on SRAM inputs, 165 on scan paths, 3,311 functional |
-| decap in the final database | present, DRC 0 | none (`check_cells`: decaps 0) | 48,882 decap cells, 159.6 pF at TT (49,303 and 160.9 pF before the routed repair); DRC passed |
-| placed cells | at most 63,600; the specification's plan within 10% | 66,816 | not met: 65,145 (+0.2% from the plan of 65,000) |
-| power at TT (sign-off) | below release 1.0's 58.62 mW | 58.62 mW (clock tree 5.8 mW, macros 37.0 mW) | not met: 58.95 mW (clock tree 6.02 mW, macros 37.04 mW) |
-| slew and capacitance | Liberty's and the SDC's limits | passed (run 015: 0 pins over) | passed |
-| SLVT share | at most 35% of cells | run 015: 0.70% | 0.73% |
+| kit update: margin in the frozen design | worst setup at SS at least the update's cost | not met: +22.0 ps against a cost of 47.2 ps (flow's view, final +41.5 to ECO start -5.7 ps) | met: +51.8 ps against a cost of 50.3 ps (final +51.8 to ECO start +1.5 ps) |
+| `clk_core` register skew (`make clock-summary`) | at most 80 ps at SS and 50 ps at FF, gated registers included | 153.7 ps at SS (399.4 / 452.6 / 553.1 ps), 90.5 ps at FF (run 015; ungated 59.5 ps) | met: 61.4 ps at SS (432.2 / 460.1 / 493.5 ps; ungated 61.4, gated 57.9), 48.7 ps at FF (259.5 / 277.7 / 308.2 ps); SRAM clock pins 378.2 ps mean at SS |
+| `clk_reg` register skew | reported | 10.8 ps at SS, 8.4 ps at FF (run 015) | 9.3 ps at SS (mean 483.6 ps), 7.8 ps at FF (mean 290.1 ps) |
+| port skew | port registers within 55.6 ps of the mean | passed (run 015: 0 of 2,077 over, worst +35.3 ps at SS) | passed: worst +33.4 ps at SS, 0 of 2,081 over |
+| clock slew | 60 ps at TT | passed (run 015: worst 45.7 ps) | passed: worst 45.9 ps |
+| hold buffers, by class | at most 3,000 | 6,236: about 1,644 on SRAM inputs, 1,200 on scan paths, 3,396 functional | met: 2,562: 431 on SRAM inputs, 169 on scan paths, 1,962 functional; 49 on paths within 50 ps of the worst setup at SS, why in `runs/019-release.rst` |
+| decap in the final database | present, DRC 0 | none (`check_cells`: decaps 0) | 49,530 decap cells (49,880 on the detailed route); DRC passed |
+| placed cells | at most 63,600; the specification's plan within 10% | 66,816 | met: 63,590 (+0.1% from the plan of 63,500) |
+| power at TT (sign-off) | below release 1.0's 58.62 mW | 58.62 mW (clock tree 5.8 mW, macros 37.0 mW) | not met: 58.71 mW (clock tree 5.93 mW, macros 37.04 mW); runs 017 and 018: 58.95 and 58.71 mW |
+| slew and capacitance | Liberty's and the SDC's limits | passed (run 015: 0 pins over) | not met: 17 scan-enable pins over 320 ps of slew at SS (339.4 ps), 13 at TT, 16 at FF; capacitance passed |
+| SLVT share | at most 35% of cells | run 015: 0.70% | 0.66% |
 | static IR drop | within 2.5% per rail | passed (run 015: VDD 2.28%, VSS 2.06%, estimate) | passed: VDD 2.28%, VSS 2.06% (estimate) |
 | DRC, LVS, equivalence, gate simulation | pass | passed | passed |
-| sign-off record | main figures within 2% of `runs/signoff.csv` | passed (18 of 18) | not met: wire length 621,600 um against 607,120 (17 of 18) |
+| sign-off record | main figures within 2% of `runs/signoff.csv` | passed (18 of 18) | passed (18 of 18, recorded from run 018) |
 | bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | passed (run 015: 14 of 14 items, mutants 100% and 80%, 615 of 615 lines, 338 of 339 branches) | passed |
-| kit update: banned cells, timing, frozen macros and grid | none; every target with the raised capacitance; identical | passed: ECO setup at SS +13.4 ps | passed but for the record: ECO setup at SS +6.7 ps (TT +161.9, FF +233.4), hold +8.8 / +10.4 / +4.3 ps, port skew +34.4 ps, clock slew 44.4 ps; SIGNOFF FAIL on `signoff/fmi_eco.toml` on the record alone (wire length 621,640 um) |
-| `make signoff` from a clean checkout | within 5 hours | 7 h 13 min at 6 threads | not measured uninterrupted: 2 h 08 min to the final report's stop, then 1 h 54 min resumed (4 h 02 min in all at 12 threads) |
+| kit update: banned cells, timing, frozen macros and grid | none; every target with the raised capacitance; identical | passed: ECO setup at SS +13.4 ps | passed: SIGNOFF PASS on `signoff/fmi_eco.toml` (30 checks): ECO setup at SS +8.3 ps (TT +176.8, FF +241.7), hold +9.9 / +10.5 / +3.9 ps, slew 0 pins over (worst 315.7 ps), port skew +36.0 ps, clock slew 42.6 ps, power 59.35 mW |
+| `make signoff` from a clean checkout | within 5 hours | 7 h 13 min at 6 threads | 4 h 00 min at 12 threads, uninterrupted, but not a passing run (slew on the frozen database) |
 | outline | height 1.25 x width, 52% starting utilization, fixed at RTL freeze | die 152.496 x 190.620 um (run 007, commit 3266aa0) | as release 1.0 |
 | read tags | 40 to 64 | 40 (run 003, commit 955172f) | as release 1.0 |
 
