@@ -33,8 +33,9 @@ routing, in the frozen flow and in the ECO, which keeps every wire; stand-alone 
 `make signoff` whose sign-off runs and own checks run side by side.
 
 Run 019 (`runs/019-release.rst`, picture `runs/019-final.png`) is the clean `make signoff -j 4` of commit
-1cc019d from an empty build folder at 12 threads, uninterrupted, 4 h 00 min. It meets every target of this
-work but power: `clk_core` skew 61.4 ps at SS and 48.7 ps at FF, 2,562 hold buffers, 63,590 placed cells,
+1cc019d from an empty build folder at 12 threads, uninterrupted, 4 h 00 min. It meets this work's targets
+for the clock tree, hold buffers, placed cells, decap, flow against sign-off and the kit-update margin, but
+not power (58.71 mW at TT against below 58.62), and its frozen database misses the slew limit: `clk_core` skew 61.4 ps at SS and 48.7 ps at FF, 2,562 hold buffers, 63,590 placed cells,
 49,530 decap cells, the flow's final report equal to sign-off on every mode and corner, and a frozen setup of
 +51.8 ps at SS against a kit-update cost of 50.3 ps. Sign-off gives SIGNOFF FAIL on `signoff/fmi.toml` on one
 check, `electrical`: 17 scan-enable pins of one net over the 320 ps slew limit at SS (339.4 ps the worst),
