@@ -251,7 +251,9 @@ the same wire capacitance and 320 ps allowed. A slew pass therefore follows the 
 (``flow/route_repair.tcl``, mode ``slew``): on the routed extraction, with the functional SDC and
 ``scan_en`` free, it counts the pins over their slew and capacitance limits, and only if there are any it
 repairs them as the functional pass does, with hold rounds after, and routes the block again; otherwise the
-database goes on unchanged. The flow's final report gives the count of such pins for each mode and corner.
+database goes on unchanged. On run 019's shift-repaired database it repaired the 17 pins and routed the block
+again, and its output read no pin over the limits at SS, TT or FF in either mode (a side session). The flow's
+final report gives the count of such pins for each mode and corner.
 
 The routed repairs end by routing the whole block again (below), which leaves less setup than their margin
 of 55 ps: run 018 ended at +40.1 ps at SS, while the kit update costs about 40 to 45 ps (runs 017 and 018,

@@ -75,9 +75,9 @@ from +41.8 to +51.8 ps with 10 swaps, 5,039 cells left alone for hold (hold +9.0
    * - placed cells (``check_cells``), SLVT share
      - 63,554, 0.65%
      - 63,590, 0.66%
-   * - decap cells in the final database
+   * - decap cells in the final database (``make decap-final``: capacitance at TT)
      - 49,566
-     - 49,530
+     - 49,530, 162.4 pF (49,880 and 163.6 pF on the detailed route)
 
 The skew targets (80 ps at SS, 50 ps at FF over all ``clk_core`` registers) are met; the latest register is
 now an ungated one (493.5 ps at SS).
@@ -203,7 +203,7 @@ Open after this run
 
 - Slew: the frozen database's scan-enable net above. Commit dd27bdf adds a slew pass after the shift
   repair (``flow/route_repair.tcl``, mode ``slew``): where a pin is over its limit on the routed extraction,
-  it repairs slew as the functional pass does and routes the block again. A side session of that pass on this run's shift-repaired database (``5_4_shift.odb``) counted the same 17 pins, repaired them (78 nets changed), and was routing the block again when this record was written.
+  it repairs slew as the functional pass does and routes the block again. A side session of that pass on this run's shift-repaired database (``5_4_shift.odb``, 8 threads) counted the same 17 pins, repaired them (78 nets changed, hold round to +5.0 ps), routed the block again in the first attempt with 0 violations, and its output read 0 pins over the slew and capacitance limits at SS, TT and FF in both modes (flow report, one corner a session), setup at SS +37.3 ps before any trim, hold +5.0 / +6.9 / +4.1 ps at SS / TT / FF in ``func`` and +5.0 / +4.1 ps at SS / FF in ``shift``. The trim and the final stages were not run on it.
 - Power: 58.71 mW at TT against below 58.62 mW, the third run at or above it (runs 017, 018 and 019: 58.95,
   58.71 and 58.71 mW). The hold buffers saved carry about 0.2 mW in all; the clock tree's share, 5.93 mW
   against release 1.0's 5.8, carries the balancing's delay buffers and climbs. Not met.

@@ -42,7 +42,7 @@ check, `electrical`: 17 scan-enable pins of one net over the 320 ps slew limit a
 which the shift repair's route of the whole block gave a slower route than in run 018 (202 ps there); the
 other 28 checks pass, the record among them. Sign-off of its ECO database gives SIGNOFF PASS (30 checks), and every own check of `make signoff` passed (53 bad cases failed as they must). So release 1.1 is not named. Commit dd27bdf
 adds a slew pass after the last route of the whole block, listed in `signoff/pending` with the slew row
-until a release run shows it; the pass has not yet been seen to clear a database.
+until a release run shows it. In a side session on run 019's shift-repaired database the pass left 0 pins over the limits at SS, TT and FF (runs/019-release.rst).
 
 `make signoff` runs at 12 threads (`THREADS`, the default) with `make -j 4`, which lets the two sign-off
 runs, the ECO and the own checks run side by side on the build machine's 15 cores and 48 GB. A run's
@@ -66,7 +66,7 @@ Slack through the SRAMs, power and the IR drop rest on the fakeram's typical-onl
 | port skew | port registers within 55.6 ps of the mean | passed (run 015: 0 of 2,077 over, worst +35.3 ps at SS) | passed: worst +33.4 ps at SS, 0 of 2,081 over |
 | clock slew | 60 ps at TT | passed (run 015: worst 45.7 ps) | passed: worst 45.9 ps |
 | hold buffers, by class | at most 3,000 | 6,236: about 1,644 on SRAM inputs, 1,200 on scan paths, 3,396 functional | met: 2,562: 431 on SRAM inputs, 169 on scan paths, 1,962 functional; 49 on paths within 50 ps of the worst setup at SS, why in `runs/019-release.rst` |
-| decap in the final database | present, DRC 0 | none (`check_cells`: decaps 0) | 49,530 decap cells (49,880 on the detailed route); DRC passed |
+| decap in the final database | present, DRC 0 | none (`check_cells`: decaps 0) | 49,530 decap cells, 162.4 pF at TT (49,880 and 163.6 pF on the detailed route); DRC passed |
 | placed cells | at most 63,600; the specification's plan within 10% | 66,816 | met: 63,590 (+0.1% from the plan of 63,500) |
 | power at TT (sign-off) | below release 1.0's 58.62 mW | 58.62 mW (clock tree 5.8 mW, macros 37.0 mW) | not met: 58.71 mW (clock tree 5.93 mW, macros 37.04 mW); runs 017 and 018: 58.95 and 58.71 mW |
 | slew and capacitance | Liberty's and the SDC's limits | passed (run 015: 0 pins over) | not met: 17 scan-enable pins over 320 ps of slew at SS (339.4 ps), 13 at TT, 16 at FF; capacitance passed |
