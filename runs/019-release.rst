@@ -85,9 +85,21 @@ now an ungated one (493.5 ps at SS).
 The 49 hold buffers near the worst setup: the trim raised the worst setup from +41.8 to +51.8 ps, which moved
 the 50 ps window up to +101.8 ps, past paths that carry hold buffers from the global route's and the routed
 repair's hold rounds. Those rounds add a hold buffer only where the path keeps the setup margin of the stage
-(25 ps before routing, 55 ps on the routed extraction), so each was placed on a path that then had more setup
-than that margin; they stay because each path needs it for hold at FF. This run does not list each
-buffer's path.
+(25 ps before routing, 55 ps on the routed extraction), so each went on a path that then had more setup than
+that margin. The clock summary lists the 20 nearest; a side session on this final database (one corner a
+session, committed functional SDC, extracted parasitics) read, for each of them, the worst hold slack of the
+paths through its output and its own delay:
+
+- at FF the worst hold slack through them is +28.6 to +61.1 ps against their own delay of 30.0 to 39.9 ps;
+  for 4 of the 20 (``hold11088``, ``hold11085``, ``hold10042``, ``hold10081``) the slack is below the delay,
+  so their paths need them for hold at FF; for the other 16 it exceeds the delay, by 0.8 to 28.2 ps, so on
+  this database those paths would keep hold at FF without them (11 of them by more than the 5 ps hold margin);
+- at SS they cost 53.3 to 77.7 ps each on paths with +52.8 to +66.3 ps of setup.
+
+They were needed when the hold rounds added them, against the clock arrivals of that stage, and the flow
+removes no hold buffer afterwards. The other 29 buffers in the window were not read one by one. This is
+listed as a weakness: a removal of hold buffers that the final clock no longer needs would give setup on the
+worst paths back.
 
 Picture
 -------
