@@ -93,7 +93,7 @@ paths through its output and its own delay:
 - at FF the worst hold slack through them is +28.6 to +61.1 ps against their own delay of 30.0 to 39.9 ps;
   for 4 of the 20 (``hold11088``, ``hold11085``, ``hold10042``, ``hold10081``) the slack is below the delay,
   so their paths need them for hold at FF; for the other 16 it exceeds the delay, by 0.8 to 28.2 ps, so on
-  this database those paths would keep hold at FF without them (11 of them by more than the 5 ps hold margin);
+  this database those paths would keep hold at FF without them (13 of them by more than the 5 ps hold margin);
 - at SS they cost 53.3 to 77.7 ps each on paths with +52.8 to +66.3 ps of setup.
 
 They were needed when the hold rounds added them, against the clock arrivals of that stage, and the flow
