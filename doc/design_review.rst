@@ -104,8 +104,10 @@ First round
        against a cost of 44.5 ps (-9.5 ps at the ECO's start), not met. Run 018: +40.1 ps against 40.5 ps, not
        met. Commit 5bad60a ends the frozen flow with a setup repair by threshold flavour alone to 50 ps on the
        routed extraction: run 019 (clean ``make signoff`` of 1cc019d, not a release: SIGNOFF FAIL on slew)
-       read +51.8 ps at SS in sign-off against a cost of 50.3 ps (+1.5 ps at the ECO's start), met; open
-       until a release run repeats it.
+       read +51.8 ps at SS in sign-off against a cost of 50.3 ps (+1.5 ps at the ECO's start), met. Run 020
+       (clean ``make signoff`` of f823edc, not a release: SIGNOFF FAIL on a stale pending row alone) read
+       +50.1 ps against a cost of 48.9 ps (+1.2 ps at the ECO's start), met; open until a release run
+       repeats it.
    * - O1
      - Besides a parked read, a parked write to X holds ``fab_tx_ready`` low, so the BI_RSP queued behind it
        never leaves.
@@ -347,7 +349,7 @@ within 55.6 ps of a mean that moved by 0.5 ps.
      - The stage extracts again after its detailed route and reports setup and hold of both modes on that
        extraction, and a run's figures for the stage are taken from there.
      - ``5_3_repair_func.txt``, the stage's functional report on its own extraction after routing (commit 0d5549a)
-     - seen failing in run 013: the stage's view read +55.4 ps of setup after repair and its routed database -41.5 ps, from a clone and a swapped pin on a 106 um net that the view timed without wire (``runs/014-routed-repair-view.rst``). Commit 0d5549a reads the extraction again after each repair round, estimates the nets whose pins changed, and reports on the routed extraction: run 014 read +54.4 ps in the view and +43.3 ps on its own extraction. Commit 4c74f15 estimates every net once before the extraction is read over it, so that the per-net estimates carry wire, and takes pin swaps out of the stage's setup repair (run 014: 34 swaps), as the ECO stage does since commit 1e14497: run 015 read +45.1 ps in the view and +33.0 ps on its own extraction, and +33.0 ps in sign-off. Open again in the release 1.0 run: the flow's final report read +41.5 ps at SS and sign-off +22.0 ps, because each flow session read the SDC before its parasitics, and the port budgets' reference register, chosen as the SDC is read, sat 19.5 ps from sign-off's. Commit 35f9601 reads the parasitics first and reports one corner a session. Run 017 (``runs/017-routed-balance.rst``, not a release run: resumed once after a recipe error, see there) read the flow's final report and sign-off equal to 0.1 ps on setup and hold of both modes at SS, TT and FF. Run 019 (clean, uninterrupted ``make signoff`` of 1cc019d; SIGNOFF FAIL on slew, so not a release run) read them equal to 0.1 ps again on every mode and corner (``runs/019-release.rst``); open until a release run repeats it
+     - seen failing in run 013: the stage's view read +55.4 ps of setup after repair and its routed database -41.5 ps, from a clone and a swapped pin on a 106 um net that the view timed without wire (``runs/014-routed-repair-view.rst``). Commit 0d5549a reads the extraction again after each repair round, estimates the nets whose pins changed, and reports on the routed extraction: run 014 read +54.4 ps in the view and +43.3 ps on its own extraction. Commit 4c74f15 estimates every net once before the extraction is read over it, so that the per-net estimates carry wire, and takes pin swaps out of the stage's setup repair (run 014: 34 swaps), as the ECO stage does since commit 1e14497: run 015 read +45.1 ps in the view and +33.0 ps on its own extraction, and +33.0 ps in sign-off. Open again in the release 1.0 run: the flow's final report read +41.5 ps at SS and sign-off +22.0 ps, because each flow session read the SDC before its parasitics, and the port budgets' reference register, chosen as the SDC is read, sat 19.5 ps from sign-off's. Commit 35f9601 reads the parasitics first and reports one corner a session. Run 017 (``runs/017-routed-balance.rst``, not a release run: resumed once after a recipe error, see there) read the flow's final report and sign-off equal to 0.1 ps on setup and hold of both modes at SS, TT and FF. Run 019 (clean, uninterrupted ``make signoff`` of 1cc019d; SIGNOFF FAIL on slew, so not a release run) read them equal to 0.1 ps again on every mode and corner (``runs/019-release.rst``), and so did run 020 (clean ``make signoff`` of f823edc, not a release run; ``runs/020-release.rst``); open until a release run repeats it
    * - T7
      - ``remove_fillers`` removes every cell of class CORE SPACER, and ASAP7's DECAP cells are of that
        class, so ``flow/route_repair.tcl`` takes out all the decap that ``flow/detail_route.tcl`` placed and
@@ -359,7 +361,7 @@ within 55.6 ps of a mean that moved by 0.5 ps.
        puts back every one whose sites are still free, so only the decap under changed cells is lost.
      - a count of decap cells in the final database against the routed one, not yet written
      - open. The final database of the release 1.0 run (clean ``make signoff`` of 24c5173) holds no decap
-       (``check_cells``: decaps 0). Putting decap back at its old places was overlapped by the filler placement (DPL-0033) in run 010. Commit fe7c49f puts the decap back before a second legalization and the filler: run 017's final database holds 48,882 decap cells (159.6 pF at TT) of the 49,303 (160.9 pF) on its detailed route, with DRC passed in sign-off. Run 019 (clean ``make signoff`` of 1cc019d, not a release run): 49,530 decap cells in the final database of the 49,880 on its detailed route, DRC passed; open until a release run repeats it
+       (``check_cells``: decaps 0). Putting decap back at its old places was overlapped by the filler placement (DPL-0033) in run 010. Commit fe7c49f puts the decap back before a second legalization and the filler: run 017's final database holds 48,882 decap cells (159.6 pF at TT) of the 49,303 (160.9 pF) on its detailed route, with DRC passed in sign-off. Run 019 (clean ``make signoff`` of 1cc019d, not a release run): 49,530 decap cells in the final database of the 49,880 on its detailed route, DRC passed. Run 020 (clean ``make signoff`` of f823edc, not a release run): 49,476 in the final database, DRC passed; open until a release run repeats it
    * - T8
      - The stage moves cells beside routed nets and runs ``detailed_route`` once. A pin left with no access
        point (DRT-1231) stops the router for the whole design, even on a net that the repair did not
@@ -378,7 +380,9 @@ within 55.6 ps of a mean that moved by 0.5 ps.
        first attempt, 0 violations. Run 019 also showed the cost of routing the whole block again: the shift
        repair's route gave one scan-enable net a slower route (339 ps of slew at its far pins against 202 ps
        in run 018, 320 ps allowed), which no later stage checked; commit dd27bdf adds a slew pass after
-       it
+       it. Run 020 (clean ``make signoff`` of f823edc): the slew pass repaired the 17 pins and routed the
+       block again in the first attempt, 0 violations, and sign-off read 0 pins over the slew limit (worst
+       289.0 ps at SS); the routed repairs and the ECO routed in the first attempt too
    * - T9
      - The seed rows fill the east band between the write buffer column's keep-out (x 109.7 um) and the
        core's edge from y 100 to 136 um, beside 161 fabric pins, and the rest of the window table follows

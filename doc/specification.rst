@@ -252,7 +252,10 @@ the same wire capacitance and 320 ps allowed. A slew pass therefore follows the 
 ``scan_en`` free, it counts the pins over their slew and capacitance limits, and only if there are any it
 repairs them as the functional pass does, with hold rounds after, and routes the block again; otherwise the
 database goes on unchanged. On run 019's shift-repaired database it repaired the 17 pins and routed the block
-again, and its output read no pin over the limits at SS, TT or FF in either mode (a side session). The flow's
+again, and its output read no pin over the limits at SS, TT or FF in either mode (a side session). In run
+020 (clean ``make signoff`` of f823edc) it did the same inside the flow: 39 buffers on the 39 nets within
+its 20% margin and 10 hold buffers, 0 pins over in sign-off (worst 289.0 ps at SS), at a cost of 49 placed
+cells. The flow's
 final report gives the count of such pins for each mode and corner.
 
 The routed repairs end by routing the whole block again (below), which leaves less setup than their margin

@@ -6,13 +6,14 @@ range decoder to a fabric target and device address, and carries the lines over 
 pair to the memory pool. Back-invalidates from the pool become host snoops, held behind any read of the
 same line still on its way to the host. The block is built flat on ASAP7 at 900 MHz with seven SRAMs.
 
-![run 019's final layout: macros, every cell coloured by unit, and the M8 and M9 grid](runs/019-final.png)
+![run 020's final layout: macros, every cell coloured by unit, and the M8 and M9 grid](runs/020-final.png)
 
 ## Releases
 
 | release | commit | release run | result |
 |---|---|---|---|
 | 1.0 | 24c5173 | one clean `make signoff` of 24c5173 (build folder empty, 6 threads, 7 h 13 min) | SIGNOFF PASS on `signoff/fmi.toml` (28 checks passed, record 18 of 18) and on `signoff/fmi_eco.toml` (29 passed); every own check passed and the 47 bad cases failed as they must |
+| 1.1 | not yet named | run 020, the clean `make signoff` of f823edc (build folder empty, 12 threads, 4 h 55 min), is not a release run | SIGNOFF FAIL on `signoff/fmi.toml` on one item alone, a stale row of `signoff/pending` (SIGNOFF PASS, 29 checks, on the same database with the row taken out); SIGNOFF PASS on `signoff/fmi_eco.toml` (30 checks); every own check passed and the 53 bad cases failed as they must |
 
 Release 1.0's earlier figures came from run 015, whose database was assembled from copied stages of runs 013
 and 014. The release run's figures differ from run 015's: setup at SS +22.0 ps against +33.0, hold at SS
@@ -32,21 +33,25 @@ again inside the guides after each routed repair; a last setup repair by thresho
 routing, in the frozen flow and in the ECO, which keeps every wire; stand-alone view SDCs; and a
 `make signoff` whose sign-off runs and own checks run side by side.
 
-Run 019 (`runs/019-release.rst`, picture `runs/019-final.png`) is the clean `make signoff -j 4` of commit
-1cc019d from an empty build folder at 12 threads, uninterrupted, 4 h 00 min. It meets this work's targets
-for the clock tree, hold buffers, placed cells, decap, flow against sign-off and the kit-update margin, but
-not power (58.71 mW at TT against below 58.62), and its frozen database misses the slew limit: `clk_core` skew 61.4 ps at SS and 48.7 ps at FF, 2,562 hold buffers, 63,590 placed cells,
-49,530 decap cells, the flow's final report equal to sign-off on every mode and corner, and a frozen setup of
-+51.8 ps at SS against a kit-update cost of 50.3 ps. Sign-off gives SIGNOFF FAIL on `signoff/fmi.toml` on one
-check, `electrical`: 17 scan-enable pins of one net over the 320 ps slew limit at SS (339.4 ps the worst),
-which the shift repair's route of the whole block gave a slower route than in run 018 (202 ps there); the
-other 28 checks pass, the record among them. Sign-off of its ECO database gives SIGNOFF PASS (30 checks), and every own check of `make signoff` passed (53 bad cases failed as they must). So release 1.1 is not named. Commit dd27bdf
-adds a slew pass after the last route of the whole block, listed in `signoff/pending` with the slew row
-until a release run shows it. In a side session on run 019's shift-repaired database the pass left 0 pins over the limits at SS, TT and FF (runs/019-release.rst).
+Run 020 (`runs/020-release.rst`, picture `runs/020-final.png`) is the clean `make signoff -j 4` of commit
+f823edc from an empty build folder at 12 threads, uninterrupted, 4 h 55 min. Its slew pass after the last
+route of the whole block cleared the 17 scan-enable pins over the slew limit that run 019 left (0 pins over
+at SS, TT and FF, worst 289.0 ps), and every check of sign-off passed on both databases but one item:
+`signoff/pending` still held the slew row that had kept run 019's miss open, and sign-off refuses a pending
+row with nothing under it, so `signoff/fmi.toml` gave SIGNOFF FAIL. The same final database signed off again
+with that row taken out gives SIGNOFF PASS (29 checks); the ECO database gave SIGNOFF PASS (30 checks) in the
+run; every own check of `make signoff` passed and the 53 bad cases failed as they must. Release 1.1 is
+therefore not named yet: its release run is a clean `make signoff` of a commit whose pending file no longer
+holds the slew row, as now. Run 020 meets this work's targets for the clock tree (`clk_core` skew 61.9 ps
+at SS and 49.1 ps at FF), hold buffers (2,572), decap (49,476 cells in the final database), flow against
+sign-off (equal to 0.1 ps on every mode and corner) and the kit-update margin (+50.1 ps at SS against a cost
+of 48.9 ps), but not power (58.71 mW at TT against below 58.62) and no longer placed cells: the slew pass
+added 49 cells, for 63,639 against at most 63,600. `make hold-probe` reads about 860 of the 2,572 hold
+buffers as no longer needed by the final timing (an estimate; the flow removes none).
 
 `make signoff` runs at 12 threads (`THREADS`, the default) with `make -j 4`, which lets the two sign-off
 runs, the ECO and the own checks run side by side on the build machine's 15 cores and 48 GB. A run's
-figures depend on its thread count: release 1.0's release run was at 6 threads, and runs 016 to 019 at 12.
+figures depend on its thread count: release 1.0's release run was at 6 threads, and runs 016 to 020 at 12.
 Side sessions beside a release run must stay small: a 20 GB routed-repair session beside two sign-off runs
 and CI was stopped by the kernel for memory during this work.
 
@@ -54,29 +59,29 @@ and CI was stopped by the kernel for memory during this work.
 
 Slack through the SRAMs, power and the IR drop rest on the fakeram's typical-only view and are estimates.
 
-| target | specification | release 1.0 (24c5173, release run) | run 019 (1cc019d, clean `make signoff`, 12 threads) |
+| target | specification | release 1.0 (24c5173, release run) | run 020 (f823edc, clean `make signoff`, 12 threads) |
 |---|---|---|---|
-| setup in `func`, SS | 0 ps with 5% OCV and 33 ps uncertainty | +22.0 ps (TT +171.1, FF +251.4) | +51.8 ps (TT +193.4, FF +262.0) |
-| hold in `func`, SS, TT and FF | 0 ps with 8 ps uncertainty | +5.4 ps at SS, +6.0 at TT, +5.5 at FF | +9.0 ps at SS, +10.3 at TT, +4.5 at FF |
-| hold in `shift` | 0 ps | passed (run 015: +6.0 ps at SS, +6.4 at TT, +5.1 at FF) | +9.0 ps at SS, +10.3 at TT, +4.5 at FF |
+| setup in `func`, SS | 0 ps with 5% OCV and 33 ps uncertainty | +22.0 ps (TT +171.1, FF +251.4) | +50.1 ps (TT +182.1, FF +251.6) |
+| hold in `func`, SS, TT and FF | 0 ps with 8 ps uncertainty | +5.4 ps at SS, +6.0 at TT, +5.5 at FF | +5.0 ps at SS, +6.9 at TT, +4.1 at FF |
+| hold in `shift` | 0 ps | passed (run 015: +6.0 ps at SS, +6.4 at TT, +5.1 at FF) | +5.0 ps at SS, +6.9 at TT, +4.1 at FF |
 | flow against sign-off, worst path of each mode and corner | within 5 ps | not met: +41.5 ps in the flow's final report, +22.0 ps in sign-off at SS (the reference register 19.5 ps apart) | met: equal to 0.1 ps on setup and hold of both modes at SS, TT and FF |
-| kit update: margin in the frozen design | worst setup at SS at least the update's cost | not met: +22.0 ps against a cost of 47.2 ps (flow's view, final +41.5 to ECO start -5.7 ps) | met: +51.8 ps against a cost of 50.3 ps (final +51.8 to ECO start +1.5 ps) |
-| `clk_core` register skew (`make clock-summary`) | at most 80 ps at SS and 50 ps at FF, gated registers included | 153.7 ps at SS (399.4 / 452.6 / 553.1 ps), 90.5 ps at FF (run 015; ungated 59.5 ps) | met: 61.4 ps at SS (432.2 / 460.1 / 493.5 ps; ungated 61.4, gated 57.9), 48.7 ps at FF (259.5 / 277.7 / 308.2 ps); SRAM clock pins 378.2 ps mean at SS |
-| `clk_reg` register skew | reported | 10.8 ps at SS, 8.4 ps at FF (run 015) | 9.3 ps at SS (mean 483.6 ps), 7.8 ps at FF (mean 290.1 ps) |
-| port skew | port registers within 55.6 ps of the mean | passed (run 015: 0 of 2,077 over, worst +35.3 ps at SS) | passed: worst +33.4 ps at SS, 0 of 2,081 over |
-| clock slew | 60 ps at TT | passed (run 015: worst 45.7 ps) | passed: worst 45.9 ps |
-| hold buffers, by class | at most 3,000 | 6,236: about 1,644 on SRAM inputs, 1,200 on scan paths, 3,396 functional | met: 2,562: 431 on SRAM inputs, 169 on scan paths, 1,962 functional; 49 on paths within 50 ps of the worst setup at SS, why in `runs/019-release.rst` |
-| decap in the final database | present, DRC 0 | none (`check_cells`: decaps 0) | 49,530 decap cells, 162.4 pF at TT (49,880 and 163.6 pF on the detailed route); DRC passed |
-| placed cells | at most 63,600; the specification's plan within 10% | 66,816 | met: 63,590 (+0.1% from the plan of 63,500) |
-| power at TT (sign-off) | below release 1.0's 58.62 mW | 58.62 mW (clock tree 5.8 mW, macros 37.0 mW) | not met: 58.71 mW (clock tree 5.93 mW, macros 37.04 mW); runs 017 and 018: 58.95 and 58.71 mW |
-| slew and capacitance | Liberty's and the SDC's limits | passed (run 015: 0 pins over) | not met: 17 scan-enable pins over 320 ps of slew at SS (339.4 ps), 13 at TT, 16 at FF; capacitance passed |
+| kit update: margin in the frozen design | worst setup at SS at least the update's cost | not met: +22.0 ps against a cost of 47.2 ps (flow's view, final +41.5 to ECO start -5.7 ps) | met: +50.1 ps against a cost of 48.9 ps (final +50.1 to ECO start +1.2 ps) |
+| `clk_core` register skew (`make clock-summary`) | at most 80 ps at SS and 50 ps at FF, gated registers included | 153.7 ps at SS (399.4 / 452.6 / 553.1 ps), 90.5 ps at FF (run 015; ungated 59.5 ps) | met: 61.9 ps at SS (430.7 / 459.7 / 492.6 ps; ungated 61.9, gated 59.8), 49.1 ps at FF (259.4 / 277.6 / 308.4 ps); SRAM clock pins 377.9 ps mean at SS |
+| `clk_reg` register skew | reported | 10.8 ps at SS, 8.4 ps at FF (run 015) | 9.5 ps at SS (mean 484.0 ps), 7.9 ps at FF (mean 290.4 ps) |
+| port skew | port registers within 55.6 ps of the mean | passed (run 015: 0 of 2,077 over, worst +35.3 ps at SS) | passed: worst +32.9 ps at SS, 0 of 2,081 over |
+| clock slew | 60 ps at TT | passed (run 015: worst 45.7 ps) | passed: worst 45.7 ps |
+| hold buffers, by class | at most 3,000 | 6,236: about 1,644 on SRAM inputs, 1,200 on scan paths, 3,396 functional | met: 2,572: 431 on SRAM inputs, 169 on scan paths, 1,972 functional; 49 on paths within 50 ps of the worst setup at SS, why in `runs/019-release.rst` and `runs/020-release.rst`; `make hold-probe`: 943 with more hold slack than their own delay and the 5 ps margin in every mode and corner (862 by the chain estimate) |
+| decap in the final database | present, DRC 0 | none (`check_cells`: decaps 0) | 49,476 decap cells, 162.2 pF at TT (49,880 and 163.6 pF on the detailed route); DRC passed |
+| placed cells | at most 63,600; the specification's plan within 10% | 66,816 | not met: 63,639 (+0.2% from the plan of 63,500; the slew pass added 49); runs 018 and 019: 63,554 and 63,590 |
+| power at TT (sign-off) | below release 1.0's 58.62 mW | 58.62 mW (clock tree 5.8 mW, macros 37.0 mW) | not met: 58.71 mW (clock tree 5.93 mW, macros 37.04 mW); runs 017, 018 and 019: 58.95, 58.71 and 58.71 mW |
+| slew and capacitance | Liberty's and the SDC's limits | passed (run 015: 0 pins over) | passed: 0 pins over (worst 289.0 ps at SS; run 019: 17 pins over, 339.4 ps) |
 | SLVT share | at most 35% of cells | run 015: 0.70% | 0.66% |
 | static IR drop | within 2.5% per rail | passed (run 015: VDD 2.28%, VSS 2.06%, estimate) | passed: VDD 2.28%, VSS 2.06% (estimate) |
 | DRC, LVS, equivalence, gate simulation | pass | passed | passed |
 | sign-off record | main figures within 2% of `runs/signoff.csv` | passed (18 of 18) | passed (18 of 18, recorded from run 018) |
 | bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | passed (run 015: 14 of 14 items, mutants 100% and 80%, 615 of 615 lines, 338 of 339 branches) | passed |
-| kit update: banned cells, timing, frozen macros and grid | none; every target with the raised capacitance; identical | passed: ECO setup at SS +13.4 ps | passed: SIGNOFF PASS on `signoff/fmi_eco.toml` (30 checks): ECO setup at SS +8.3 ps (TT +176.8, FF +241.7), hold +9.9 / +10.5 / +3.9 ps, slew 0 pins over (worst 315.7 ps), port skew +36.0 ps, clock slew 42.6 ps, power 59.35 mW |
-| `make signoff` from a clean checkout | within 5 hours | 7 h 13 min at 6 threads | 4 h 00 min at 12 threads, uninterrupted, but not a passing run (slew on the frozen database) |
+| kit update: banned cells, timing, frozen macros and grid | none; every target with the raised capacitance; identical | passed: ECO setup at SS +13.4 ps | passed: SIGNOFF PASS on `signoff/fmi_eco.toml` (30 checks): ECO setup at SS +6.5 ps (TT +164.1, FF +231.3), hold +7.4 / +9.9 / +3.2 ps, slew 0 pins over (worst 292.9 ps), port skew +36.1 ps, clock slew 43.0 ps, power 59.35 mW |
+| `make signoff` from a clean checkout | within 5 hours | 7 h 13 min at 6 threads | 4 h 55 min at 12 threads, with side sessions beside it, but not a passing run (a stale pending row on the frozen configuration) |
 | outline | height 1.25 x width, 52% starting utilization, fixed at RTL freeze | die 152.496 x 190.620 um (run 007, commit 3266aa0) | as release 1.0 |
 | read tags | 40 to 64 | 40 (run 003, commit 955172f) | as release 1.0 |
 
@@ -110,6 +115,8 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is
 | `make kit` | the kit update: modified Liberty, cell lists, extraction rules and layer RC under `build/flow/kit/` |
 | `make eco` | the ECO on a copy of the frozen database with the kit update: swaps, repairs, incremental routing, the threshold trim, its own database, GDS and views under `build/flow/eco/` |
 | `make signoff -j 4` | everything above from a clean checkout, then `signoff run` on `signoff/fmi.toml` and `signoff/fmi_eco.toml` and the project's own checks side by side: cells and Vt mix, routed layout, four-state reset simulation, scan chains and shift simulation, stand-alone view SDCs, decap capacitance cases, banned cells, frozen grid, the ECO's swap case, and every bad case; each item's status is in `build/flow/signoff_status/` |
+| `make clock-summary`, `make summary-image SUMMARY_IMAGE=F.png`, `make decap-final` | clock arrival and skew by clock and hold buffers by class, the layout picture with cells by unit, and decap count and capacitance, each of the final database as it stands |
+| `make hold-probe`, `make hold-probe-cases` | each hold buffer's hold slack against its own delay in both sign-off modes at SS, TT and FF, joined into the count of buffers that the final timing may no longer need (reads and reports only); and the bad reports that the join must refuse |
 | `make ci-flow check-cases` | the flow through global placement with its checks, and the bad cases that the checks must reject |
 | `make model` | the Murphi models (outside CI, a few minutes) |
 | `bash .ci/run` | everything that CI runs |
