@@ -217,7 +217,9 @@ edited to drop the slew row (``signoff run signoff/fmi.toml --out build/signoff-
 flow=build/flow``, beside the ECO's sign-off): SIGNOFF PASS, 29 checks passed, the lock and the record (18
 of 18) among them, with the same figures as above. Its pending file was an earlier draft of the one
 committed after it, which holds the same rows but words them differently and adds the ``placed_cells``
-row; none of them names a check of a configuration.
+row; none of them names a check of a configuration. With the committed file (commit ab598e5), ``signoff run
+signoff/fmi.toml --only electrical`` on the same database passed 13 of 13 items (a partial run, no
+sign-off), so no pending row is left stale.
 
 Kit update: the ECO started at +1.2 ps at SS on the raised capacitance (the frozen database's +50.1 ps, so
 the update cost 48.9 ps and the margin holds by 1.2 ps), repaired to +10.2 ps on its view at the global
