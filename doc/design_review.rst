@@ -3,14 +3,16 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it, in three rounds. Each
 finding below names the failing case, its severity, the fix taken and the test or run that covers it. The
-state column says whether that test or run has passed on the design of release 1.0, and a row stays open
-while any part of its cover fails.
+state column says whether that test or run has passed on the design of the latest release, and a row stays
+open while any part of its cover fails.
 
-States are those of the release 1.0 run, one clean ``make signoff`` of commit 24c5173 from a clean
-checkout with an empty build directory. It gave SIGNOFF PASS on the frozen and ECO configurations, so every
-bench case named below ran and passed in it, as did equivalence, LVS, DRC, timing in both modes and
-corners, port skew, clock slew and the crossing checks. Every own check of ``make signoff`` passed as well,
-and its 47 bad cases failed as they must. A row whose cover that run does not measure, such as a
+States are those of release 1.1's release run (run 021), one clean ``make signoff`` of commit 127d028 from a
+clean checkout with an empty build directory, and before it of release 1.0's (one clean ``make signoff`` of
+commit 24c5173), whose figures the rows quote where release 1.1 changed them. Both gave SIGNOFF PASS on the
+frozen and ECO configurations, so every bench case named below ran and passed in each, as did equivalence,
+LVS, DRC, timing in both modes and corners, port skew, clock slew and the crossing checks. Every own check
+of ``make signoff`` passed as well, and its bad cases (47 in release 1.0, 53 in release 1.1) failed as they
+must. A row whose cover that run does not measure, such as a
 placement or global route figure, names the run that does. Model checks are those of ``make model`` at
 commit f8b4ed8 (see :doc:`protocol_models`), in which every model with all of its rules finds no error and
 every check with one rule removed reports its expected counterexample.
@@ -98,7 +100,7 @@ First round
      - minor
      - The plan uses 905 ps and takes the kit-update margin out of it.
      - placed timing at SS of the trial netlist
-     - open. Placed slack at SS was +4.7 ps in run 009. In the release 1.0 run (clean ``make signoff`` of
+     - closed in run 021 (below). Placed slack at SS was +4.7 ps in run 009. In the release 1.0 run (clean ``make signoff`` of
        24c5173) setup at SS is +22.0 ps, less than the kit update's cost of 47.2 ps in the flow's own view
        (+41.5 ps on the final database, -5.7 ps at the ECO's start), so the margin is not met. Run 017: +35.0 ps
        against a cost of 44.5 ps (-9.5 ps at the ECO's start), not met. Run 018: +40.1 ps against 40.5 ps, not
@@ -106,8 +108,8 @@ First round
        routed extraction: run 019 (clean ``make signoff`` of 1cc019d, not a release: SIGNOFF FAIL on slew)
        read +51.8 ps at SS in sign-off against a cost of 50.3 ps (+1.5 ps at the ECO's start), met. Run 020
        (clean ``make signoff`` of f823edc, not a release: SIGNOFF FAIL on a stale pending row alone) read
-       +50.1 ps against a cost of 48.9 ps (+1.2 ps at the ECO's start), met; open until a release run
-       repeats it.
+       +50.1 ps against a cost of 48.9 ps (+1.2 ps at the ECO's start), met. Run 021, release 1.1's release run (clean ``make signoff`` of 127d028, SIGNOFF PASS on
+       both configurations), repeated run 020's figures: +50.1 ps against a cost of 48.9 ps, met; closed.
    * - O1
      - Besides a parked read, a parked write to X holds ``fab_tx_ready`` low, so the BI_RSP queued behind it
        never leaves.
@@ -349,7 +351,7 @@ within 55.6 ps of a mean that moved by 0.5 ps.
      - The stage extracts again after its detailed route and reports setup and hold of both modes on that
        extraction, and a run's figures for the stage are taken from there.
      - ``5_3_repair_func.txt``, the stage's functional report on its own extraction after routing (commit 0d5549a)
-     - seen failing in run 013: the stage's view read +55.4 ps of setup after repair and its routed database -41.5 ps, from a clone and a swapped pin on a 106 um net that the view timed without wire (``runs/014-routed-repair-view.rst``). Commit 0d5549a reads the extraction again after each repair round, estimates the nets whose pins changed, and reports on the routed extraction: run 014 read +54.4 ps in the view and +43.3 ps on its own extraction. Commit 4c74f15 estimates every net once before the extraction is read over it, so that the per-net estimates carry wire, and takes pin swaps out of the stage's setup repair (run 014: 34 swaps), as the ECO stage does since commit 1e14497: run 015 read +45.1 ps in the view and +33.0 ps on its own extraction, and +33.0 ps in sign-off. Open again in the release 1.0 run: the flow's final report read +41.5 ps at SS and sign-off +22.0 ps, because each flow session read the SDC before its parasitics, and the port budgets' reference register, chosen as the SDC is read, sat 19.5 ps from sign-off's. Commit 35f9601 reads the parasitics first and reports one corner a session. Run 017 (``runs/017-routed-balance.rst``, not a release run: resumed once after a recipe error, see there) read the flow's final report and sign-off equal to 0.1 ps on setup and hold of both modes at SS, TT and FF. Run 019 (clean, uninterrupted ``make signoff`` of 1cc019d; SIGNOFF FAIL on slew, so not a release run) read them equal to 0.1 ps again on every mode and corner (``runs/019-release.rst``), and so did run 020 (clean ``make signoff`` of f823edc, not a release run; ``runs/020-release.rst``); open until a release run repeats it
+     - closed in run 021 (below); seen failing in run 013: the stage's view read +55.4 ps of setup after repair and its routed database -41.5 ps, from a clone and a swapped pin on a 106 um net that the view timed without wire (``runs/014-routed-repair-view.rst``). Commit 0d5549a reads the extraction again after each repair round, estimates the nets whose pins changed, and reports on the routed extraction: run 014 read +54.4 ps in the view and +43.3 ps on its own extraction. Commit 4c74f15 estimates every net once before the extraction is read over it, so that the per-net estimates carry wire, and takes pin swaps out of the stage's setup repair (run 014: 34 swaps), as the ECO stage does since commit 1e14497: run 015 read +45.1 ps in the view and +33.0 ps on its own extraction, and +33.0 ps in sign-off. Open again in the release 1.0 run: the flow's final report read +41.5 ps at SS and sign-off +22.0 ps, because each flow session read the SDC before its parasitics, and the port budgets' reference register, chosen as the SDC is read, sat 19.5 ps from sign-off's. Commit 35f9601 reads the parasitics first and reports one corner a session. Run 017 (``runs/017-routed-balance.rst``, not a release run: resumed once after a recipe error, see there) read the flow's final report and sign-off equal to 0.1 ps on setup and hold of both modes at SS, TT and FF. Run 019 (clean, uninterrupted ``make signoff`` of 1cc019d; SIGNOFF FAIL on slew, so not a release run) read them equal to 0.1 ps again on every mode and corner (``runs/019-release.rst``), and so did run 020 (clean ``make signoff`` of f823edc, not a release run; ``runs/020-release.rst``), and so did run 021, release 1.1's release run (clean ``make signoff`` of 127d028, SIGNOFF PASS on both configurations; ``runs/021-release.rst``); closed
    * - T7
      - ``remove_fillers`` removes every cell of class CORE SPACER, and ASAP7's DECAP cells are of that
        class, so ``flow/route_repair.tcl`` takes out all the decap that ``flow/detail_route.tcl`` placed and
@@ -360,8 +362,8 @@ within 55.6 ps of a mean that moved by 0.5 ps.
      - Before ``remove_fillers`` the stage records each decap's master and place, and after placement it
        puts back every one whose sites are still free, so only the decap under changed cells is lost.
      - a count of decap cells in the final database against the routed one, not yet written
-     - open. The final database of the release 1.0 run (clean ``make signoff`` of 24c5173) holds no decap
-       (``check_cells``: decaps 0). Putting decap back at its old places was overlapped by the filler placement (DPL-0033) in run 010. Commit fe7c49f puts the decap back before a second legalization and the filler: run 017's final database holds 48,882 decap cells (159.6 pF at TT) of the 49,303 (160.9 pF) on its detailed route, with DRC passed in sign-off. Run 019 (clean ``make signoff`` of 1cc019d, not a release run): 49,530 decap cells in the final database of the 49,880 on its detailed route, DRC passed. Run 020 (clean ``make signoff`` of f823edc, not a release run): 49,476 in the final database, DRC passed; open until a release run repeats it
+     - closed in run 021 (below). The final database of the release 1.0 run (clean ``make signoff`` of 24c5173) holds no decap
+       (``check_cells``: decaps 0). Putting decap back at its old places was overlapped by the filler placement (DPL-0033) in run 010. Commit fe7c49f puts the decap back before a second legalization and the filler: run 017's final database holds 48,882 decap cells (159.6 pF at TT) of the 49,303 (160.9 pF) on its detailed route, with DRC passed in sign-off. Run 019 (clean ``make signoff`` of 1cc019d, not a release run): 49,530 decap cells in the final database of the 49,880 on its detailed route, DRC passed. Run 020 (clean ``make signoff`` of f823edc, not a release run): 49,476 in the final database, DRC passed. Run 021, release 1.1's release run (clean ``make signoff`` of 127d028): 49,476 decap cells, 162.2 pF at TT, in the final database (``make decap-final``), DRC passed in sign-off; closed
    * - T8
      - The stage moves cells beside routed nets and runs ``detailed_route`` once. A pin left with no access
        point (DRT-1231) stops the router for the whole design, even on a net that the repair did not
@@ -370,7 +372,7 @@ within 55.6 ps of a mean that moved by 0.5 ps.
      - The stage retries as the ECO's route step does. The nets of the pins that DRT-1231 names are unrouted
        and the route runs again, three attempts at most.
      - the next routed run
-     - retry loop in commit 03b4dd4; run 010's routed repair ended with 0 violations and needed no retry.
+     - closed in run 021 (below); retry loop in commit 03b4dd4; run 010's routed repair ended with 0 violations and needed no retry.
        Run 016's routed repair stopped on DRT-1231 at untouched scan pins in every attempt, a new pin each
        time, so the retry did not serve. Commit 99e26d6 destroys the wires of every signal net after the
        incremental global route and routes the block again inside its guides, in the routed repair and in
@@ -382,7 +384,9 @@ within 55.6 ps of a mean that moved by 0.5 ps.
        in run 018, 320 ps allowed), which no later stage checked; commit dd27bdf adds a slew pass after
        it. Run 020 (clean ``make signoff`` of f823edc): the slew pass repaired the 17 pins and routed the
        block again in the first attempt, 0 violations, and sign-off read 0 pins over the slew limit (worst
-       289.0 ps at SS); the routed repairs and the ECO routed in the first attempt too
+       289.0 ps at SS); the routed repairs and the ECO routed in the first attempt too. Run 021, release 1.1's
+       release run (clean ``make signoff`` of 127d028), repeated it with identical reports: 0 violations,
+       0 pins over the slew limit, SIGNOFF PASS on both configurations; closed
    * - T9
      - The seed rows fill the east band between the write buffer column's keep-out (x 109.7 um) and the
        core's edge from y 100 to 136 um, beside 161 fabric pins, and the rest of the window table follows

@@ -6,14 +6,14 @@ range decoder to a fabric target and device address, and carries the lines over 
 pair to the memory pool. Back-invalidates from the pool become host snoops, held behind any read of the
 same line still on its way to the host. The block is built flat on ASAP7 at 900 MHz with seven SRAMs.
 
-![run 020's final layout: macros, every cell coloured by unit, and the M8 and M9 grid](runs/020-final.png)
+![run 021's final layout (release 1.1): macros, every cell coloured by unit, and the M8 and M9 grid](runs/021-final.png)
 
 ## Releases
 
 | release | commit | release run | result |
 |---|---|---|---|
 | 1.0 | 24c5173 | one clean `make signoff` of 24c5173 (build folder empty, 6 threads, 7 h 13 min) | SIGNOFF PASS on `signoff/fmi.toml` (28 checks passed, record 18 of 18) and on `signoff/fmi_eco.toml` (29 passed); every own check passed and the 47 bad cases failed as they must |
-| 1.1 | not yet named | run 020, the clean `make signoff` of f823edc (build folder empty, 12 threads, 4 h 55 min), is not a release run | SIGNOFF FAIL on `signoff/fmi.toml` on one item alone, a stale row of `signoff/pending` (SIGNOFF PASS, 29 checks, on the same database with the row taken out); SIGNOFF PASS on `signoff/fmi_eco.toml` (30 checks); every own check passed and the 53 bad cases failed as they must |
+| 1.1 | 127d028 | run 021, one clean `make signoff` of 127d028 (build folder empty, 12 threads, 5 h 07 min, nothing else on the machine; `runs/021-release.rst`) | SIGNOFF PASS on `signoff/fmi.toml` (29 checks passed, record 18 of 18) and on `signoff/fmi_eco.toml` (30 passed); all 21 items of `make signoff` passed and the 53 bad cases failed as they must |
 
 Release 1.0's earlier figures came from run 015, whose database was assembled from copied stages of runs 013
 and 014. The release run's figures differ from run 015's: setup at SS +22.0 ps against +33.0, hold at SS
@@ -23,35 +23,34 @@ recorded, the table gives run 015's and says so.
 
 ## State of the work
 
-Release 1.0 is signed off and is what chip integration takes. The work after it keeps the frozen RTL
-(ee562c4), outline, pins and pin order, macro placement and grid, and changes how the block is implemented:
-the clock tree's 180 gated branches balanced against the ungated registers at the tree stage, at the global
-route and on the routed extraction, with the clock fixes' slew split balanced like a gate; hold repair on
-each stage's own parasitics; decap kept in the final database; the flow's port budgets counted from
-sign-off's reference register, so that the flow's final report and sign-off agree; the whole block routed
-again inside the guides after each routed repair; a last setup repair by threshold flavour alone after
-routing, in the frozen flow and in the ECO, which keeps every wire; stand-alone view SDCs; and a
-`make signoff` whose sign-off runs and own checks run side by side.
+Release 1.1 (commit 127d028) is signed off and is what chip integration takes; release 1.0 (24c5173) stays
+as it was released. Release 1.1 keeps release 1.0's frozen RTL (ee562c4), outline, pins and pin order, macro
+placement and grid, and changes how the block is implemented: the clock tree's 180 gated branches balanced
+against the ungated registers at the tree stage, at the global route and on the routed extraction, with the
+clock fixes' slew split balanced like a gate; hold repair on each stage's own parasitics; decap kept in the
+final database; the flow's port budgets counted from sign-off's reference register, so that the flow's final
+report and sign-off agree; the whole block routed again inside the guides after each routed repair, then a
+slew pass; a last setup repair by threshold flavour alone after routing, in the frozen flow and in the ECO,
+which keeps every wire; stand-alone view SDCs; and a `make signoff` whose sign-off runs and own checks run
+side by side.
 
-Run 020 (`runs/020-release.rst`, picture `runs/020-final.png`) is the clean `make signoff -j 4` of commit
-f823edc from an empty build folder at 12 threads, uninterrupted, 4 h 55 min. Its slew pass after the last
-route of the whole block cleared the 17 scan-enable pins over the slew limit that run 019 left (0 pins over
-at SS, TT and FF, worst 289.0 ps), and every check of sign-off passed on both databases but one item:
-`signoff/pending` still held the slew row that had kept run 019's miss open, and sign-off refuses a pending
-row with nothing under it, so `signoff/fmi.toml` gave SIGNOFF FAIL. The same final database signed off again
-with that row taken out gives SIGNOFF PASS (29 checks); the ECO database gave SIGNOFF PASS (30 checks) in the
-run; every own check of `make signoff` passed and the 53 bad cases failed as they must. Release 1.1 is
-therefore not named yet: its release run is a clean `make signoff` of a commit whose pending file no longer
-holds the slew row, as now. Run 020 meets this work's targets for the clock tree (`clk_core` skew 61.9 ps
-at SS and 49.1 ps at FF), hold buffers (2,572), decap (49,476 cells in the final database), flow against
-sign-off (equal to 0.1 ps on every mode and corner) and the kit-update margin (+50.1 ps at SS against a cost
-of 48.9 ps), but not power (58.71 mW at TT against below 58.62) and no longer placed cells: the slew pass
-added 49 cells, for 63,639 against at most 63,600. `make hold-probe` reads about 860 of the 2,572 hold
-buffers as no longer needed by the final timing (an estimate; the flow removes none).
+Run 021 (`runs/021-release.rst`, picture `runs/021-final.png`) is release 1.1's release run: the clean
+`make signoff -j 4` of commit 127d028 from an empty build folder at 12 threads, uninterrupted and alone on
+the machine, 5 h 07 min, exit status 0, with SIGNOFF PASS on `signoff/fmi.toml` (29 checks) and on
+`signoff/fmi_eco.toml` (30 checks) and every own check passing. Its flow is run 020's (f823edc), and every
+stage report and sign-off figure came out identical to run 020's. It meets this work's targets for the
+clock tree (`clk_core` skew 61.9 ps at SS and 49.1 ps at FF), hold buffers (2,572), decap (49,476 cells in
+the final database), flow against sign-off (equal to 0.1 ps on every mode and corner) and the kit-update
+margin (+50.1 ps at SS against a cost of 48.9 ps), but not power (58.71 mW at TT against below 58.62),
+placed cells (63,639 against at most 63,600: run 020's slew pass added 49 cells to run 019's 63,590) or the
+5-hour `make signoff` (5 h 07 min: the ECO's views and view SDCs, 31 minutes one after another, and then
+the ECO's sign-off, 48 minutes, come after everything else). These three stand in `signoff/pending`.
+`make hold-probe` reads about 860 of the 2,572 hold buffers as no longer needed by the final timing (run
+020, an estimate; the flow removes none), the measured room for placed cells and power.
 
 `make signoff` runs at 12 threads (`THREADS`, the default) with `make -j 4`, which lets the two sign-off
 runs, the ECO and the own checks run side by side on the build machine's 15 cores and 48 GB. A run's
-figures depend on its thread count: release 1.0's release run was at 6 threads, and runs 016 to 020 at 12.
+figures depend on its thread count: release 1.0's release run was at 6 threads, and runs 016 to 021 at 12.
 Side sessions beside a release run must stay small: a 20 GB routed-repair session beside two sign-off runs
 and CI was stopped by the kernel for memory during this work.
 
@@ -59,7 +58,7 @@ and CI was stopped by the kernel for memory during this work.
 
 Slack through the SRAMs, power and the IR drop rest on the fakeram's typical-only view and are estimates.
 
-| target | specification | release 1.0 (24c5173, release run) | run 020 (f823edc, clean `make signoff`, 12 threads) |
+| target | specification | release 1.0 (24c5173, release run) | release 1.1 (127d028, run 021: clean `make signoff`, 12 threads) |
 |---|---|---|---|
 | setup in `func`, SS | 0 ps with 5% OCV and 33 ps uncertainty | +22.0 ps (TT +171.1, FF +251.4) | +50.1 ps (TT +182.1, FF +251.6) |
 | hold in `func`, SS, TT and FF | 0 ps with 8 ps uncertainty | +5.4 ps at SS, +6.0 at TT, +5.5 at FF | +5.0 ps at SS, +6.9 at TT, +4.1 at FF |
@@ -70,10 +69,10 @@ Slack through the SRAMs, power and the IR drop rest on the fakeram's typical-onl
 | `clk_reg` register skew | reported | 10.8 ps at SS, 8.4 ps at FF (run 015) | 9.5 ps at SS (mean 484.0 ps), 7.9 ps at FF (mean 290.4 ps) |
 | port skew | port registers within 55.6 ps of the mean | passed (run 015: 0 of 2,077 over, worst +35.3 ps at SS) | passed: worst +32.9 ps at SS, 0 of 2,081 over |
 | clock slew | 60 ps at TT | passed (run 015: worst 45.7 ps) | passed: worst 45.7 ps |
-| hold buffers, by class | at most 3,000 | 6,236: about 1,644 on SRAM inputs, 1,200 on scan paths, 3,396 functional | met: 2,572: 431 on SRAM inputs, 169 on scan paths, 1,972 functional; 49 on paths within 50 ps of the worst setup at SS, why in `runs/019-release.rst` and `runs/020-release.rst`; `make hold-probe`: 943 with more hold slack than their own delay and the 5 ps margin in every mode and corner (862 by the chain estimate) |
+| hold buffers, by class | at most 3,000 | 6,236: about 1,644 on SRAM inputs, 1,200 on scan paths, 3,396 functional | met: 2,572: 431 on SRAM inputs, 169 on scan paths, 1,972 functional; 49 on paths within 50 ps of the worst setup at SS, why in `runs/019-release.rst` and `runs/020-release.rst`; `make hold-probe` on run 020's identical database: 943 with more hold slack than their own delay and the 5 ps margin in every mode and corner (862 by the chain estimate) |
 | decap in the final database | present, DRC 0 | none (`check_cells`: decaps 0) | 49,476 decap cells, 162.2 pF at TT (49,880 and 163.6 pF on the detailed route); DRC passed |
-| placed cells | at most 63,600; the specification's plan within 10% | 66,816 | not met: 63,639 (+0.2% from the plan of 63,500; the slew pass added 49); runs 018 and 019: 63,554 and 63,590 |
-| power at TT (sign-off) | below release 1.0's 58.62 mW | 58.62 mW (clock tree 5.8 mW, macros 37.0 mW) | not met: 58.71 mW (clock tree 5.93 mW, macros 37.04 mW); runs 017, 018 and 019: 58.95, 58.71 and 58.71 mW |
+| placed cells | at most 63,600; the specification's plan within 10% | 66,816 | not met: 63,639 (+0.2% from the plan of 63,500; run 020's slew pass added 49); runs 018 and 019: 63,554 and 63,590 |
+| power at TT (sign-off) | below release 1.0's 58.62 mW | 58.62 mW (clock tree 5.8 mW, macros 37.0 mW) | not met: 58.71 mW (clock tree 5.93 mW, macros 37.04 mW); runs 017 to 020: 58.95, 58.71, 58.71 and 58.71 mW |
 | slew and capacitance | Liberty's and the SDC's limits | passed (run 015: 0 pins over) | passed: 0 pins over (worst 289.0 ps at SS; run 019: 17 pins over, 339.4 ps) |
 | SLVT share | at most 35% of cells | run 015: 0.70% | 0.66% |
 | static IR drop | within 2.5% per rail | passed (run 015: VDD 2.28%, VSS 2.06%, estimate) | passed: VDD 2.28%, VSS 2.06% (estimate) |
@@ -81,7 +80,7 @@ Slack through the SRAMs, power and the IR drop rest on the fakeram's typical-onl
 | sign-off record | main figures within 2% of `runs/signoff.csv` | passed (18 of 18) | passed (18 of 18, recorded from run 018) |
 | bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | passed (run 015: 14 of 14 items, mutants 100% and 80%, 615 of 615 lines, 338 of 339 branches) | passed |
 | kit update: banned cells, timing, frozen macros and grid | none; every target with the raised capacitance; identical | passed: ECO setup at SS +13.4 ps | passed: SIGNOFF PASS on `signoff/fmi_eco.toml` (30 checks): ECO setup at SS +6.5 ps (TT +164.1, FF +231.3), hold +7.4 / +9.9 / +3.2 ps, slew 0 pins over (worst 292.9 ps), port skew +36.1 ps, clock slew 43.0 ps, power 59.35 mW |
-| `make signoff` from a clean checkout | within 5 hours | 7 h 13 min at 6 threads | 4 h 55 min at 12 threads, with side sessions beside it, but not a passing run (a stale pending row on the frozen configuration) |
+| `make signoff` from a clean checkout | within 5 hours | 7 h 13 min at 6 threads | not met: 5 h 07 min at 12 threads, alone on the machine, SIGNOFF PASS on both (run 020: 4 h 55 min with side sessions beside it, SIGNOFF FAIL on a stale pending row) |
 | outline | height 1.25 x width, 52% starting utilization, fixed at RTL freeze | die 152.496 x 190.620 um (run 007, commit 3266aa0) | as release 1.0 |
 | read tags | 40 to 64 | 40 (run 003, commit 955172f) | as release 1.0 |
 
