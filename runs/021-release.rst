@@ -116,6 +116,10 @@ Own checks: all 21 items of ``make signoff`` ended with status 0 (both sign-off 
 cells and routed layout of both databases, banned cells, frozen grid, the ECO's swap case and every case
 list, in which the 53 bad cases failed as they must).
 
+Pending file: with the committed ``signoff/pending`` of commit ea86bc3 (its release row gone, the other
+rows brought to this run), ``signoff run signoff/fmi.toml --only electrical`` on this run's final database
+passed 13 of 13 items (a partial run, no sign-off; 192 s), so no pending row is left stale.
+
 Open after this run
 -------------------
 
