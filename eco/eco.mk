@@ -121,17 +121,25 @@ $(ECO)/6_eco_report.txt: $(ECO)/6_eco.odb $(ECO)/1_swap_func.txt $(ECO)/1_swap_s
 	@test -s $@
 
 # hand-off views: Liberty one corner a session on the modified views, abstract, netlist,
-# parasitics, GDS, SDC by mode
-$(STAMPS)/eco_views: $(ECO)/6_eco.gds eco/views.tcl flow/view_sdc.tcl flow/settings/cts.tcl flow/settings/floorplan.tcl $(ECO_COMMON) FORCE
+# parasitics, GDS, SDC by mode, the corners side by side
+$(STAMPS)/eco_views: $(ECO)/6_eco.gds eco/views.tcl flow/abstract.tcl flow/view_sdc.tcl flow/settings/cts.tcl flow/settings/floorplan.tcl $(ECO_COMMON) FORCE
 	$(call stamp,$(ECO)/6_eco.odb $(ECO)/6_eco_SS.spef $(ECO)/6_eco_TT.spef $(ECO)/6_eco_FF.spef $(ECO_KIT_FILES))
 
 $(ECO)/views/stamp: $(STAMPS)/eco_views
 	@mkdir -p $(ECO)/views
-	for corner in SS TT FF; do \
-	  $(ECO_ENV) ECO_CORNERS=$$corner ECO_INPUT=$(ECO)/6_eco.odb $(TIMED) $(OPENROAD) eco/views.tcl 2>&1 | tee $(LOGS)/eco_7_views_$$corner.log || exit 1; \
+	pids=""; for corner in SS TT FF; do \
+	  ( $(ECO_ENV) ECO_CORNERS=$$corner ECO_INPUT=$(ECO)/6_eco.odb $(TIMED) $(VIEW_OPENROAD) eco/views.tcl \
+	      > $(LOGS)/eco_7_views_$$corner.log 2>&1 || exit 1; \
+	    for mode in func shift; do \
+	      $(ECO_ENV) ECO_CORNERS=$$corner ECO_INPUT=$(ECO)/6_eco.odb FLOW_MODE=$$mode $(TIMED) $(VIEW_OPENROAD) flow/view_sdc.tcl \
+	        > $(LOGS)/eco_7_view_sdc_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    done ) & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	tail -n 2 $(LOGS)/eco_7_views_*.log $(LOGS)/eco_7_view_sdc_*.log; exit $$status
+	@for corner in SS TT FF; do \
 	  for mode in func shift; do \
-	    $(ECO_ENV) ECO_CORNERS=$$corner ECO_INPUT=$(ECO)/6_eco.odb FLOW_MODE=$$mode $(OPENROAD) flow/view_sdc.tcl 2>&1 | \
-	      tee $(LOGS)/eco_7_view_sdc_$${mode}_$$corner.log || exit 1; \
 	    test -s $(ECO)/views/fmi_$${mode}_$$corner.sdc || { echo "eco views: fmi_$${mode}_$$corner.sdc is missing"; exit 1; }; \
 	  done; \
 	done

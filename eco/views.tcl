@@ -12,7 +12,7 @@ set handle [open $sdc]
 set text [read $handle]
 close $handle
 regsub -all -line {^set_driving_cell .*$} $text {} text
-set view_sdc $eco/views_func.sdc
+set view_sdc $eco/views_func_$corner.sdc
 set handle [open $view_sdc w]
 puts -nonewline $handle $text
 close $handle
@@ -28,15 +28,9 @@ if {$corner ne "SS"} {
   exit
 }
 
-# The abstract leaves the reserved M7 tracks open, so the flow's own obstructions on
-# them are taken out in this session before it is written.
-set removed 0
-foreach obstruction [$block getObstructions] {
-  if {[[[$obstruction getBBox] getTechLayer] getName] eq $reserved_layer} {
-    odb::dbObstruction_destroy $obstruction
-    incr removed
-  }
-}
-puts "views: $removed $reserved_layer obstructions left out of the abstract"
-# Shapes go in unbloated, because a bloated M7 wire beside a reserved track covers part of it.
-write_abstract_lef -bloat_factor 0 $views/fmi.lef
+# abstract, open at the pins and the reserved M7 tracks alone
+source $flow_dir/abstract.tcl
+abstract_cover $block $signal_layers $reserved_layer $reserved_every $reserved_phase
+# The block's shapes go in unbloated, because a bloated M7 wire beside a reserved track covers part
+# of its strip. On M1 to M7 they add to the cover only where they reach into a pin.
+write_abstract $block $views/fmi.lef $reserved_layer

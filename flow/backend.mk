@@ -150,21 +150,26 @@ $(OUT)/6_final.gds: $(STAMPS)/gds
 	FLOW_INPUT=6_final.odb FLOW_IMAGE=$(OUT)/6_final.png $(OPENROAD_GUI) flow/route_image.tcl > $(LOGS)/6_5_image.log 2>&1
 
 # hand-off views: Liberty one corner a session, abstract, netlist, parasitics, GDS, SDC by mode,
-# and a stand-alone SDC for each mode and corner, each in a session of its own
+# and a stand-alone SDC for each mode and corner, each in a session of its own, the corners side by side
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
-$(STAMPS)/views: $(OUT)/6_final.gds flow/views.tcl flow/view_sdc.tcl flow/settings/floorplan.tcl $(BACKEND) FORCE
+VIEW_THREADS ?= 4
+VIEW_OPENROAD = openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit
+$(STAMPS)/views: $(OUT)/6_final.gds flow/views.tcl flow/abstract.tcl flow/view_sdc.tcl flow/settings/floorplan.tcl $(BACKEND) FORCE
 	$(call stamp,$(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final_SS.spef $(OUT)/6_final_FF.spef)
 
 $(OUT)/views/stamp: $(STAMPS)/views
 	@mkdir -p $(OUT)/views
-	for corner in $(VIEW_CORNERS); do \
-	  FLOW_INPUT=6_final.odb FLOW_CORNERS=$$corner $(TIMED) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$$corner.log || exit 1; \
-	  for mode in $(VIEW_MODES); do \
-	    FLOW_INPUT=6_final.odb FLOW_CORNERS=$$corner FLOW_MODE=$$mode $(TIMED) $(OPENROAD) flow/view_sdc.tcl 2>&1 | \
-	      tee $(LOGS)/7_view_sdc_$${mode}_$$corner.log || exit 1; \
-	  done; \
-	done
+	pids=""; for corner in $(VIEW_CORNERS); do \
+	  ( FLOW_INPUT=6_final.odb FLOW_CORNERS=$$corner $(TIMED) $(VIEW_OPENROAD) flow/views.tcl > $(LOGS)/7_views_$$corner.log 2>&1 || exit 1; \
+	    for mode in $(VIEW_MODES); do \
+	      FLOW_INPUT=6_final.odb FLOW_CORNERS=$$corner FLOW_MODE=$$mode $(TIMED) $(VIEW_OPENROAD) flow/view_sdc.tcl \
+	        > $(LOGS)/7_view_sdc_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    done ) & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	tail -n 2 $(LOGS)/7_views_*.log $(LOGS)/7_view_sdc_*.log; exit $$status
 	cp $(OUT)/6_final.gds $(OUT)/views/fmi.gds
 	cp $(OUT)/6_final.v $(OUT)/views/fmi.v
 	cp $(OUT)/6_final_SS.spef $(OUT)/views/fmi_SS.spef

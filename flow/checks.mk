@@ -1,9 +1,10 @@
 # the project's own sign-off scripts, for what the signoff command does not measure
 FOUR_STATE = scripts/four_state.sh tests/four_state/fmi_four_state_tb.sv $(wildcard rtl/macro_models/*.sv rtl/cell_models/*.sv)
-OWN_CHECKS = check-cells check-routed four-state four-state-final check-chains scan-shift check-cases scan-shift-cases check-own-cases check-bench-cases check-view-sdc-cases check-decap-cases
+OWN_CHECKS = check-cells check-routed four-state four-state-final check-chains scan-shift check-cases scan-shift-cases check-own-cases check-bench-cases check-view-sdc-cases check-decap-cases check-abstract check-abstract-cases
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: check-cells check-routed four-state four-state-final four-state-eco check-own-cases check-bench-cases check-view-sdc-cases signoff
+.PHONY: check-cells check-routed four-state four-state-final four-state-eco check-own-cases check-bench-cases check-view-sdc-cases \
+  check-abstract check-abstract-eco check-abstract-cases signoff
 
 # placed cells and the Vt mix of the final database, or of another one such as eco/6_eco
 CELLS_DB ?= 6_final
@@ -120,13 +121,51 @@ check-view-sdc-cases: $(OUT)/6_final.odb $(OUT)/6_final_SS.spef
 	  echo "check-view-sdc-cases: $$case failed as it must: $$expected"; \
 	done
 
+# The abstract must leave open the pins and the reserved M7 tracks alone, each track with the wire
+# width and the minimum spacing on both sides, on the track grid and reservation of the floorplan,
+# and mark the M7 cover with the wire width as its rule width.
+ABSTRACT_CHECK = $(KLAYOUT_PYTHON) scripts/check_abstract.py --track-offset 0.016 --track-pitch 0.064 --every 3 --clearance 0.048 \
+  --rule-width 0.032
+check-abstract: $(OUT)/views/stamp
+	@mkdir -p $(LOGS)
+	$(ABSTRACT_CHECK) $(OUT)/views/fmi.lef 2>&1 | tee $(LOGS)/check_abstract.log
+
+check-abstract-eco: $(OUT)/eco/views/stamp
+	@mkdir -p $(LOGS)
+	$(ABSTRACT_CHECK) $(OUT)/eco/views/fmi.lef 2>&1 | tee $(LOGS)/check_abstract_eco.log
+
+# A small block on the design's grids takes the views' abstract cover. Its abstract must pass, and
+# each bad case, which edits the block or the written text, must fail with its expected line.
+ABSTRACT_CASES = $(filter-out %/block.tcl,$(wildcard tests/cases/abstract/*.tcl))
+check-abstract-cases:
+	@mkdir -p $(LOGS) $(OUT)/abstract_cases
+	@[ -n "$(ABSTRACT_CASES)" ] || { echo "check-abstract-cases: no case in tests/cases/abstract"; exit 1; }
+	@ABSTRACT_CASE_OUT=$(OUT)/abstract_cases $(OPENROAD) tests/cases/abstract/block.tcl > $(LOGS)/abstract_case_block.log 2>&1 || \
+	  { tail -20 $(LOGS)/abstract_case_block.log; echo "check-abstract-cases: the small block's abstract was not written"; exit 1; }
+	@$(ABSTRACT_CHECK) --macro abstract_block $(OUT)/abstract_cases/good.lef > $(LOGS)/abstract_case.log 2>&1 || \
+	  { cat $(LOGS)/abstract_case.log; echo "check-abstract-cases: the small block's abstract failed"; exit 1; }
+	@cat $(LOGS)/abstract_case.log
+	@for case in $(ABSTRACT_CASES); do \
+	  expected=$$(sed -n 's/^# expected: //p' $$case); \
+	  name=$$(basename $$case .tcl); \
+	  if [ -z "$$expected" ]; then echo "check-abstract-cases: $$case states no expected message"; exit 1; fi; \
+	  rm -f $(OUT)/abstract_cases/$$name.lef; \
+	  ABSTRACT_CASE_OUT=$(OUT)/abstract_cases ABSTRACT_CASE=$$case $(OPENROAD) tests/cases/abstract/block.tcl > $(LOGS)/abstract_case_block.log 2>&1 || \
+	    { tail -20 $(LOGS)/abstract_case_block.log; echo "check-abstract-cases: $$case wrote no abstract"; exit 1; }; \
+	  if $(ABSTRACT_CHECK) --macro abstract_block $(OUT)/abstract_cases/$$name.lef > $(LOGS)/abstract_case.log 2>&1; then \
+	    cat $(LOGS)/abstract_case.log; echo "check-abstract-cases: $$case passed, but it must fail"; exit 1; fi; \
+	  grep -qF -- "$$expected" $(LOGS)/abstract_case.log || { cat $(LOGS)/abstract_case.log; echo "check-abstract-cases: $$case did not say '$$expected'"; exit 1; }; \
+	  grep -F -- "$$expected" $(LOGS)/abstract_case.log | head -1; \
+	  echo "check-abstract-cases: $$case failed as it must: $$expected"; \
+	done
+
 # The command's verdict SIGNOFF OPEN exits 0 and counts as run. Both configurations are judged, the
 # frozen database and the ECO database with the kit update. Each item writes its exit status and
 # never stops the run, so that every item runs whatever another gives, side by side under make -j,
 # and the target fails if any of them failed.
 SIGNOFF_STATUS = $(OUT)/signoff_status
 SIGNOFF_CORES ?= 6
-ECO_CHECKS = check-kit-cases check-eco-cases check-banned check-frozen-grid four-state-eco eco-swap-case
+ECO_CHECKS = check-kit-cases check-eco-cases check-banned check-frozen-grid four-state-eco eco-swap-case check-abstract-eco
 SIGNOFF_ITEMS = signoff-frozen signoff-eco $(filter-out check-chains scan-shift,$(OWN_CHECKS)) chains-final \
   $(ECO_CHECKS) check-cells-eco chains-eco
 
