@@ -398,14 +398,38 @@ module fmi_snoop #(
 
   // BIs that no window maps, answered by the block
   logic [IDS-1:0] unmapped_q;
+  logic [4:0]     last_unmapped_q;
+  logic [IDS-1:0] unmapped_above;
+  logic           unmapped_above_found;
+  logic [4:0]     unmapped_above_first;
   logic           unmapped_found;
+  logic [4:0]     unmapped_lowest;
   logic [4:0]     unmapped_first;
+
+  // round robin from the id after the last answer, since the pool may reuse an answered id at once
+  assign unmapped_above = unmapped_q & ({IDS{1'b1}} << ({1'b0, last_unmapped_q} + 6'd1));
+
+  fmi_first_set #(.WIDTH(IDS)) u_unmapped_above_first (
+    .bits  (unmapped_above),
+    .found (unmapped_above_found),
+    .index (unmapped_above_first)
+  );
 
   fmi_first_set #(.WIDTH(IDS)) u_unmapped_first (
     .bits  (unmapped_q),
     .found (unmapped_found),
-    .index (unmapped_first)
+    .index (unmapped_lowest)
   );
+
+  assign unmapped_first = unmapped_above_found ? unmapped_above_first : unmapped_lowest;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_unmapped_q <= '0;
+    end else if (unmapped_pop) begin
+      last_unmapped_q <= unmapped_first;
+    end
+  end
 
   for (genvar e = 0; e < IDS; e++) begin : g_unmapped
     always_ff @(posedge clk) begin

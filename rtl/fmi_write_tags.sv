@@ -61,6 +61,12 @@ module fmi_write_tags (
   // completion pick, a drain cycle whose payload read frees the tag
   logic            done_found;
   logic [5:0]      done_first;
+  logic [5:0]      last_pick_q;
+  logic [TAGS-1:0] done_above;
+  logic            above_found;
+  logic [5:0]      above_first;
+  logic            lowest_found;
+  logic [5:0]      lowest_first;
   logic            pick;
   logic            pick_bypass;
   logic            pick_slot;
@@ -68,11 +74,24 @@ module fmi_write_tags (
   logic [1:0]      pick_status;
   logic [1:0]      incoming_status [2];
 
+  // round robin from the tag after the last pick, because a tag returns to allocation as soon as
+  // its completion is picked and a fixed priority lets low tags hold off a completed high one
+  assign done_above = done_q & ({TAGS{1'b1}} << ({1'b0, last_pick_q} + 7'd1));
+
+  fmi_first_set #(.WIDTH(TAGS)) u_above_first (
+    .bits  (done_above),
+    .found (above_found),
+    .index (above_first)
+  );
+
   fmi_first_set #(.WIDTH(TAGS)) u_done_first (
     .bits  (done_q),
-    .found (done_found),
-    .index (done_first)
+    .found (lowest_found),
+    .index (lowest_first)
   );
+
+  assign done_found = lowest_found;
+  assign done_first = above_found ? above_first : lowest_first;
 
   assign incoming_status[0] = {done_error[0], 1'b0};
   assign incoming_status[1] = {done_error[1], 1'b0};
@@ -103,8 +122,12 @@ module fmi_write_tags (
       free_q <= '1;
       head_found_q <= 1'b0;
       head_tag_q <= '0;
+      last_pick_q <= '0;
     end else begin
       go_q <= go;
+      if (pick) begin
+        last_pick_q <= pick_tag;
+      end
       free_q <= (free_q & ~alloc_mask) | (pick ? (TAGS'(1) << pick_tag) : '0);
       if (pick) begin
         head_found_q <= 1'b1;
