@@ -22,7 +22,7 @@ COMMON = flow/platform.tcl flow/settings/common.tcl flow/settings.py
 TIMED = /usr/bin/env TIMEFORMAT="$@: %R s elapsed" bash -c 'time "$$@"' --
 SDC = constraints/fmi_func.sdc constraints/fmi_shift.sdc
 
-.PHONY: all synth floorplan place ci-flow check-flow check-floorplan check-chains scan-shift check-cases scan-shift-cases model clean FORCE
+.PHONY: all synth floorplan place ci-flow check-flow check-floorplan check-chains scan-shift check-cases scan-shift-cases model bench-rate-twice-tags clean FORCE
 all: place
 
 synth: $(OUT)/1_synth.v
@@ -162,6 +162,19 @@ FORCE:
 # protocol models, outside CI
 model:
 	bash model/run.sh
+
+# full rate at fabric round trips of twice the tag counts, a measuring run outside the sign-off's bench. The
+# test process is one large coroutine, so it is compiled without optimization to build in minutes
+BENCH_RATE = $(OUT)/bench_rate
+BENCH_FILES = tb/fmi_tb_pkg.sv $(filter-out tb/fmi_tb_pkg.sv tb/fmi_tb.sv,$(wildcard tb/*.sv)) tb/fmi_tb.sv
+bench-rate-twice-tags:
+	@mkdir -p $(BENCH_RATE) $(LOGS)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  --cc --main --exe --top-module fmi_tb -o bench --Mdir $(BENCH_RATE) -Irtl -Itb rtl/cell_models/*.sv rtl/macro_models/*.sv \
+	  $$($(PYTHON) scripts/design_files.py $(DESIGN)) $(BENCH_FILES) > $(LOGS)/bench_rate_build.log 2>&1 || { tail -20 $(LOGS)/bench_rate_build.log; exit 1; }
+	$(MAKE) -s -C $(BENCH_RATE) -f Vfmi_tb.mk -j $(THREADS) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 >> $(LOGS)/bench_rate_build.log 2>&1 || { tail -20 $(LOGS)/bench_rate_build.log; exit 1; }
+	$(BENCH_RATE)/bench +test=rate_twice_tags 2>&1 | tee $(LOGS)/bench_rate_twice_tags.log
+	@grep -q "^BENCH PASS" $(LOGS)/bench_rate_twice_tags.log || { echo "bench-rate-twice-tags: the run did not pass, see $(LOGS)/bench_rate_twice_tags.log"; exit 1; }
 
 # clock tree, routing, GDS and views; the project's own sign-off scripts
 include flow/backend.mk

@@ -70,7 +70,9 @@
       "+test=writeback",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=write_fairness",
+      "+test=bi_rsp_fairness"
     ]
   },
   "spec": "doc/specification.rst",

@@ -63,7 +63,8 @@ Checks
    * - writes
      - each write completed exactly once, only after its WRITE_CMP (status 0 or 2) or with status 1 when no
        window maps it. Its data beat is paired in order and sent on ``fab_tx`` in two beats that equal the
-       host's line. Writes of one line leave in ``host_req`` order
+       host's line. Writes of one line leave in ``host_req`` order. After the edge that accepts its
+       WRITE_CMP, at most 65 completions of other writes go out before its own
    * - other opcodes
      - answered on the data slot with status 3 and zero data, taking no write data
    * - headers
@@ -163,6 +164,25 @@ Runs
        the gap between them swept (see below)
      - ``both_resets_mid_traffic``, ``both_resets_then_core_reset_before_reset_ack``,
        ``both_resets_each_reg_cycle``, ``reset_gap_sweep``
+   * - ``write_fairness``
+     - writes alone for 20,000 cycles with ``host_rsp_ready`` high one cycle in three and each WRITE_CMP 10
+       cycles after its WRITE, then 6,000 reads and writes alternating in every cycle, writes completed out of
+       order in 61 to 118 cycles. Prints each case's longest wait from WRITE_CMP to completion and the most
+       completions of other writes in between. The first case also fails on a wait over 200 cycles
+     - ``write_turns_slow_host``, ``write_turns_full_rate``
+   * - ``bi_rsp_fairness``
+     - 1,000 BIs, three in four unmapped, as fast as the 32 credits allow and with the lowest free id reused,
+       while reads and writes alternate in every cycle and ``fab_tx_ready`` is high one cycle in two. Fails
+       if more than 34 of the block's own BI_RSPs for other BIs go out after the edge that accepts a BI and
+       before its own. Prints the longest wait
+     - ``own_bi_rsp_turns``
+   * - ``rate_twice_tags``
+     - not a sign-off run, started by ``make bench-rate-twice-tags``. 3,000 requests, reads and writes
+       alternating in every cycle, each answered exactly *R* cycles after its header: at the stated bounds
+       (74 and 122), with reads at 2 x ``READ_TAGS`` (80), with writes at twice the 64 write tags (128), and
+       with both. Fails on any cycle with ``host_req_valid`` high and ``host_req_ready`` low. It lost none at
+       the stated bounds and 216, 131 and 216 cycles in the other three cases
+     - ``rate_stated_bound``, ``rate_twice_read_tags``, ``rate_twice_write_tags``, ``rate_twice_both``
 
 Every run starts with both resets, loads the windows, commits them and waits for the link. After every reset
 the host keeps offering its next request, and the register master starts an access in the first ``clk_reg``
@@ -310,7 +330,7 @@ B1 to B4 concern the floorplan and timing budgets, which a bench cannot show.
 Checks seen to fail
 -------------------
 
-The window commit and reset gap checks were run on four patched copies of the RTL, kept in
+The window commit, reset gap, write completion and own BI_RSP checks were run on six patched copies of the RTL, kept in
 ``tests/cases/bench``. Each patch was applied with ``patch -p1`` to a copy of the repository, and ``signoff
 run signoff/fmi.toml --only design,bench`` was run in that copy. Every patch failed the bench as it must.
 
@@ -324,12 +344,12 @@ run signoff/fmi.toml --only design,bench`` was run in that copy. Every patch fai
    * - ``window_mapping_late.patch``
      - the mapping fields load two cycles after the ranges
      - ``registers`` fails in ``commit_each_cycle`` with a WRITE to target 10, VC 0, that matches no
-       host write (a request matched on the new ranges took the old fields of its window). The other nine
+       host write (a request matched on the new ranges took the old fields of its window). The other eleven
        runs pass
    * - ``window_target_late.patch``
      - each window's target loads a cycle after the rest of its mapping
      - ``registers`` fails in ``commit_each_cycle``, first with a BI answered by the block although both
-       tables map it, then with a WRITE that matches no host write. The other nine runs pass
+       tables map it, then with a WRITE that matches no host write. The other eleven runs pass
    * - ``window_commit_after_ack.patch``
      - the table loads 28 cycles after the ``WIN_COMMIT`` write, a few cycles after ``reg_ack`` rises
      - ``registers`` fails in ``commit_each_cycle`` on BIs accepted at the first edge after the rise of
@@ -340,7 +360,17 @@ run signoff/fmi.toml --only design,bench`` was run in that copy. Every patch fai
      - the link keeps the register port reset in view for 48 ``clk_core`` cycles after its synchronizer
        releases it
      - ``reset_both`` fails in ``reset_gap_sweep`` after the gaps of 40, 42.5 and 45 ns, each with a RESET of
-       epoch 0 where the next count was due, and the run stops after five misses. The other nine runs pass
+       epoch 0 where the next count was due, and the run stops after five misses. The other eleven runs pass
+   * - ``write_pick_lowest.patch``
+     - the write completion pick takes the lowest completed tag first
+     - ``write_fairness`` fails in ``write_turns_slow_host``, where 58 writes were passed by more than 65
+       completions of other writes, the most by 6,672, and the longest wait was 20,019 cycles, and in
+       ``write_turns_full_rate``, where 31 writes were passed by more than 65, the most by 718, over up to
+       1,438 cycles. The other eleven runs pass
+   * - ``bi_rsp_pick_lowest.patch``
+     - the pick among the BIs that the block answers itself takes the lowest id first
+     - ``bi_rsp_fairness`` fails in ``own_bi_rsp_turns``, where 22 BIs were passed by more than 34 of the
+       block's own BI_RSPs, the most by 724, and the longest wait was 1,934 cycles. The other eleven runs pass
 
 Readings of the specification
 -----------------------------
