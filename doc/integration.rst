@@ -126,11 +126,21 @@ Layout
      - ``reg_*``, ``scan_*``, ``scan_en``, ``test_mode``, clocks and resets, clocks near the middle
      - M5
 
-The die is 152.496 by 190.620 um. The block routes signals on M1 to M7 and leaves every third M7 track free
-for the NIC's host-to-switch buses, which may cross the block on those tracks; the abstract LEF leaves them
-open. M8 and M9 carry power, and the supply pins VDD and VSS are straps on M9. The block's static IR drop
-limit of 2.5% per rail is that of the block alone, with sources on its own M9 straps. The NIC's own grid above
-the M9 pins adds its drop to it, so the NIC's budget for the block's supply is 2.5% less the block's figure.
+The die is 152.496 by 190.620 um, with its origin at the south-west corner. The block routes signals on M1
+to M7 and leaves every third track of its M7 grid (offset 0.016 um, pitch 0.064 um) free for the NIC's
+host-to-switch buses, which may cross the block on those tracks. The reserved tracks are tracks 0, 3, 6 and
+so on, at x = 0.016 + 0.192 *k* um from the block's west edge, over the full height. The die width is not a
+whole number of 0.192 um periods, so a copy placed one die width beside another does not keep this phase.
+The block's origin must sit on a 0.192 um grid in phase with the NIC's bus tracks.
+
+The abstract LEF obstructs M1 to M6 over the whole block except the block's own pin shapes. It obstructs M7
+everywhere except a strip over each reserved track, the track's centre line +/- 0.048 um (the M7 wire width
+plus the minimum spacing on each side), over the full height. M8 and M9 carry power, and the supply pins VDD
+and VSS are straps on M9.
+
+The block's static IR drop limit of 2.5% per rail is that of the block alone, with sources on its own M9
+straps. The NIC's own grid above the M9 pins adds its drop to it, so the NIC's budget for the block's supply
+is 2.5% less the block's figure.
 
 Scan
 ----

@@ -235,7 +235,7 @@ channels that they drive.
   is not valid may become valid while the other slot waits, and both then transfer at the next edge with
   ``host_rsp_ready`` high.
 
-Outputs hold their last value between transfers. Their value while valid is low is not specified.
+The value of an output's payload while its valid is low is not specified.
 
 Host request
 ------------
@@ -254,13 +254,15 @@ Host request
 
 The *n*-th write request accepted on ``host_req`` owns the *n*-th beat accepted on ``host_wdata``. A data beat
 may be offered before, with or after its request, and the block may hold ``host_wdata_ready`` low until the
-request has arrived.
+request has arrived. The host offers each write's beat without waiting for its completion. A write, status 1
+included, is completed only after its beat has been accepted.
 
 Reads and writes pass through separate staging queues ahead of tag allocation. ``host_req_ready`` does not
 depend on the opcode offered. With both queues empty, free tags, ``host_wdata`` beats offered with their
 writes and ``fab_tx_ready`` high, the block accepts a burst of up to 8 requests of one kind on consecutive
-cycles without lowering ``host_req_ready``, and it sustains any mix in which each kind averages at most one
-request in two cycles over every 16 cycles.
+cycles without lowering ``host_req_ready``. A request that follows such a burst in the next cycle may wait one
+cycle. The block sustains at its average rate any mix in which each kind averages at most one request in two
+cycles over every 16 cycles.
 
 Host response
 -------------
@@ -287,7 +289,8 @@ has ended it with a decode error (status 1).
 Read responses with status 0 or 2 return in request order within each fabric virtual channel (VC) and in
 any order between VCs. The VC of a read is that of the window that translated it. Responses with status 1
 or 3 are not ordered against any other response. Write completions are not ordered against reads or each
-other.
+other. After the edge that accepts a write's WRITE_CMP on ``fab_rx``, at most 65 completions of other writes
+are transferred on ``host_rsp`` before its own.
 
 Back-invalidate
 ---------------
@@ -297,13 +300,16 @@ the host line (reverse decode below) and matches it against every read in flight
 
 * A read is in flight from the cycle in which the block allocates its read tag, which follows its
   acceptance on ``host_req``, until its response is accepted on ``host_rsp``. A BI matches a read in flight
-  whose target and device line address equal its own. A read allocated in the cycle of the match or later
-  does not match. A read whose response is accepted in the cycle of the match does not match either,
-  because its data has already left.
+  whose target and device line address equal its own. The match takes place in the cycle that ends at the
+  second ``clk_core`` edge after the edge that accepts the BI on ``fab_rx``. A read allocated in that cycle or
+  later is not matched, and neither is a read whose response is accepted on ``host_rsp`` at that edge or
+  earlier. A read accepted on ``host_req`` and not yet sent on ``fab_tx`` may or may not be matched.
 * A BI that matches no read (a miss) is presented on ``host_bisnp`` no later than the fifth rising edge after
-  the edge that accepts it on ``fab_rx``, as long as ``host_bisnp_ready`` stays high and no miss is still
-  queued from an earlier stall of ``host_bisnp``. That is, the transfer on ``host_bisnp`` takes place at most
-  5 cycles after the transfer on ``fab_rx``.
+  the edge that accepts it on ``fab_rx``, as long as ``host_bisnp_ready`` stays high. That is, the transfer on
+  ``host_bisnp`` takes place at most 5 cycles after the transfer on ``fab_rx``. A stall can queue misses from
+  an edge at which ``host_bisnp_valid`` is high, ``host_bisnp_ready`` is low and a miss accepted on ``fab_rx``,
+  other than the snoop presented, has not been transferred, until every miss accepted so far has been
+  transferred. The bound holds for a miss accepted outside that span.
 * A BI that matches reads (a hit) is held until the response of every read that it matched has been
   accepted on ``host_rsp``. It is then released to ``host_bisnp``. Releases have no latency bound. The
   pool's credit limit of 32 bounds how many BIs wait.
@@ -313,13 +319,15 @@ the host line (reverse decode below) and matches it against every read in flight
 * ``host_bisnp_bitag`` is the pool's BI id, and ``host_bisnp_addr`` the translated HPA.
 * A BI whose target and device address hit no enabled window is not sent to the host. The block answers it
   on ``fab_tx`` itself, with a BI_RSP header whose tag bit 5 is set, whatever reads are in flight. Software
-  must therefore not disable or move a window while the host may still cache lines that it maps.
+  must therefore not disable or move a window while the host may still cache lines that it maps. The block's
+  own answers are sent in turn by BI id, round robin from the id after the last one sent, so that no unmapped BI
+  waits while others keep arriving.
 * The host answers each snoop on ``host_birsp`` with its ``bitag`` and a response code. The block sends a
   BI_RSP header with that id and code to the pool, but only after every write accepted on ``host_req``
   before the ``host_birsp`` transfer has finished. A write finishes when its WRITE header is accepted on
   ``fab_tx``, or when the block ends it with a decode error.
-* A ``host_birsp`` transfer whose ``bitag`` names no snoop sent to the host and not yet answered is
-  accepted and dropped.
+* A ``host_birsp`` transfer whose ``bitag`` names no snoop transferred on ``host_bisnp`` and not yet answered
+  is accepted and dropped.
 
 Fabric channels
 ---------------
@@ -328,7 +336,7 @@ Each beat carries a header lane of two 64-bit slots and a 256-bit data lane. A l
 bytes 0 to 31 (``host_wdata_data[255:0]``) in the beat that carries its header and bytes 32 to 63 in the next
 beat transferred on the same channel. A beat may carry headers without data, data without headers (the
 second data beat), or both. Headers in one beat are ordered slot 0 first. The block fills slot 0 before
-slot 1.
+slot 1. On ``fab_rx`` either slot may be used alone.
 
 On ``fab_tx``, slot 0 takes the first header waiting in the order RESET, READ, WRITE, BI_RSP, and slot 1 the
 next WRITE or BI_RSP. A READ or a RESET therefore always stands in slot 0, and slot 1 carries only a WRITE or
@@ -337,8 +345,8 @@ WRITE starts in its second data beat, which can still carry a READ and a BI_RSP.
 and one WRITE thus take two of the four slots, so both directions keep one line every two cycles while
 ``fab_tx_ready`` is high. A BI_RSP takes a slot that neither holds, at most one from the host a beat and none
 in a beat that carries a READ and a WRITE. While READs and WRITEs arrive in the same beats, host BI_RSPs
-therefore leave at one every two beats, and a BI_RSP that the block answers itself leaves in a beat with no
-host BI_RSP waiting.
+therefore leave at one every two beats, and a BI_RSP that the block answers itself takes only a slot that no
+waiting host BI_RSP can take, and may share a beat with one.
 
 Header format
 ~~~~~~~~~~~~~
@@ -406,7 +414,7 @@ Receive opcodes (pool to block):
      - tag (write tag), aux status. Other fields are ignored.
    * - 10
      - BI_REQ
-     - tag[4:0] BI id, target, line. vc and aux are ignored.
+     - tag[4:0] BI id, target, line. tag[5], vc and aux are ignored.
    * - 11
      - RESET_ACK
      - tag[1:0] the epoch of the RESET that it answers. Other fields are ignored.
@@ -442,7 +450,8 @@ raises ``reg_ack`` when the access is done. The master then lowers ``reg_req`` a
 
 ``reg_rdata`` changes only at the edge where ``reg_ack`` rises for a read, where it takes the register's
 value, and when ``rst_reg_n`` clears it. With both clocks running and both resets high, ``reg_ack`` rises at
-most 12 ``clk_reg`` cycles after ``reg_req`` and falls at most 6 cycles after ``reg_req`` falls.
+most 12 ``clk_reg`` cycles after ``reg_req`` and falls at most 6 cycles after ``reg_req`` falls. An access
+held through a core reset is acknowledged at most 12 ``clk_reg`` cycles after ``rst_core_n`` rises.
 
 Each register is 64 bits wide. Bits not listed read 0 and are not stored.
 
@@ -488,6 +497,8 @@ Each register is 64 bits wide. Bits not listed read 0 and are not stored.
      - read, write
      - read 0. A write has no effect. Both are acknowledged.
 
+A write to a read-only register, or to ``WIN_COMMIT`` with bit 0 clear, has no effect and is acknowledged.
+
 ``WIN_RANGE`` and ``WIN_MAP`` read and write the staged copy. Translation uses only the active copy, so a
 window is changed atomically by writing its staged registers and then ``WIN_COMMIT``. A request accepted on
 ``host_req`` after ``reg_ack`` has risen for a ``WIN_COMMIT`` write is translated with the committed table,
@@ -498,10 +509,11 @@ Resets
 ------
 
 Each reset input is synchronized to its own clock for both assertion and release, so every port changes
-only at a clock edge. Both clocks must run while either reset is low. Each reset must be held low for at
-least 40 ns, which is 4 ``clk_reg`` cycles and 36 ``clk_core`` cycles, because each domain's reset state
-crosses into the other through a two-flop synchronizer. The logic behind a reset is in reset from the
-second ``clk_core`` (or ``clk_reg``) edge after the input falls until the second edge after it rises.
+only at a clock edge. Both clocks must run while either reset is low. Either clock may stop while both resets
+are high and no register access is under way. Each reset must be held low for at least 40 ns, which is
+4 ``clk_reg`` cycles and 36 ``clk_core`` cycles, because each domain's reset state crosses into the other
+through a two-flop synchronizer. The logic behind a reset is in reset from the second ``clk_core`` (or
+``clk_reg``) edge after the input falls until the second edge after it rises.
 
 No port accepts a transfer while the logic behind it is in reset. While in reset, every valid and every
 ready output of that domain is low, and ``reg_ack`` is low.
@@ -512,8 +524,8 @@ Core reset
 ``rst_core_n`` clears every read, write and BI in flight, the window table (staged and active), the
 counters and ``STATUS``. Nothing in flight is answered. After release, the block proceeds in three steps.
 
-#. ``host_req_ready``, ``host_wdata_ready`` and ``host_birsp_ready`` stay low. ``fab_rx_ready`` is high and
-   every receive beat is accepted and discarded.
+#. ``host_req_ready``, ``host_wdata_ready`` and ``host_birsp_ready`` stay low. Every receive beat is accepted
+   and discarded. ``fab_rx_ready`` is high whenever the core is out of reset.
 #. After the first ``WIN_COMMIT`` write, the block sends a RESET header on ``fab_tx`` and keeps discarding
    receive beats until a beat with a RESET_ACK of the same epoch arrives. Headers in the same beat after
    that RESET_ACK are processed.
@@ -530,19 +542,22 @@ between the two RESETs are discarded as well. This holds while fewer than four R
 RESET is unanswered from its acceptance on ``fab_tx`` until its RESET_ACK is accepted on ``fab_rx``. Both
 resets together start the count again (see Both resets).
 
-A register access that has not been acknowledged when the core reset begins is held and performed after
-the core reset ends. Its effect is that of one access made after the reset. The two clocks are asynchronous,
-so an acknowledge can be crossing to ``clk_reg`` as the core reset begins. An access whose ``reg_ack`` rises
-before the fourth ``clk_reg`` edge after ``rst_core_n`` falls may therefore have been made before the reset
-and cleared by it. Software reprograms the windows after every core reset in any case.
+A register access that the core has not performed when the core reset begins is held and performed after the
+core reset ends, with the effect of one access made after the reset. The two clocks are asynchronous, so the
+core can have performed an access whose acknowledge is still crossing to ``clk_reg`` when the core reset
+begins, and the reset clears its effect. If its ``reg_ack`` has not risen by the third ``clk_reg`` edge after
+``rst_core_n`` falls, such an access is performed again after the reset and acknowledged only then. A
+``WIN_COMMIT`` can then send a RESET header on each side of the reset, and both count among the unanswered
+RESETs. Software reprograms the windows after every core reset in any case.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
 
-``rst_reg_n`` clears the ``clk_reg`` side of the register port: ``reg_ack`` and ``reg_rdata`` fall to 0. The
-core, its windows and its traffic are not affected. An access in flight is abandoned, and a write may or
-may not take effect. The first access after the reset may start in the first cycle after release. The block
-acknowledges it only after the core has finished its part of the abandoned access.
+``rst_reg_n`` clears the ``clk_reg`` side of the register port: ``reg_ack`` and ``reg_rdata`` fall to 0.
+``reg_rdata`` is 0 from the third ``clk_reg`` edge after ``rst_reg_n`` falls. The core, its windows and its
+traffic are not affected. An access in flight is abandoned, and a write may or may not take effect. The first
+access after the reset may start in the first cycle after release. The block acknowledges it only after the
+core has finished its part of the abandoned access.
 
 Both resets
 ~~~~~~~~~~~
@@ -570,8 +585,8 @@ The block relies on these rules. The testbench's host and pool models keep them.
    for a line while one is outstanding, and sends at most one BI_REQ in a receive beat.
 #. The pool answers each RESET with one RESET_ACK that carries the RESET's epoch, sent after every response
    owed for requests received before that RESET, the RESET_ACKs of earlier RESETs among them.
-#. The pool leaves at least one receive beat without a BI_REQ in every 32 beats, so that held snoops find a
-   turn on ``host_bisnp`` while it is ready.
+#. The pool leaves at least one ``clk_core`` cycle in every 32 without a BI_REQ accepted on ``fab_rx``, so that
+   held snoops find a turn on ``host_bisnp`` while it is ready.
 #. The host asserts ``host_birsp_valid`` for a line only after every earlier write of that line has been
    accepted on ``host_req``. A host that has just evicted a dirty line must have offered the writeback
    first.
@@ -607,7 +622,7 @@ Requests that meet
    * - A read and a write of one line
      - not ordered against each other by the block. A host that needs the read to see the write waits for
        the write's completion
-   * - Two writes of one line
+   * - Two writes
      - sent to the pool in ``host_req`` order. Completions in any order
    * - Two headers in one receive beat
      - processed slot 0 first
@@ -616,7 +631,8 @@ Requests that meet
    * - A window commit while requests are in flight
      - requests already translated keep their translation. See Register port for the boundary
    * - A register access during a core reset
-     - performed once after the reset
+     - performed after the reset. One that the core performed just before the reset may have been performed
+       there as well (see Core reset)
    * - A register access during a register port reset
      - abandoned. A write may or may not take effect
 
@@ -626,8 +642,8 @@ Performance
 Reads and writes each sustain one line every two cycles, together, while ``host_rsp_ready``,
 ``host_bisnp_ready`` and ``fab_tx_ready`` are high and the pool answers each READ and WRITE within the round
 trip *R*. *R* is counted from the edge that accepts the beat with the READ (or WRITE) header on ``fab_tx``
-to the edge that accepts the beat with its READ_DATA (or WRITE_CMP) header on ``fab_rx``. Full rate holds
-for *R* up to 2 x ``READ_TAGS`` - 6 cycles for reads and up to 122 cycles for writes. The derivation is in
+to the edge that accepts the beat with its READ_DATA (or WRITE_CMP) header on ``fab_rx``. The block holds full
+rate for *R* up to 2 x ``READ_TAGS`` - 6 cycles for reads and up to 122 cycles for writes. The derivation is in
 the specification's Tags and throughput section. Responses may be reordered within a VC inside that bound.
 
 A BI miss reaches ``host_bisnp`` within 5 cycles as stated above.

@@ -137,14 +137,21 @@ cycles, ``READ_TAGS`` tags sustain full rate for tag lifetimes up to 2 x ``READ_
 frame of the tag table. The lifetime is the pool's port-to-port round trip *R* plus the block's own
 turnaround, which is the time from allocation to the transmit handshake plus the time from the receive
 register to the host response transfer, counted inclusively, plus the second data beat. The turnaround is
-budgeted at 6 cycles, so full rate holds for *R* up to 2 x ``READ_TAGS`` - 6 cycles, which is the figure
-that :doc:`interface` states. Writes have 64 tags and the same accounting, so they hold full rate up to
-122 cycles.
+budgeted at 6 cycles, so the block holds full rate for *R* up to 2 x ``READ_TAGS`` - 6 cycles. Writes have
+64 tags and the same accounting, so they hold full rate up to 122 cycles.
+
+The target is full rate for round trips up to twice the tag count, which is 2 x ``READ_TAGS`` cycles (80 at
+40 tags) for reads and 128 cycles for the 64 write tags. The block's figures fall 6 cycles short of it. With
+*R* counted between the ports, no block with *T* tags can meet it at *R* = 2 *T*. A tag cannot be sent again
+until its response has been accepted on ``fab_rx``, and the fabric ports are registered (the header leaves
+from a flop and the response is captured in one), so a tag is held for at least *R* + 1 cycles, while *T*
+tags at one line every two cycles cover lifetimes of only 2 *T*.
 
 Each direction has a staging queue ahead of allocation. Reads and writes fill ``host_req`` exactly at full
 rate, so without the queues a burst of one kind would stall on the other kind's slot and lose cycles that
-never come back. The queues hold 8 requests between them per kind, including the two decode stages, which
-absorbs a burst of 8 of one kind.
+never come back. The request credits allow 7 requests per kind, counting the request register, both decode
+stages and the queue. Allocation takes the first request of a burst before the eighth arrives, so a burst of
+8 of one kind is accepted without a stall.
 
 Clocks
 ------
@@ -446,6 +453,14 @@ made after the freeze.
        first RESET left with epoch xx, and ``host_req_ready``, ``host_wdata_ready`` and ``host_birsp_ready``
        were unknown after the RESET_ACK on the synthesized and the final netlist. On the RTL the link never
        came up.
+   * - The write completion pick is round robin, from the tag after the last pick.
+     - The pick took the lowest completed tag first. A tag returns to allocation as soon as its completion is
+       picked, so while writes kept completing, low tags could hold off a completed high tag without bound.
+       The bench's ``write_fairness`` run fails on it (run 022).
+   * - The pick of a BI_RSP that the block answers itself is round robin by BI id, from the id after the last
+       one sent.
+     - The pick took the lowest id first, and the pool may reuse an answered BI id at once, so low ids could
+       hold off an unmapped BI without bound. The bench's ``bi_rsp_fairness`` run fails on it (run 022).
 
 Power grid
 ----------

@@ -83,6 +83,7 @@ Slack through the SRAMs, power and the IR drop rest on the fakeram's typical-onl
 | `make signoff` from a clean checkout | within 5 hours | 7 h 13 min at 6 threads | not met: 5 h 07 min at 12 threads, alone on the machine, SIGNOFF PASS on both (run 020: 4 h 55 min with side sessions beside it, SIGNOFF FAIL on a stale pending row) |
 | outline | height 1.25 x width, 52% starting utilization, fixed at RTL freeze | die 152.496 x 190.620 um (run 007, commit 3266aa0) | as release 1.0 |
 | read tags | 40 to 64 | 40 (run 003, commit 955172f) | as release 1.0 |
+| full rate against the fabric round trip | up to twice the tag count: 80 cycles for reads (40 read tags), 128 for writes (64 tags) | not run at twice the tag count | not met: the block holds 74 and 122 cycles; `make bench-rate-twice-tags` loses 216 of 3,000 `host_req` cycles at 80 / 122, 131 at 74 / 128 and 216 at 80 / 128, none at 74 / 122 (commit ce5148f); a tag is held for at least the round trip plus one cycle, so no block with *T* tags holds full rate at 2 *T* |
 
 ## Layout of the repository
 
@@ -113,7 +114,8 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is
 | `make route views` | clock tree, scan reorder, routing, routed repairs, the threshold trim, fill, GDS, and the hand-off views (GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC by mode, and a stand-alone SDC for each mode and corner) in `build/flow/views/` |
 | `make kit` | the kit update: modified Liberty, cell lists, extraction rules and layer RC under `build/flow/kit/` |
 | `make eco` | the ECO on a copy of the frozen database with the kit update: swaps, repairs, incremental routing, the threshold trim, its own database, GDS and views under `build/flow/eco/` |
-| `make signoff -j 4` | everything above from a clean checkout, then `signoff run` on `signoff/fmi.toml` and `signoff/fmi_eco.toml` and the project's own checks side by side: cells and Vt mix, routed layout, four-state reset simulation, scan chains and shift simulation, stand-alone view SDCs, decap capacitance cases, banned cells, frozen grid, the ECO's swap case, and every bad case; each item's status is in `build/flow/signoff_status/` |
+| `make signoff -j 4` | everything above from a clean checkout, then `signoff run` on `signoff/fmi.toml` and `signoff/fmi_eco.toml` and the project's own checks side by side: cells and Vt mix, routed layout, four-state reset simulation, scan chains and shift simulation, stand-alone view SDCs, decap capacitance cases, the abstract's open area on M1 to M7 (frozen and ECO views, and its cases), banned cells, frozen grid, the ECO's swap case, and every bad case; each item's status is in `build/flow/signoff_status/` |
+| `make bench-rate-twice-tags` | the bench's full-rate run at round trips of twice the tag count, which the block does not meet (a listed miss, outside `make signoff`) |
 | `make clock-summary`, `make summary-image SUMMARY_IMAGE=F.png`, `make decap-final` | clock arrival and skew by clock and hold buffers by class, the layout picture with cells by unit, and decap count and capacitance, each of the final database as it stands |
 | `make hold-probe`, `make hold-probe-cases` | each hold buffer's hold slack against its own delay in both sign-off modes at SS, TT and FF, joined into the count of buffers that the final timing may no longer need (reads and reports only); and the bad reports that the join must refuse |
 | `make ci-flow check-cases` | the flow through global placement with its checks, and the bad cases that the checks must reject |
