@@ -135,7 +135,9 @@ The block's origin must sit on a 0.192 um grid in phase with the NIC's bus track
 
 The abstract LEF obstructs M1 to M6 over the whole block except the block's own pin shapes. It obstructs M7
 everywhere except a strip over each reserved track, the track's centre line +/- 0.048 um (the M7 wire width
-plus the minimum spacing on each side), over the full height. M8 and M9 carry power, and the supply pins VDD
+plus the minimum spacing on each side), over the full height. The M7 obstructions carry DESIGNRULEWIDTH 0.032
+(the M7 wire width), since only the block's minimum-width wires stand beside the strips, so that a router
+keeps the minimum spacing from them rather than the wide-metal spacing. M8 and M9 carry power, and the supply pins VDD
 and VSS are straps on M9.
 
 The block's static IR drop limit of 2.5% per rail is that of the block alone, with sources on its own M9
