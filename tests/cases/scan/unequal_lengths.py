@@ -1,4 +1,4 @@
-# expected: chain lengths differ by 4
+# expected: chain lengths differ by
 # the last two flops of chain 11 are moved to the end of chain 10
 def flop_ahead(net):
     while not net.getBTerms() or net.getBTerms()[0].getIoType() == "OUTPUT":
