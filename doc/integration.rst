@@ -49,45 +49,43 @@ which holds whenever ``STATUS`` bit 1 shows the link up (see :doc:`interface`, B
 reset, software reloads the windows and commits them before the block sends its RESET.
 
 Clock insertion delay and skew are measured on the final database with the flow's extraction
-(``make clock-summary``), at the register clock pins. The SRAMs are clocked on purpose about 60 ps
-ahead of the registers around them (20 ps for the write payload SRAM) and are left out of the skew. The
-``clk_reg`` tree is delayed at its root to ``clk_core``'s mean insertion delay at SS, so that the two
-domains line up in shift.
+(``make clock-summary``), at the register clock pins. The SRAM clock pins are timed on their own paths and
+left out of the skew. The ``clk_reg`` tree is delayed at its root to ``clk_core``'s mean insertion delay at
+SS, so that the two domains line up in shift.
 
-.. list-table:: Clock insertion delay and skew of the final database, run 015 (``make clock-summary``, the flow's extraction)
+.. list-table:: Clock insertion delay and skew of release 1.2's final database, run 022 (``make clock-summary``, the flow's extraction)
    :header-rows: 1
 
    * - clock
      - corner
      - register insertion delay, min / mean / max (ps)
      - register skew (ps)
-     - SRAM clock pins, mean (ps)
+     - SRAM clock pins, min / mean / max (ps)
    * - ``clk_core``
      - SS
-     - 399.4 / 452.6 / 553.1
-     - 153.7
-     - 402.8
+     - 397.3 / 428.5 / 465.0
+     - 67.7
+     - 311.5 / 364.8 / 456.4
    * - ``clk_core``
      - FF
-     - 245.0 / 276.5 / 335.5
-     - 90.5
-     - 253.1
+     - 239.2 / 262.7 / 297.2
+     - 58.1
+     - 193.8 / 224.8 / 275.4
    * - ``clk_reg``
      - SS
-     - 455.5 / 460.8 / 466.3
-     - 10.8
+     - 428.8 / 432.1 / 436.0
+     - 7.2
      - none
    * - ``clk_reg``
      - FF
-     - 271.9 / 276.3 / 280.3
-     - 8.4
+     - 255.9 / 259.0 / 262.3
+     - 6.4
      - none
 
-The port budgets count from the register nearest the mean arrival. In run 015 (sign-off) every one of the
-2,077 port registers is within 55.6 ps of it: worst +35.3 ps at SS and TT, +36.8 ps at FF (run 014: 46 over
-at SS, worst +64.2 ps). The routed repair brought the latest in by taking 67 clock buffers over them to SLVT
-(``runs/015-clock-fixes.rst``). The skew at SS in run 015 lies behind the clock gates; the ungated registers
-spread over 59.5 ps (run 014: 91.0 ps). Clock-pin slew at TT is at most 45.7 ps (limit 60 ps).
+The SRAM clock pins arrive on average 63.7 ps ahead of the register mean at SS and 37.9 ps at FF. The port
+budgets count from the register nearest the mean arrival. In run 022 (sign-off) every one of the
+2,090 ``clk_core`` port registers is within 55.6 ps of it: worst +33.3 ps at SS, +33.1 ps at TT and +32.9 ps
+at FF. Clock-pin slew at TT is at most 45.7 ps (limit 60 ps).
 
 Port timing
 -----------
