@@ -101,9 +101,18 @@ module fmi_packer (
   assign send_reset = reset_request && !tx_reset_q;
   assign send_read = read_valid && !reset_request;
   assign send_write = write_valid && !write_marker && staged_q && !beat2_q && !reset_request;
-  assign send_birsp = birsp_valid && !reset_request && !(send_read && send_write);
-  assign send_unmapped = unmapped_valid && !reset_request
-                         && !((send_read && send_write) || (send_read && birsp_valid) || (send_write && birsp_valid));
+  // With a READ or a WRITE in the beat, one slot is left for BI_RSPs. A host BI_RSP takes it unless
+  // the block's own BI_RSP has the turn: the turn passes to the block's own answer when a host BI_RSP
+  // leaves while one waits, and back when it leaves, so neither kind waits while the other refills.
+  logic         own_turn_q;
+  logic         one_slot;
+  logic         own_first;
+
+  assign one_slot = send_read ^ send_write;
+  assign own_first = own_turn_q && unmapped_valid;
+  assign send_birsp = birsp_valid && !reset_request && !(send_read && send_write) && !(one_slot && own_first);
+  assign send_unmapped = unmapped_valid && !reset_request && !(send_read && send_write)
+                         && !(one_slot && birsp_valid && !own_first);
 
   always_comb begin
     if (reset_request) begin
@@ -112,7 +121,7 @@ module fmi_packer (
       slot0 = read_header;
     end else if (send_write) begin
       slot0 = write_header;
-    end else if (birsp_valid) begin
+    end else if (send_birsp) begin
       slot0 = birsp_header;
     end else begin
       slot0 = unmapped_header;
@@ -150,10 +159,16 @@ module fmi_packer (
       beat2_q <= 1'b0;
       finished_q <= '0;
       tx_reset_q <= 1'b0;
+      own_turn_q <= 1'b0;
     end else begin
       if (load) begin
         tx_valid_q <= beat_valid;
         tx_reset_q <= send_reset;
+      end
+      if (load && send_unmapped) begin
+        own_turn_q <= 1'b0;
+      end else if (load && send_birsp && unmapped_valid) begin
+        own_turn_q <= 1'b1;
       end
       if (wrbuf_read) begin
         staged_q <= 1'b1;
