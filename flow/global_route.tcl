@@ -58,6 +58,9 @@ for {set pass 1} {$pass <= $grt_balance_passes} {incr pass} {
   global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_balance.rpt
   estimate_parasitics -global_routing
 }
+# Every incremental route ends with an estimate, a pass that changed nothing too: without it,
+# repair_design stopped on EST-0104 after such a pass.
+estimate_parasitics -global_routing
 clock_report $out/5_1_grt_balanced.txt $corners
 
 # repair on global-route parasitics, then route what moved
