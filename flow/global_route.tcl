@@ -32,8 +32,12 @@ clock_report $out/5_1_grt_before_repair.txt $corners
 # incrementally and every net estimated from the global routes. A side session on run 016's tree
 # stage read 75.7 ps after three passes, and 2,364 hold buffers in all after this stage's repair.
 # Each pass makes its changes inside an incremental global route, as the routed repair does, so that
-# the router sees the gates that climb: with the climbs made outside it, a last pass whose only
-# change was a climb left repair_design to stop on EST-0104 (inconsistent parasitics state).
+# the router sees the gates that climb. An incremental route that changes nothing leaves the session
+# unable to estimate or repair: repair_design then stops on EST-0104 (inconsistent parasitics state),
+# as it did after a pass whose only change was a climb made outside the incremental route, and after
+# a pass inside one that changed nothing; an estimate, a further incremental route or a full global
+# route after it did not mend the session. So each pass first judges the branches without changing
+# them, and only a pass with changes opens an incremental route.
 set grt_balance_passes 3
 set grt_balance_levels 8
 set grt_balance_reach 40
@@ -43,6 +47,14 @@ source $flow_dir/clock_remove.tcl
 # (without it insert_buffer stopped on SIGFPE in that side session)
 detailed_placement
 for {set pass 1} {$pass <= $grt_balance_passes} {incr pass} {
+  set balance_log [open $out/5_1_grt_balance_$pass.txt w]
+  set changed [balance_clock_gates clk_core 0 $balance_tolerance $balance_delay_cell $balance_delay_step \
+    $balance_log $grt_balance_levels $grt_balance_reach "" 0]
+  close $balance_log
+  if {$changed == 0} {
+    puts "grt: balance pass $pass changed 0 branches"
+    break
+  }
   global_route -start_incremental
   set balance_log [open $out/5_1_grt_balance_$pass.txt w]
   set changed [balance_clock_gates clk_core 0 $balance_tolerance $balance_delay_cell $balance_delay_step \
@@ -50,17 +62,10 @@ for {set pass 1} {$pass <= $grt_balance_passes} {incr pass} {
   puts $balance_log "[remove_unloaded_clock_buffers] clock buffers left without a load removed"
   close $balance_log
   puts "grt: balance pass $pass changed $changed branches"
-  if {$changed == 0} {
-    global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_balance.rpt
-    break
-  }
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_balance.rpt
   estimate_parasitics -global_routing
 }
-# Every incremental route ends with an estimate, a pass that changed nothing too: without it,
-# repair_design stopped on EST-0104 after such a pass.
-estimate_parasitics -global_routing
 clock_report $out/5_1_grt_balanced.txt $corners
 
 # repair on global-route parasitics, then route what moved
