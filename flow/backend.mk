@@ -42,7 +42,8 @@ $(STAMPS)/grt: $(OUT)/4_cts.odb flow/global_route.tcl flow/clock_gates.tcl flow/
 	$(stamp)
 
 $(OUT)/5_1_grt.odb: $(STAMPS)/grt
-	FLOW_INPUT=4_cts.odb $(TIMED) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+	FLOW_INPUT=4_cts.odb FLOW_GRT_PART=balance $(TIMED) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt_balance.log
+	FLOW_INPUT=5_1_grt_balanced.odb FLOW_GRT_PART=repair $(TIMED) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
 $(OUT)/5_1_grt.png: $(OUT)/5_1_grt.odb flow/route_image.tcl flow/settings/route.tcl
 	FLOW_INPUT=5_1_grt.odb FLOW_IMAGE=$@ $(OPENROAD_GUI) flow/route_image.tcl > $(LOGS)/5_1_grt_image.log 2>&1

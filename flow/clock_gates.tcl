@@ -104,10 +104,8 @@ proc mean {values} {
 
 # A late branch climbs at most max_levels levels, to a net that has a pin within max_reach um of
 # its gate (0: any distance). With leaves set, leaf_pattern (when not empty) names the leaf buffers
-# that are balanced; the others are left. With apply 0 the branches are judged, counted and logged,
-# and nothing changes: the first change that a pass would make is the same either way, so the count
-# is 0 exactly when the pass would change nothing.
-proc balance_clock_gates {clock leaves tolerance delay_cell delay_step log {max_levels 4} {max_reach 0} {leaf_pattern ""} {apply 1}} {
+# that are balanced; the others are left.
+proc balance_clock_gates {clock leaves tolerance delay_cell delay_step log {max_levels 4} {max_reach 0} {leaf_pattern ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -206,7 +204,7 @@ proc balance_clock_gates {clock leaves tolerance delay_cell delay_step log {max_
       }
       lassign [$gate getLocation] x y
       set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      for {set index 0} {$apply && $index < $count} {incr index} {
+      for {set index 0} {$index < $count} {incr index} {
         set suffix 0
         while {[$block findInst clkdelay_${suffix}] ne "NULL"} {incr suffix}
         insert_buffer -net [[$input getNet] getName] -load_pins [list [get_pins $name/[[$input getMTerm] getName]]] -buffer_cell $delay_cell \
@@ -223,10 +221,8 @@ proc balance_clock_gates {clock leaves tolerance delay_cell delay_step log {max_
   # were reconnected outside it (EST-0104) until they are estimated again.
   foreach climb $climbs {
     lassign $climb input net
-    if {$apply} {
-      $input disconnect
-      $input connect $net
-    }
+    $input disconnect
+    $input connect $net
   }
   return $changed
 }

@@ -14,61 +14,68 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The stage runs in two sessions: the first routes and balances the gated branches and writes
+# 5_1_grt_balanced.odb, the second routes that database again and repairs it. A balancing pass whose
+# only changes were climbs (gates reconnected by odb) left its session unable to repair: repair_design
+# stopped on EST-0104 (inconsistent parasitics state) with the climbs made outside an incremental
+# global route and inside one, and after an estimate, a further incremental route or a full global
+# route that followed; the session that reads the balanced database starts from a consistent state.
+set grt_part $::env(FLOW_GRT_PART)
+if {$grt_part ni {balance repair}} {
+  error "global_route: FLOW_GRT_PART must be balance or repair, not $grt_part"
+}
 pin_access
 global_route -congestion_iterations $congestion_iterations \
-  -congestion_report_file $out/5_1_grt_congestion.rpt -verbose
+  -congestion_report_file $out/5_1_grt_congestion_$grt_part.rpt -verbose
 estimate_parasitics -global_routing
 read_sdc $grt_sdc
 estimate_parasitics -global_routing
-clock_report $out/5_1_grt_before_repair.txt $corners
+if {$grt_part eq "balance"} {
+  clock_report $out/5_1_grt_before_repair.txt $corners
 
-# Gated branches balanced again on the global route's parasitics, before any repair. The tree
-# stage balanced them on the placement estimate, and the nets that reach the clock gates route
-# longer than that estimate (on run 016's tree the global route's parasitics put the window table's
-# gates up to about 100 ps late, clk_core skew 151.6 ps at SS, and the repair below then added about
-# 1,780 hold buffers for it). The passes are those of the routed repair (flow/clock_gates.tcl): a
-# late gate climbs up to grt_balance_levels levels to a net with a pin within grt_balance_reach um
-# of it, an early one gets delay buffers; after each pass the changed nets are routed again
-# incrementally and every net estimated from the global routes. A side session on run 016's tree
-# stage read 75.7 ps after three passes, and 2,364 hold buffers in all after this stage's repair.
-# Each pass makes its changes inside an incremental global route, as the routed repair does, so that
-# the router sees the gates that climb. An incremental route that changes nothing leaves the session
-# unable to estimate or repair: repair_design then stops on EST-0104 (inconsistent parasitics state),
-# as it did after a pass whose only change was a climb made outside the incremental route, and after
-# a pass inside one that changed nothing; an estimate, a further incremental route or a full global
-# route after it did not mend the session. So each pass first judges the branches without changing
-# them, and only a pass with changes opens an incremental route.
-set grt_balance_passes 3
-set grt_balance_levels 8
-set grt_balance_reach 40
-source $flow_dir/clock_gates.tcl
-source $flow_dir/clock_remove.tcl
-# the detailed placer's grid, on which insert_buffer legalizes, is set up by a first legalization
-# (without it insert_buffer stopped on SIGFPE in that side session)
-detailed_placement
-for {set pass 1} {$pass <= $grt_balance_passes} {incr pass} {
-  set balance_log [open $out/5_1_grt_balance_$pass.txt w]
-  set changed [balance_clock_gates clk_core 0 $balance_tolerance $balance_delay_cell $balance_delay_step \
-    $balance_log $grt_balance_levels $grt_balance_reach "" 0]
-  close $balance_log
-  if {$changed == 0} {
-    puts "grt: balance pass $pass changed 0 branches"
-    break
-  }
-  global_route -start_incremental
-  set balance_log [open $out/5_1_grt_balance_$pass.txt w]
-  set changed [balance_clock_gates clk_core 0 $balance_tolerance $balance_delay_cell $balance_delay_step \
-    $balance_log $grt_balance_levels $grt_balance_reach]
-  puts $balance_log "[remove_unloaded_clock_buffers] clock buffers left without a load removed"
-  close $balance_log
-  puts "grt: balance pass $pass changed $changed branches"
+  # Gated branches balanced again on the global route's parasitics, before any repair. The tree
+  # stage balanced them on the placement estimate, and the nets that reach the clock gates route
+  # longer than that estimate (on run 016's tree the global route's parasitics put the window table's
+  # gates up to about 100 ps late, clk_core skew 151.6 ps at SS, and the repair below then added about
+  # 1,780 hold buffers for it). The passes are those of the routed repair (flow/clock_gates.tcl): a
+  # late gate climbs up to grt_balance_levels levels to a net with a pin within grt_balance_reach um
+  # of it, an early one gets delay buffers; after each pass the changed nets are routed again
+  # incrementally and every net estimated from the global routes. A side session on run 016's tree
+  # stage read 75.7 ps after three passes, and 2,364 hold buffers in all after this stage's repair.
+  # Each pass makes its changes inside an incremental global route, as the routed repair does, so that
+  # the router sees the gates that climb.
+  set grt_balance_passes 3
+  set grt_balance_levels 8
+  set grt_balance_reach 40
+  source $flow_dir/clock_gates.tcl
+  source $flow_dir/clock_remove.tcl
+  # the detailed placer's grid, on which insert_buffer legalizes, is set up by a first legalization
+  # (without it insert_buffer stopped on SIGFPE in that side session)
   detailed_placement
-  global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_balance.rpt
-  estimate_parasitics -global_routing
+  for {set pass 1} {$pass <= $grt_balance_passes} {incr pass} {
+    global_route -start_incremental
+    set balance_log [open $out/5_1_grt_balance_$pass.txt w]
+    set changed [balance_clock_gates clk_core 0 $balance_tolerance $balance_delay_cell $balance_delay_step \
+      $balance_log $grt_balance_levels $grt_balance_reach]
+    puts $balance_log "[remove_unloaded_clock_buffers] clock buffers left without a load removed"
+    close $balance_log
+    puts "grt: balance pass $pass changed $changed branches"
+    if {$changed == 0} {
+      global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_balance.rpt
+      break
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_balance.rpt
+    estimate_parasitics -global_routing
+  }
+  clock_report $out/5_1_grt_balanced.txt $corners
+  write_db $out/5_1_grt_balanced.odb
+  exit
 }
-clock_report $out/5_1_grt_balanced.txt $corners
 
-# repair on global-route parasitics, then route what moved
+# repair on global-route parasitics, then route what moved; the first legalization sets up the
+# detailed placer's grid for the buffers that the repair inserts
+detailed_placement
 set_dont_touch [clock_nets]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
