@@ -324,12 +324,13 @@ within 55.6 ps of a mean that moved by 0.5 ps.
        answers itself yields to host BI_RSPs, and it went once in 2,000 cycles while they waited in every
        cycle.
      - minor
-     - The Fabric channels section states the BI_RSP rate as it is. At least one host BI_RSP leaves every two
-       beats while ``fab_tx_ready`` is high, and a block BI_RSP leaves in a beat with no host BI_RSP waiting,
-       which the pool's credits and rule 4 bring. No figure of the specification rests on this rate, so the
-       RTL stays.
-     - the interface text. No bench figure measures the BI_RSP rate
-     - closed by the Fabric channels text of commit 03b4dd4
+     - The Fabric channels section states the BI_RSP rate as it is. The one slot that a beat with a READ or a
+       WRITE alone leaves for BI_RSPs goes to the two kinds in turn while both wait (RTL changes after
+       freeze, in the specification's table), so that a block BI_RSP no longer waits while host BI_RSPs
+       keep arriving.
+     - the interface text; the bench's ``bi_rsp_fairness`` run, which checks each BI_RSP's wait with host
+       BI_RSPs refilled and ``fab_tx_ready`` high every other cycle
+     - closed by the Fabric channels text and the turn rule of commit 03869d2
    * - T5
      - Hold in shift mode is repaired only by ``flow/shift_hold.tcl``, after the tree, on placement
        parasitics with 12 ps of margin. The global route and routed repair stages time functional mode

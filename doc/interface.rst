@@ -343,10 +343,15 @@ next WRITE or BI_RSP. A READ or a RESET therefore always stands in slot 0, and s
 a BI_RSP. One READ a beat is twice the read rate. A WRITE takes slot 0, or slot 1 beside a READ, and no
 WRITE starts in its second data beat, which can still carry a READ and a BI_RSP. In every two beats one READ
 and one WRITE thus take two of the four slots, so both directions keep one line every two cycles while
-``fab_tx_ready`` is high. A BI_RSP takes a slot that neither holds, at most one from the host a beat and none
-in a beat that carries a READ and a WRITE. While READs and WRITEs arrive in the same beats, host BI_RSPs
-therefore leave at one every two beats, and a BI_RSP that the block answers itself takes only a slot that no
-waiting host BI_RSP can take, and may share a beat with one.
+``fab_tx_ready`` is high. A BI_RSP takes a slot that neither holds, at most one from the host and one of the
+block's own a beat, and none in a beat that carries a READ and a WRITE. A beat with a READ or a WRITE alone
+leaves one slot for BI_RSPs. When BI_RSPs of both kinds wait, it goes to the host's unless the block's own
+have the turn: the turn passes to the block's own BI_RSPs when a host BI_RSP takes a slot while one of them
+waits, and back when one of them is sent. A beat with a READ and a WRITE is followed by one without a WRITE
+header, so the first waiting BI_RSP of each kind is sent within four beats transferred on ``fab_tx``, and
+while READs and WRITEs fill every other beat and both kinds wait, each kind leaves at one every four beats.
+The block's own answers leave round robin by BI id, so one of them is sent within 32 times four beats of
+the block's decision to answer it.
 
 Header format
 ~~~~~~~~~~~~~

@@ -461,6 +461,11 @@ made after the freeze.
        one sent.
      - The pick took the lowest id first, and the pool may reuse an answered BI id at once, so low ids could
        hold off an unmapped BI without bound. The bench's ``bi_rsp_fairness`` run fails on it (run 022).
+   * - The one header slot that a transmit beat with a READ or a WRITE alone leaves for BI_RSPs goes to host
+       BI_RSPs and the block's own in turn while both wait.
+     - Host BI_RSPs took that slot whenever one waited. With ``fab_tx_ready`` high every other cycle, READs
+       stood in every beat and answers to snoops kept the host queue filled, so an unmapped BI's BI_RSP
+       could wait without bound. The bench's ``bi_rsp_fairness`` run fails on it (run 023).
 
 Power grid
 ----------

@@ -82,7 +82,9 @@ Checks
        BI answered with tag bit 5 and no snoop, a ``host_birsp`` with no snoop waiting dropped
    * - BI responses
      - id and code as answered, sent only after every write accepted before the host's answer has gone out
-       on ``fab_tx`` (a write ended by a decode error is exempt), and never before the answer
+       on ``fab_tx`` (a write ended by a decode error is exempt), and never before the answer. Each BI_RSP
+       of the block's own passed by at most 5 + 2 (*n* + 1) host BI_RSPs after the edge that accepts its BI,
+       where *n* counts the block's own BI_RSPs for other BIs sent in that time (see BI_RSP turns)
    * - register port
      - values of every register, unlisted bits 0, ``reg_ack`` only while ``reg_req`` is high and once an
        access, ``reg_rdata`` changing only as ``reg_ack`` rises for a read or in reset, ``reg_ack`` within 12
@@ -174,8 +176,10 @@ Runs
      - 1,000 BIs, three in four unmapped, as fast as the 32 credits allow and with the lowest free id reused,
        while reads and writes alternate in every cycle and ``fab_tx_ready`` is high one cycle in two. Fails
        if more than 34 of the block's own BI_RSPs for other BIs go out after the edge that accepts a BI and
-       before its own. Prints the longest wait
-     - ``own_bi_rsp_turns``
+       before its own. Prints the longest wait. Then 20,000 cycles of reads alone, one offered in every cycle,
+       with a BI sent whenever the pool holds a credit and ``fab_tx_ready`` again high one cycle in two, so
+       that host and own BI_RSPs compete for one slot a beat (see BI_RSP turns)
+     - ``own_bi_rsp_turns``, ``bi_rsp_turns_between_kinds``
    * - ``rate_twice_tags``
      - not a sign-off run, started by ``make bench-rate-twice-tags``. 3,000 requests, reads and writes
        alternating in every cycle, each answered exactly *R* cycles after its header: at the stated bounds
@@ -236,6 +240,66 @@ write and once between a write and the next read, in consecutive cycles, and onc
 consecutive cycles, so that at every phase a read, a write and a BI each stood on either side of the change.
 The case prints one line a commit with the phase, the offset of ``reg_ack`` and the offsets at which
 requests and BIs changed tables, and then the coverage of offsets and phases.
+
+BI_RSP turns
+~~~~~~~~~~~~
+
+In the Interface chapter the first waiting BI_RSP of each kind is sent within four beats transferred on
+``fab_tx``. The chapter gives no latency from the acceptance of a BI on ``fab_rx``, or from a ``host_birsp``
+transfer, to the edge from which its BI_RSP waits in the transmit pick. The bench allows 5 cycles for it,
+the bound of a BI miss on ``host_bisnp``, which is the only port-to-port latency given on the BI path. A
+BI_RSP that waits while *n* others of its kind are sent must then leave within 4 (*n* + 1) beats after
+those 5 cycles, since each of the others was first in line for at most four beats.
+
+``bi_rsp_turns_between_kinds`` runs with windows 0 to 3 enabled and ``host_rsp_ready`` and
+``host_bisnp_ready`` high. The host offers a read of window 0 in every cycle, and the pool answers each
+READ 10 cycles after the edge that accepts it, with a BI_REQ in the other header slot of a beat wherever it
+holds a credit. Most BIs are misses on lines of window 1 that no read uses, and the host answers each
+snoop in the cycle after its transfer. For the first 12,000 cycles about one BI in twenty (drawn at
+random) is for a target from 50 to 58, which no window maps, and at 14,000 cycles one more is for target
+59. Traffic stops after 20,000 cycles. Until then a READ stands in every beat, and ``fab_tx_ready`` is high
+one cycle in two, so that the one slot left in each beat is all that both kinds of BI_RSP get. While a BI_RSP
+waits the block can offer a beat at every edge at which ``fab_tx_ready`` is high, so four beats take at
+most 8 cycles, and the limit is 5 + 8 (*n* + 1) cycles. That is 13 cycles for a BI_RSP with none of its
+kind sent meanwhile, and 8 more for each one that is. The wait of an own BI_RSP runs from the edge that
+accepts its BI on ``fab_rx``, and that of a host BI_RSP from its ``host_birsp`` transfer, to the edge that
+accepts its beat on ``fab_tx``. A BI_RSP that is still waiting past its limit fails the case at that
+edge. The case prints the shortest and the longest wait of each kind, the smallest margin to the limit,
+and the wait of the BI for target 59.
+
+The scoreboard also bounds, in every run, how many host BI_RSPs leave while an own BI_RSP waits. The
+count runs in beats, so it holds at any pattern of ``fab_tx_ready``. Each beat accepted after the BI and
+picked before its BI_RSP could be picked carries at most one host BI_RSP, and with the 5-cycle allowance
+there are at most 5 such beats. After that a host BI_RSP that takes the one free slot of a beat passes the
+turn to the block's own, and a beat with two free slots carries one BI_RSP of each kind, so at most two
+host BI_RSPs leave for each own BI_RSP sent. An own BI_RSP may therefore be passed by at most
+5 + 2 (*n* + 1) host BI_RSPs, with *n* the own BI_RSPs for other BIs sent after the edge that accepted its
+BI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure, ``bi_rsp_fairness``
+     - present RTL
+     - ``bi_rsp_host_first.patch``
+   * - own BI_RSP wait, 298 BI_RSPs
+     - 7 to 13 cycles, at least 4 under the limit
+     - 201 to 9,123 cycles, all 298 over the limit
+   * - host BI_RSP wait, 9,729 BI_RSPs
+     - 5 to 15 cycles, at least 8 under the limit
+     - 4 to 9 cycles
+   * - own BI_RSP wait, BI for target 59
+     - 9 cycles
+     - 6,059 cycles, until 62 cycles after the traffic stopped
+   * - host BI_RSPs passing an own BI_RSP, whole run
+     - at most 8, at least 3 under the limit
+     - up to 4,532, with 298 of the 1,048 own BI_RSPs over the limit
+
+The present RTL's figures come from ``signoff run signoff/fmi.toml --only design,bench`` on the
+repository, and the others from the same command in a copy with the patch applied (see Checks seen to
+fail). Among the other runs only ``errors`` sends own BI_RSPs, 410 of them, passed by at most 4 host
+BI_RSPs and at least 5 under the limit.
 
 Figures
 -------
@@ -330,8 +394,8 @@ B1 to B4 concern the floorplan and timing budgets, which a bench cannot show.
 Checks seen to fail
 -------------------
 
-The window commit, reset gap, write completion and own BI_RSP checks were run on six patched copies of the RTL, kept in
-``tests/cases/bench``. Each patch was applied with ``patch -p1`` to a copy of the repository, and ``signoff
+The window commit, reset gap, write completion and BI_RSP checks were run on seven patched copies of the RTL,
+kept in ``tests/cases/bench``. Each patch was applied with ``patch -p1`` to a copy of the repository, and ``signoff
 run signoff/fmi.toml --only design,bench`` was run in that copy. Every patch failed the bench as it must.
 
 .. list-table::
@@ -371,6 +435,12 @@ run signoff/fmi.toml --only design,bench`` was run in that copy. Every patch fai
      - the pick among the BIs that the block answers itself takes the lowest id first
      - ``bi_rsp_fairness`` fails in ``own_bi_rsp_turns``, where 22 BIs were passed by more than 34 of the
        block's own BI_RSPs, the most by 724, and the longest wait was 1,934 cycles. The other eleven runs pass
+   * - ``bi_rsp_host_first.patch``
+     - the one BI_RSP slot of a beat with a READ or a WRITE alone goes to a waiting host BI_RSP every time
+     - ``bi_rsp_fairness`` fails in ``bi_rsp_turns_between_kinds`` on an own BI_RSP still waiting 14
+       cycles after its BI (limit 13), and in the scoreboard on an own BI_RSP sent 987 cycles after its BI,
+       after 493 host BI_RSPs (limit 7). All 298 own BI_RSPs of the case were over their limits (see BI_RSP
+       turns). The other eleven runs pass
 
 Readings of the specification
 -----------------------------
@@ -388,6 +458,8 @@ Where the Interface chapter leaves room, the bench takes the reading below.
   next value.
 * A request or BI accepted at a ``clk_core`` edge that coincides with the ``clk_reg`` edge at which
   ``reg_ack`` rises for a commit is not after that rise, so it may use either table.
+* A BI_RSP is taken to wait in the transmit pick from the fifth edge after the acceptance of its BI, or
+  after its ``host_birsp`` transfer, at the latest (see BI_RSP turns).
 * A transmit beat that carries neither a header nor data is taken as an error, since the Fabric channels
   section lists only the three kinds of beat.
 * Outputs that are not valid are not checked, since their value is not specified.
