@@ -13,7 +13,7 @@ route: $(OUT)/6_final.gds $(OUT)/6_final_func.txt
 views: $(OUT)/views/stamp
 
 # clock tree
-$(STAMPS)/tree: $(OUT)/$(CTS_INPUT) flow/cts.tcl $(BACKEND) FORCE
+$(STAMPS)/tree: $(OUT)/$(CTS_INPUT) flow/cts.tcl flow/clock_gates.tcl $(BACKEND) FORCE
 	$(stamp)
 
 $(OUT)/4_1_tree.odb: $(STAMPS)/tree
