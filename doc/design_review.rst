@@ -6,17 +6,17 @@ finding below names the failing case, its severity, the fix taken and the test o
 state column says whether that test or run has passed on the design of the latest release, and a row stays
 open while any part of its cover fails.
 
-States are those of release 1.2's release run (run 022: ``make signoff`` of commit 99c6cc7, resumed from
-the tree stage after a stop in the global route, and checked out at d765f30 by its end), and before it of
-release 1.1's (run 021, one clean ``make signoff`` of commit 127d028) and release 1.0's (one clean
-``make signoff`` of commit 24c5173), whose figures the rows quote where they are named. Each gave SIGNOFF
-PASS on the frozen and ECO configurations, so every bench case named below ran and passed in each, as did
-equivalence, LVS, DRC, timing in both modes and corners, port skew, clock slew and the crossing checks. A row
-closed in run 021 holds in run 022 as well (kit-update margin +50.3 ps against a cost of 49.5 ps, 49,312 decap
-cells in the final database, flow and sign-off equal to 0.1 ps, routed stages ending with 0 violations), whose
-figures are in ``runs/022-release.rst``. Every own check
-of ``make signoff`` passed as well, and its bad cases (47 in release 1.0, 53 in release 1.1, 62 in
-release 1.2) failed as they must. A row whose cover that run does not measure, such as a
+States are those of release 1.3's release run (run 023: ``make signoff`` of commit 4aa729f, resumed from
+the tree stage after stops in the global route, and checked out at 3357425 before its sign-off stage), and
+before it of release 1.2's (run 022), release 1.1's (run 021, one clean ``make signoff`` of commit 127d028)
+and release 1.0's (one clean ``make signoff`` of commit 24c5173), whose figures the rows quote where they are
+named. Each gave SIGNOFF PASS on the frozen and ECO configurations, so every bench case named below ran and
+passed in each, as did equivalence, LVS, DRC, timing in both modes and corners, port skew, clock slew and
+the crossing checks. A row closed in run 021 holds in run 023 as well (kit-update margin +49.1 ps against a
+cost of 43.2 ps, 48,882 decap cells in the final database, flow and sign-off equal to 0.1 ps, routed stages
+ending with 0 violations), whose figures are in ``runs/023-release.rst``. Every own check of ``make
+signoff`` passed as well, and its bad cases (47 in release 1.0, 53 in release 1.1, 62 in release 1.2, 63 in
+release 1.3) failed as they must. A row whose cover that run does not measure, such as a
 placement or global route figure, names the run that does. Model checks are those of ``make model`` at
 commit f8b4ed8 (see :doc:`protocol_models`), in which every model with all of its rules finds no error and
 every check with one rule removed reports its expected counterexample.

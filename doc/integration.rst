@@ -53,7 +53,7 @@ Clock insertion delay and skew are measured on the final database with the flow'
 left out of the skew. The ``clk_reg`` tree is delayed at its root to ``clk_core``'s mean insertion delay at
 SS, so that the two domains line up in shift.
 
-.. list-table:: Clock insertion delay and skew of release 1.2's final database, run 022 (``make clock-summary``, the flow's extraction)
+.. list-table:: Clock insertion delay and skew of release 1.3's final database, run 023 (``make clock-summary``, the flow's extraction)
    :header-rows: 1
 
    * - clock
@@ -63,29 +63,29 @@ SS, so that the two domains line up in shift.
      - SRAM clock pins, min / mean / max (ps)
    * - ``clk_core``
      - SS
-     - 397.3 / 428.5 / 465.0
-     - 67.7
-     - 311.5 / 364.8 / 456.4
+     - 389.4 / 419.6 / 457.6
+     - 68.3
+     - 296.1 / 361.4 / 439.7
    * - ``clk_core``
      - FF
-     - 239.2 / 262.7 / 297.2
-     - 58.1
-     - 193.8 / 224.8 / 275.4
+     - 237.3 / 259.0 / 304.2
+     - 66.9
+     - 182.8 / 222.0 / 273.8
    * - ``clk_reg``
      - SS
-     - 428.8 / 432.1 / 436.0
-     - 7.2
+     - 430.0 / 432.8 / 436.0
+     - 6.0
      - none
    * - ``clk_reg``
      - FF
-     - 255.9 / 259.0 / 262.3
-     - 6.4
+     - 256.6 / 259.1 / 261.0
+     - 4.4
      - none
 
-The SRAM clock pins arrive on average 63.7 ps ahead of the register mean at SS and 37.9 ps at FF. The port
-budgets count from the register nearest the mean arrival. In run 022 (sign-off) every one of the
-2,090 ``clk_core`` port registers is within 55.6 ps of it: worst +33.3 ps at SS, +33.1 ps at TT and +32.9 ps
-at FF. Clock-pin slew at TT is at most 45.7 ps (limit 60 ps).
+The SRAM clock pins arrive on average 58.2 ps ahead of the register mean at SS and 37.0 ps at FF. The port
+budgets count from the register nearest the mean arrival. In run 023 (sign-off) every one of the
+2,094 ``clk_core`` port registers is within 55.6 ps of it: worst 26.9 ps at SS, 33.2 ps at TT and 38.2 ps
+at FF. Clock-pin slew at TT is at most 50.0 ps (limit 60 ps).
 
 Port timing
 -----------

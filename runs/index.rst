@@ -6,7 +6,7 @@ them on its final database, and ``signoff run signoff/fmi_eco.toml --record`` on
 threshold trim of commit 0584954 (``runs/018-grt-balance.rst``); run 015's figures stood before, and run 014's
 before them. Later runs are held within 2% of it (a slack within 2% of the period).
 
-Every run is on 6 threads, except run 012 (8), run 010's routed repair (10), run 014's routed stages (8; its ECO on 6) and run 015's routed stages (8; its ECO on 8). Release 1.0's release run is on 6 threads, run 016 on 12 (its tree trials on 4, from a placement on 8), run 017 on 12 (its side sessions on 2 or 3), run 018 on 12 (its side sessions on 4 or 6), run 019 on 12, run 020 on 12 (its side sessions on 2), run 021 on 12 (nothing beside it; its clock summary, picture and decap count on 4 after it), run 022 on 12 (its global-route variants on 3, its clock summary, picture and decap count on 4 beside its sign-off). Up to run 007 the figures are at the slow corner (SS) with ideal clocks and
+Every run is on 6 threads, except run 012 (8), run 010's routed repair (10), run 014's routed stages (8; its ECO on 6) and run 015's routed stages (8; its ECO on 8). Release 1.0's release run is on 6 threads, run 016 on 12 (its tree trials on 4, from a placement on 8), run 017 on 12 (its side sessions on 2 or 3), run 018 on 12 (its side sessions on 4 or 6), run 019 on 12, run 020 on 12 (its side sessions on 2), run 021 on 12 (nothing beside it; its clock summary, picture and decap count on 4 after it), run 022 on 12 (its global-route variants on 3, its clock summary, picture and decap count on 4 beside its sign-off), run 023 on 12 (its global-route side sessions on 4, its clock summary, picture and decap count on 4 beside its sign-off). Up to run 007 the figures are at the slow corner (SS) with ideal clocks and
 placement parasitics, from ``make place``. Run 008 stopped in global route, and its cell count is after the clock tree,
 taps included. Run 009's WNS, TNS and hold are the ``signoff`` command's on its
 own extraction, and its cell area and count are of the final database without taps, fill and decap. Slack
@@ -323,3 +323,14 @@ through the macros rests on the fakeram typical-only view and is an estimate.
      - 0
      - 9,384
      - 63,969
+   * - 023
+     - 03869d2 from an empty build folder, stopped in the global route (EST-0104), twice more there at fe7c3ac and 6e5162c; resumed at 4aa729f in the same build folder from the tree stage, checked out at 3357425 before its sign-off stage (12 threads, ``runs/023-release.rst``); release 1.3's release run
+     - 40
+     - frozen and ECO databases and every own check; SIGNOFF PASS on the frozen configuration (29 checks) and on the ECO configuration (30 checks), every own check passing
+     - +49.1 (sign-off)
+     - 0.00
+     - +4.1 ps func SS, +4.2 ps func FF; hold buffers 3,483
+     - 0
+     - 0
+     - 9,489
+     - 65,122
