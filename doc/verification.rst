@@ -178,8 +178,10 @@ Runs
        if more than 34 of the block's own BI_RSPs for other BIs go out after the edge that accepts a BI and
        before its own. Prints the longest wait. Then 20,000 cycles of reads alone, one offered in every cycle,
        with a BI sent whenever the pool holds a credit and ``fab_tx_ready`` again high one cycle in two, so
-       that host and own BI_RSPs compete for one slot a beat (see BI_RSP turns)
-     - ``own_bi_rsp_turns``, ``bi_rsp_turns_between_kinds``
+       that host and own BI_RSPs compete for one slot a beat (see BI_RSP turns). Then 6,000 cycles of the same
+       reads with three BIs in four unmapped, so that own BI_RSPs always wait, and host BI_RSPs held to the
+       same limit
+     - ``own_bi_rsp_turns``, ``bi_rsp_turns_between_kinds``, ``host_bi_rsp_turns``
    * - ``rate_twice_tags``
      - not a sign-off run, started by ``make bench-rate-twice-tags``. 3,000 requests, reads and writes
        alternating in every cycle, each answered exactly *R* cycles after its header: at the stated bounds
@@ -267,6 +269,16 @@ accepts its beat on ``fab_tx``. A BI_RSP that is still waiting past its limit fa
 edge. The case prints the shortest and the longest wait of each kind, the smallest margin to the limit,
 and the wait of the BI for target 59.
 
+``host_bi_rsp_turns`` reverses the mix, so that the block's own BI_RSPs never run out while host BI_RSPs
+wait. It runs for 6,000 cycles after that case with the same windows, readies, reads and READ round trip, and
+the pool again sends a BI whenever it holds a credit. Three BIs in four (drawn at random) are for targets 50 to 58, and the
+rest are misses on lines of window 1 that the host answers in the cycle after the snoop. Each host BI_RSP is
+held to the limit derived above, 5 + 8 (*n* + 1) cycles from its ``host_birsp`` transfer, with *n* the host
+BI_RSPs for other BIs sent meanwhile, and one still waiting past it fails the case at that edge. The case
+also fails unless at least half of the host BI_RSPs leave while an own BI_RSP has waited more than 5 cycles
+after its BI, since otherwise the two kinds did not compete. It prints the shortest and the longest wait of
+each kind and that count.
+
 The scoreboard also bounds, in every run, how many host BI_RSPs leave while an own BI_RSP waits. The
 count runs in beats, so it holds at any pattern of ``fab_tx_ready``. Each beat accepted after the BI and
 picked before its BI_RSP could be picked carries at most one host BI_RSP, and with the 5-cycle allowance
@@ -293,8 +305,25 @@ BI.
      - 9 cycles
      - 6,059 cycles, until 62 cycles after the traffic stopped
    * - host BI_RSPs passing an own BI_RSP, whole run
-     - at most 8, at least 3 under the limit
-     - up to 4,532, with 298 of the 1,048 own BI_RSPs over the limit
+     - at most 22, at least 3 under the limit
+     - up to 4,532, with 298 of the 3,311 own BI_RSPs over the limit
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure, ``host_bi_rsp_turns``
+     - present RTL
+     - ``own_turn_stuck.patch``
+   * - host BI_RSP wait, 767 BI_RSPs
+     - 4 to 14 cycles, at least 8 under the limit
+     - 9 to 192 cycles, 148 over the limit
+   * - host BI_RSPs sent while an own BI_RSP waited
+     - 767
+     - 0
+   * - own BI_RSP wait, 2,262 BI_RSPs
+     - 6 to 107 cycles, at least 7 under the limit
+     - 6 to 45 cycles
 
 The present RTL's figures come from ``signoff run signoff/fmi.toml --only design,bench`` on the
 repository, and the others from the same command in a copy with the patch applied (see Checks seen to
@@ -394,7 +423,7 @@ B1 to B4 concern the floorplan and timing budgets, which a bench cannot show.
 Checks seen to fail
 -------------------
 
-The window commit, reset gap, write completion and BI_RSP checks were run on seven patched copies of the RTL,
+The window commit, reset gap, write completion and BI_RSP checks were run on eight patched copies of the RTL,
 kept in ``tests/cases/bench``. Each patch was applied with ``patch -p1`` to a copy of the repository, and ``signoff
 run signoff/fmi.toml --only design,bench`` was run in that copy. Every patch failed the bench as it must.
 
@@ -441,6 +470,49 @@ run signoff/fmi.toml --only design,bench`` was run in that copy. Every patch fai
        cycles after its BI (limit 13), and in the scoreboard on an own BI_RSP sent 987 cycles after its BI,
        after 493 host BI_RSPs (limit 7). All 298 own BI_RSPs of the case were over their limits (see BI_RSP
        turns). The other eleven runs pass
+   * - ``own_turn_stuck.patch``
+     - the turn between the two kinds of BI_RSP stays with the block's own answers
+     - ``bi_rsp_fairness`` fails in ``host_bi_rsp_turns`` on a host BI_RSP still waiting 14 cycles after its
+       ``host_birsp`` transfer (limit 13). 148 of the case's 767 host BI_RSPs were over their limits, none left
+       while an own BI_RSP had waited more than 5 cycles, and the earlier cases of the run pass. The other eleven runs pass
+
+Mutants
+~~~~~~~
+
+Five mutants drawn by the sign-off's mutant check are examined below. One is caught by the bench, three
+change the ports only in ways that the Interface chapter leaves free, and one cannot change an output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - mutant
+     - outcome
+   * - ``fmi_packer``: ``own_turn_q`` stuck at 1, so the turn between the two kinds of BI_RSP stays with the
+       block's own answers
+     - caught by ``bi_rsp_fairness`` in ``host_bi_rsp_turns`` (``own_turn_stuck.patch``)
+   * - ``fmi_snoop``: ``last_release_q`` never loaded (``read && !read_miss`` stuck at 0)
+     - not caught. Releases that are ready together then leave lowest id first from id 1, with id 0 last,
+       in place of round robin, so their order on ``host_bisnp`` changes. The Interface chapter leaves that
+       order free and gives releases no latency bound, so no check taken from it can see the change
+   * - ``fmi_write_tags``: the head write tag reloaded in every cycle without a completion pick
+       (``go_q || !head_found_q`` stuck at 1)
+     - not caught. A WRITE then takes the lowest free write tag in place of one just freed by a completion
+       pick. Both are free and ``head_found_q`` takes the same values, so only the tag field of WRITE headers
+       changes, and the Interface chapter leaves the tag free
+   * - ``fmi_snoop``: ``store_miss_q`` stuck at 0 in ``queued_miss``
+     - not caught. A miss in the store stage no longer counts as queued, so a later miss can go ahead of
+       it, and the turns between queued misses and releases can end in the first cycle after a stall. The
+       order of queued misses is free. A sweep of the end of a stall against 24 misses in consecutive beats,
+       run in a copy of the bench, showed the mutant holding a released snoop behind 12 to 14 misses where
+       the present RTL sent it at once, but at the neighbouring timings the present RTL also held it behind
+       12 to 14 misses, while misses accepted before it were still unsent. The turn rule is not stated at the
+       ports closely enough to tell the two apart
+   * - ``fmi_unpacker``: ``payload_done_q`` loaded with 0 in place of 1 after the payload read
+     - cannot change an output. The read payload macro is then read again at the line's tag in every drain
+       cycle until the second data beat. That tag stays allocated until the line's response is sent, the
+       macro is written only at allocation in fill cycles, and its read data holds on a write, so every
+       read returns the same payload as the first
 
 Readings of the specification
 -----------------------------
