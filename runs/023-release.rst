@@ -138,7 +138,10 @@ VDD 2.28%, VSS 2.07% (estimate); power 58.96 mW at TT: clock tree 5.79, sequenti
 The mutants that survived: ``u_packer.own_turn_q`` stuck at 1 in its set (new with the turn flop: with it,
 the block's own BI_RSPs always take the one slot, and the bench checked host BI_RSP waits only where own
 BIs are few), and in the control draw the four that survived in run 022 as well (``fmi_snoop.sv`` line 264
-and 394, ``fmi_unpacker.sv`` line 153, ``fmi_write_tags.sv`` line 135). The rules ask a better test for each survivor; this run had none yet.
+and 394, ``fmi_unpacker.sv`` line 153, ``fmi_write_tags.sv`` line 135). After this run, commit
+7790520 adds the bench case ``host_bi_rsp_turns``, which catches the first (``own_turn_stuck.patch``); the
+verification plan's Mutants table gives, for the other four, why none is caught by a check taken from the
+Interface chapter. The release's bench (3357425) does not have that case.
 
 Kit update and ECO: start +5.9 ps at SS on the raised capacitance against the frozen +49.1 ps, so the cost
 is 43.2 ps and the margin holds by 5.9 ps; 87 cells added (84 hold buffers, 3 buffers), 28 resized (24 in
@@ -162,4 +165,6 @@ Open after this run
 - Placed cells: 65,122 against at most 63,600. Not met.
 - Power at TT: 58.96 mW against below 58.62 mW. Not met (run 022: 58.53 mW).
 - ``make signoff`` within 5 hours: not measured, since this run was resumed.
-- Full rate at round trips of twice the tag count: not met by the block's design (unchanged).
+- Full rate at round trips of twice the tag count: not met by the block's design; ``make bench-rate-twice-tags``
+  on 3357425 after this run (4 threads) lost 216 of 3,000 ``host_req`` cycles at 80 / 122, 131 at 74 / 128,
+  216 at 80 / 128 and none at 74 / 122, as on ce5148f.

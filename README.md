@@ -84,7 +84,7 @@ Slack through the SRAMs, power and the IR drop rest on the fakeram's typical-onl
 | `make signoff` from a clean checkout | within 5 hours | not measured: run 022 was resumed after a stop in the global route (release 1.1: 5 h 07 min); the frozen views and view SDCs took 10 min 47 s with the corners side by side; the ECO views 13 min 36 s against 31 minutes in run 021 | not measured: run 023 was resumed after three stops in the global route; its two parts, 54 min to the global route and 3 h 01 min from the restart there, add to 3 h 55 min (an estimate, not one run); views 5 min 50 s, ECO views 5 min 11 s |
 | outline | height 1.25 x width, 52% starting utilization, fixed at RTL freeze | as release 1.0 | as release 1.0 |
 | read tags | 40 to 64 | as release 1.0 | as release 1.0 |
-| full rate against the fabric round trip | up to twice the tag count: 80 cycles for reads (40 read tags), 128 for writes (64 tags) | not met: the block holds 74 and 122 cycles; `make bench-rate-twice-tags` (ce5148f) loses 216 of 3,000 `host_req` cycles at 80 / 122, 131 at 74 / 128 and 216 at 80 / 128, none at 74 / 122; a tag is held for at least the round trip plus one cycle, so no block with *T* tags holds full rate at 2 *T* | not met, as release 1.2 (same bounds; the BI_RSP turns change no read or write path) |
+| full rate against the fabric round trip | up to twice the tag count: 80 cycles for reads (40 read tags), 128 for writes (64 tags) | not met: the block holds 74 and 122 cycles; `make bench-rate-twice-tags` (ce5148f) loses 216 of 3,000 `host_req` cycles at 80 / 122, 131 at 74 / 128 and 216 at 80 / 128, none at 74 / 122; a tag is held for at least the round trip plus one cycle, so no block with *T* tags holds full rate at 2 *T* | not met: `make bench-rate-twice-tags` on 3357425 loses, as on ce5148f, 216 of 3,000 `host_req` cycles at 80 / 122, 131 at 74 / 128 and 216 at 80 / 128, none at 74 / 122 |
 
 ## Layout of the repository
 
