@@ -141,7 +141,9 @@ BIs are few), and in the control draw the four that survived in run 022 as well 
 and 394, ``fmi_unpacker.sv`` line 153, ``fmi_write_tags.sv`` line 135). After this run, commit
 7790520 adds the bench case ``host_bi_rsp_turns``, which catches the first (``own_turn_stuck.patch``); the
 verification plan's Mutants table gives, for the other four, why none is caught by a check taken from the
-Interface chapter. The release's bench (3357425) does not have that case.
+Interface chapter. The release's bench (3357425) does not have that case. The test command
+(``signoff run signoff/fmi.toml --only lock,design,bench,mutants,coverage``) on 7790520 then caught 30 of 30
+and 16 of 20 (control), with 630 of 630 lines and 350 of 351 branches.
 
 Kit update and ECO: start +5.9 ps at SS on the raised capacitance against the frozen +49.1 ps, so the cost
 is 43.2 ps and the margin holds by 5.9 ps; 87 cells added (84 hold buffers, 3 buffers), 28 resized (24 in
